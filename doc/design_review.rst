@@ -1,0 +1,183 @@
+=========================
+Kalemie-SCE design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part
+in it and worked only from the requirements and the plan. Each finding came
+with a case that failed, and all were accepted. Rows R1 to R11 are from the
+first review, and rows S1 to S6 from a second review of the revised plan.
+The specification carries all fixes, and no requirement was eased. Bench
+runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - The compare gather read the filter window again, so one bank served
+       three reads per candidate. With 1,504-byte packets, which all start
+       in bank 0, and 32-byte-rule candidates at word offsets 70 + 8k, or
+       96-byte packets with candidates at offsets 1 and 9, one bank ran at
+       104 to 110% and the queue filled within about 2,000 cycles. The
+       average load (78.5%) hid this.
+     - The five filter words and their parity travel with the survivor as
+       its first compare beat, and the compare gather starts at word
+       offset + 5. A bank serves at most two reads of one candidate, 85%
+       at worst and 63% on average.
+     - ``bankload`` (both patterns and every window in bank 0 at line
+       rate, no back-pressure and a queue that never fills), ``workload``,
+       sign-off ``goals``
+   * - R2
+     - high
+     - A window checked once in the filter could be overwritten while its
+       candidate waited on ``res_ready``. 1,000 stalled cycles at line rate
+       write 694 beats into a ring of 512. Ring positions also aliased
+       after a lap for late candidates. The compare then read foreign
+       payload with good parity and reported a plausible result.
+     - Extended word counts with lap bits, expiry of table entries a lap
+       old, a result slot taken before the window check, and a second
+       overwrite check when the last compare word is granted.
+     - ``backpressure`` (``res_ready`` low for 1,000 to 2,000 cycles, also
+       with an overwriting packet of the same bytes, and candidates one and
+       two laps late)
+   * - R3
+     - medium
+     - The window end was checked before the alignment was known. In a
+       300-byte packet a 16-byte rule at bytes 284 to 299 (offset 71,
+       alignment 0) was rejected, and with zero-filled lanes a rule at
+       alignment 1 could match byte 300.
+     - After the checksums each alignment is held to the packet end
+       (``4*offset + a + length <= packet length``), so bytes past TLAST
+       never match.
+     - ``directed``
+   * - R4
+     - high
+     - A candidate accepted with, or before, the beat holding its window
+       read stale words from the last lap or got "window not in the
+       buffer", and a true hit was lost. Nothing in the interface makes
+       candidates trail their payload.
+     - The head candidate is held, in order, until every word its longest
+       alignment needs is written or its packet closes. Latency counts
+       from the later of acceptance and that write.
+     - ``directed``, ``random +seed=1``, ``random +seed=2``
+   * - R5
+     - medium
+     - Alignments that all passed the checksum (a run of 0x90 or 0x41
+       before a 32-byte rule) were compared one after another, taking up
+       to 16 beats and 41 bank words per candidate. The queue filled in
+       about 256 cycles and latency reached 32 to 41 cycles.
+     - ``4 x COMPARE_LANES`` byte comparators at fixed shifts compare all
+       surviving alignments in the same beats and report the lowest full
+       match. A rule costs ``ceil(length / COMPARE_LANES)`` beats.
+     - ``bankload`` (1,000 such candidates at one in four cycles with
+       line-rate payload), ``latency``
+   * - R6
+     - medium
+     - The packet table was indexed by ``tag[5:0]``, so packet A (tag
+       0x0105) was lost when packet B (tag 0x0245) followed, with A's
+       bytes still in the ring. With random tags about 8% of candidates
+       30 cycles late were lost.
+     - The table holds the last 64 packets in arrival order and is
+       searched on all 16 tag bits. The newest match wins.
+     - ``directed`` (packets A and B), ``random +seed=1``,
+       ``random +seed=2``
+   * - R7
+     - high
+     - A core reset in the middle of a packet made its rest look like a
+       new packet at word 0, so candidates mapped to the wrong bytes.
+     - The first packet after a core reset is head-lost up to its TLAST,
+       and its candidates get "window not in the buffer".
+     - ``resets``
+   * - R8
+     - high
+     - BIST started in mid-traffic overwrote queued candidates (ten results
+       with tag 0), raced ingress and register writes for the macros, and
+       left zeroed rules behind.
+     - BIST is entered like a core reset. Ready signals drop, the engine
+       drains, and only then does BIST take the macros. Rule accesses
+       wait, the table is cleared afterwards, and the rules are reloaded.
+     - ``bist``, sign-off ``gatesim`` (BIST on the final netlist)
+   * - R9
+     - medium
+     - A rule rewritten in place while a candidate was between its
+       descriptor read and its compare gave a result that matched neither
+       rule (common 16-byte prefix, length changed from 32 to 48).
+     - Rows in use are never written. New rows go elsewhere, the
+       descriptor is rewritten in one access, and a drain fence waits for
+       the candidates that read the old one.
+     - ``rules`` (rewrites during traffic with ``res_ready`` stalls)
+   * - R10
+     - high
+     - With one feed point at each bump's centre, the one VDD bump under
+       the north strip carried about 9.5 mW of macro power and the drop
+       came to about 6% against 2.4%. A continuous M9 strap through a bump
+       column cannot serve both nets, since the column alternates.
+     - Each bump is a 16 um square pad clipped to the die, fed by its own
+       net's M9 wires under the pad. The interleaved M8 and M9 mesh is
+       sized for IR, and an early IR run gates the macro arrangement.
+     - sign-off ``ir`` on the grid database and on the routed design, the
+       project's IR map at 1.25 times peak power
+   * - R11
+     - high
+     - An M7 power strap wider than minimum covers five tracks with its
+       spacing, so it always blocks a reserved track. Route blockages stop
+       only the signal router, not the grid or the via stacks from M8.
+     - M7 power is minimum width on unreserved tracks, V6 and V7 vias land
+       only there, and the grid and the router read one list of reserved
+       tracks.
+     - the project's free-M7-track check on the grid database, the final
+       layout and the LEF abstract
+   * - S1
+     - high
+     - A signature ending at or near the end of a packet was never
+       compared, because the candidate waited for the words of its longest
+       alignment. In a 64-byte packet a 32-byte rule in bytes 32 to 63 at
+       offset 8 lost its match at alignment 0.
+     - The candidate waits only for words up to the packet end, and
+       "window not in the buffer" is reported only if alignment 0 does not
+       fit.
+     - ``directed``
+   * - S2
+     - high
+     - A BIST start in mid-packet could hang the block, since a candidate
+       waited for words that could not arrive while ``s_axis_tready`` was
+       low.
+     - At BIST start the open packet is treated as closed, and after BIST
+       the rest of it is head-lost.
+     - ``bist``
+   * - S3
+     - medium
+     - The drain fence missed candidates that had read an old descriptor
+       but were still waiting in the filter.
+     - The fence waits for every candidate that read its descriptor before
+       the fence.
+     - ``rules``
+   * - S4
+     - high
+     - An asynchronously asserted reset reached synchronous-reset flops at
+       any phase and could corrupt a rule memory write.
+     - The reset synchronizer has two plain flops after the two
+       asynchronous ones, so both edges of the domain reset are
+       synchronous. The minimum reset lengths include these cycles.
+     - ``resets``, sign-off ``crossings`` on the netlist (reset scheme)
+   * - S5
+     - medium
+     - With repeated tags a candidate could be checked against a newer
+       packet with the same tag.
+     - The interface specification allows a tag to be reused only after
+       every candidate of its previous packet has its result. The
+       testbench checks its own stimulus against this rule.
+     - ``random +seed=1``, ``random +seed=2``
+   * - S6
+     - medium
+     - Packets longer than 8 KB lost their table entry while still
+       arriving, because the sweep expired entries by start position.
+     - Open packets never expire and closed ones expire by their end.
+       Word counts are 16 bits, and packets may be up to 32,768 bytes.
+     - ``directed`` (9,000-byte packet, candidate at byte 8,400)
