@@ -1,0 +1,24 @@
+// Behavioural model of the integrated clock gate cell
+module ICGx1_ASAP7_75t_R (
+  GCLK,
+  CLK,
+  ENA,
+  SE
+);
+
+  output GCLK;
+  input  CLK;
+  input  ENA;
+  input  SE;
+
+  reg enable_latch;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch <= ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
