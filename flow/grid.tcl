@@ -1,0 +1,155 @@
+# Power grid from M1 rails to the M8 and M9 mesh under the bumps
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/m7_tracks.tcl
+set_thread_count $thread_count
+read_db $pnr_dir/4_scan_swap.odb
+
+set block [ord::get_db_block]
+set tech [$block getTech]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+m7_write_reserved $pnr_dir/m7_reserved.txt
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+
+# M7 straps of minimum width on the two free tracks after a reserved one
+# VDD takes the first of the two and VSS the second, so the pair never touches a reserved track, and
+# the pitch is a whole number of reservation periods. The offset counts to the centre of the first strap.
+set m7 [$tech findLayer M7]
+set m7_step [lindex [[$block findTrackGrid $m7] getGridPatternX 0] 2]
+set m7_width [ord::dbu_to_microns [$m7 getWidth]]
+set first_free ""
+foreach position [m7_reserved_tracks] {
+  if {$position - $m7_step > [$core xMin]} {
+    set first_free [expr {$position + $m7_step}]
+    break
+  }
+}
+if {$m7_pitch_tracks % $m7_reserve_period != 0} {
+  error "the M7 strap pitch must be a multiple of the reservation period"
+}
+set m7_offset [ord::dbu_to_microns [expr {$first_free - [$core xMin]}]]
+set m7_pitch [ord::dbu_to_microns [expr {$m7_pitch_tracks * $m7_step}]]
+set m7_spacing [expr {[ord::dbu_to_microns $m7_step] - $m7_width}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset \
+  -starts_with POWER
+
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -extend_to_boundary
+
+# V6 cuts at 0.078 um keep the deck's via spacing, which pdngen's default pitch breaks. V8 arrays
+# at 0.114 um do the same for the M8 to M9 vias.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macro straps
+# The macros' supply pins are M4 bars across their full width, strapped here by M5 over each macro.
+define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width $macro_m5_width -pitch $macro_m5_pitch -offset 1.0
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+# Reserved M7 tracks
+# The blockages come after the grid because pdngen drops any strap next to a blockage, even at legal
+# spacing. The straps are on free tracks by construction.
+puts "grid: [m7_block_reserved] M7 tracks reserved"
+
+# Bumps
+# VDD and VSS bumps alternate on a square array from the die's lower-left corner, VDD at (0, 0). Each
+# pad is clipped to the die, and its own net's M9 straps under it become the block's supply pins. The
+# feed points for the IR analysis are where those straps cross the same net's M8 straps.
+proc straps {net_name layer_name} {
+  set boxes {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+set die_left [$die xMin]
+set die_bottom [$die yMin]
+set die_right [$die xMax]
+set die_top [$die yMax]
+set pitch [ord::microns_to_dbu $bump_pitch]
+set half [ord::microns_to_dbu [expr {$bump_pad / 2}]]
+set m9 [$tech findLayer M9]
+foreach net_name {VDD VSS} {
+  set m9_straps($net_name) [straps $net_name M9]
+  set m8_rows($net_name) [lsort -integer -unique [lmap box [straps $net_name M8] {
+    expr {([lindex $box 1] + [lindex $box 3]) / 2}
+  }]]
+  set feed($net_name) {}
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create [$block findNet $net_name] $net_name]
+  }
+  $bterm setIoType INOUT
+  $bterm setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
+  set supply_pin($net_name) $bterm
+}
+
+set bumps 0
+for {set column 0} {$column * $pitch - $half < $die_right} {incr column} {
+  for {set row 0} {$row * $pitch - $half < $die_top} {incr row} {
+    set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    set pad_left [expr {max($die_left, $column * $pitch - $half)}]
+    set pad_right [expr {min($die_right, $column * $pitch + $half)}]
+    set pad_bottom [expr {max($die_bottom, $row * $pitch - $half)}]
+    set pad_top [expr {min($die_top, $row * $pitch + $half)}]
+    set bpin [odb::dbBPin_create $supply_pin($net_name)]
+    set covered 0
+    foreach strap $m9_straps($net_name) {
+      lassign $strap x1 y1 x2 y2
+      if {$x1 < $pad_left || $x2 > $pad_right} continue
+      odb::dbBox_create $bpin $m9 $x1 $pad_bottom $x2 $pad_top
+      incr covered
+      foreach y $m8_rows($net_name) {
+        if {$y >= $pad_bottom && $y <= $pad_top} {
+          lappend feed($net_name) [list [expr {($x1 + $x2) / 2}] $y]
+        }
+      }
+    }
+    if {$covered == 0} {
+      error "the $net_name bump at column $column, row $row covers no $net_name strap"
+    }
+    $bpin setPlacementStatus FIRM
+    incr bumps
+  }
+}
+
+set channel [open $pnr_dir/power_sources.toml w]
+foreach net_name {VDD VSS} {
+  puts $channel "sources.$net_name = \["
+  foreach point $feed($net_name) {
+    puts $channel [format {  ["M9", %.3f, %.3f],} [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]]
+  }
+  puts $channel "\]"
+}
+close $channel
+puts "grid: $bumps bumps, [llength $feed(VDD)] VDD and [llength $feed(VSS)] VSS feed points"
+
+write_db $pnr_dir/5_grid.odb
+write_def $pnr_dir/5_grid.def

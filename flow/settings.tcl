@@ -1,0 +1,98 @@
+# Physical design settings of kalemie_sce, by stage of the flow
+
+set flow_dir [file dirname [file normalize [info script]]]
+set root_dir [file dirname $flow_dir]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set pnr_dir [setting_from_env PNR_DIR $root_dir/build/pnr]
+set netlist_file [setting_from_env NETLIST $root_dir/build/synth/kalemie_sce.synth.v]
+set sdc_file [setting_from_env SDC $root_dir/constraints/kalemie_sce.sdc]
+set top_module kalemie_sce
+
+# Runs repeat exactly only at a fixed thread count
+set thread_count [setting_from_env PNR_THREADS 4]
+
+# Kit
+set site_name asap7sc7p5t
+set vt_tags {R L SL}
+set tap_master TAPCELL_ASAP7_75t_R
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Floorplan
+set target_utilization 0.52
+set aspect_ratio 1.6
+set core_margin 2.16
+set row_height 0.27
+set site_width 0.054
+
+# Macros
+set macro_halo 1.08
+set pin_channel 7.56
+# Backs of paired macros stand apart by more than the 0.072 um wide-metal spacing of M4, which their
+# full-size obstructions and supply bars would break if abutted.
+set macro_back_gap 0.192
+set tap_distance 25.0
+
+# Pins
+set west_pin_pitch 0.288
+set east_pin_pitch 0.288
+set south_pin_pitch 0.144
+set edge_pin_layer_horizontal M4
+set edge_pin_layer_vertical M5
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Reserved M7 tracks for the top's buses
+set m7_reserve_period 3
+set m7_reserve_phase 0
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.300
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+set m7_pitch_tracks 84
+# M8 and M9 straps stay under 0.5 um, below which 0.06 um spacing is legal, so each layer is 89% metal
+# and every 16 um bump pad covers about 15 straps of its own net.
+set m8_width 0.48
+set m8_spacing 0.06
+set m8_pitch 1.08
+set m9_width 0.48
+set m9_spacing 0.06
+set m9_pitch 1.08
+set macro_m5_width 0.12
+set macro_m5_pitch 2.16
+
+# Bumps
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# Scan
+set scan_chains 8
+set lockup_master DLLx1_ASAP7_75t_R
+set scan_port_buffer BUFx2_ASAP7_75t_R
+set reset_sync_patterns {u_core_reset.* u_regs_reset.*}
+set scan_band 2.16
+
+# Placement
+set place_density 0.60
+set place_seed 1
+
+# Timing mode of the constraints
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set ::env(SIGNOFF_MODE) func
+}
