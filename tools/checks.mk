@@ -1,0 +1,48 @@
+# The project's own checks that run in poppy, included by the top Makefile
+
+POPPY ?= poppy
+PYTHON ?= python3
+TOOL_THREADS ?= 4
+CHECK_DIR ?= build/checks
+CHECK_TIMEOUT ?= 600
+CHECK_MACRO_MODELS := tb/models/fakeram7_256x34.v tb/models/fakeregfile_32x46.v
+
+.PHONY: check-scan check-reset
+
+# Verdict of a run: PASS only when poppy exits 0 and the testbench's last line
+# is its PASS line. Anything else, a time-out or a compile error included, fails.
+sim_verdict = status=$$?; \
+	if [ $$status -eq 0 ] && tail -n 1 $(1) | grep -q '^PASS: '; then tail -n 1 $(1); \
+	elif grep -q '^FAIL: ' $(1); then grep '^FAIL: ' $(1) | tail -n 1; exit 1; \
+	elif [ $$status -eq 124 ]; then echo "FAIL: $(2): no verdict within $(CHECK_TIMEOUT) s, see $(1)"; exit 1; \
+	else echo "FAIL: $(2): no verdict, poppy exited with $$status, see $(1)"; exit 1; fi
+
+# Scan shift through every chain of the placed netlist
+
+SCAN_NETLIST ?= build/pnr/8_place.v
+SCAN_CHAINS ?= build/pnr/scan_chains.txt
+SCAN_DIR := $(CHECK_DIR)/scan
+
+check-scan:
+	@rm -rf $(SCAN_DIR)/inputs
+	@$(PYTHON) scripts/scan_sim_inputs.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/inputs
+	@timeout $(CHECK_TIMEOUT) $(POPPY) sim --cache $(SCAN_DIR)/cache --threads $(TOOL_THREADS) --top scan_shift_tb \
+		-nospecify +incdir+$(SCAN_DIR)/inputs tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) $(SCAN_DIR)/inputs/cells.v \
+		$(CHECK_MACRO_MODELS) > $(SCAN_DIR)/scan_shift.log 2>&1; \
+	$(call sim_verdict,$(SCAN_DIR)/scan_shift.log,scan shift)
+
+# Four-state reset check of the RTL
+# The macros start from random contents, as an SRAM does at power-up, so that
+# an unknown output can only come from a flop that the reset missed.
+
+RESET_RTL_DIR ?= rtl
+RESET_DIR := $(CHECK_DIR)/reset
+RESET_RTL := $(RESET_RTL_DIR)/kalemie_pkg.sv $(filter-out %/kalemie_pkg.sv,$(sort $(wildcard $(RESET_RTL_DIR)/*.sv)))
+
+check-reset:
+	@mkdir -p $(RESET_DIR)
+	@timeout $(CHECK_TIMEOUT) $(POPPY) sim --cache $(RESET_DIR)/cache --threads $(TOOL_THREADS) --seed 1 --top xcheck_tb \
+		--two-state=random:1 --two-state-module fakeram7_256x34 --two-state-module fakeregfile_32x46 \
+		$(RESET_RTL) tb/models/ICGx1_ASAP7_75t_R.v $(CHECK_MACRO_MODELS) tests/xcheck/xcheck_tb.sv \
+		> $(RESET_DIR)/xcheck.log 2>&1; \
+	$(call sim_verdict,$(RESET_DIR)/xcheck.log,four-state reset)

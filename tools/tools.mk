@@ -1,0 +1,143 @@
+# Tool commands and the recipes that run them, included by the top Makefile
+
+GATESYN := gatesyn
+LAYPNR := laypnr
+POPPY := poppy
+EQCHECK := eqcheck
+TCLSH := tclsh
+
+# Runs repeat exactly only at a fixed thread count
+TOOL_THREADS := 4
+
+TOP := kalemie_sce
+RTL_FILES := rtl/kalemie_pkg.sv $(filter-out rtl/kalemie_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+
+# Slow corner of every threshold flavour, the SRAM macros last
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+	$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram7_256x34.lib $(ASAP7_LIB_DIR)/fakeregfile_32x46.lib
+
+.PHONY: synth pnr sim eqcheck eqcheck-layout
+
+# Synthesis
+
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
+
+synth: $(SYNTH_NETLIST)
+
+$(eval $(call content_rule,synth,tools/synth.tcl $(RTL_FILES) $(SDC_FILES)))
+$(SYNTH_NETLIST): $(call content,synth)
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/constraints
+	mkdir -p $(SYNTH_DIR)/constraints
+	cp $(SDC_FILES) $(SYNTH_DIR)/constraints/
+	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) \
+		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|FLOW-042' $(SYNTH_DIR)/synth.log || true
+	cat $(SYNTH_DIR)/vt_share.txt
+
+# Place and route: each stage is one script of flow/ on the database of the one before
+
+PNR_DIR := build/pnr
+PNR_LAST := $(PNR_DIR)/8_place.odb
+
+pnr: $(PNR_LAST)
+
+# Inputs of each stage besides the database before it
+PNR_COMMON := flow/settings.tcl flow/libraries.tcl
+PNR_INPUTS_1_floorplan := flow/floorplan.tcl
+PNR_INPUTS_2_macros := flow/macros.tcl
+PNR_INPUTS_3_pins := flow/pins.tcl
+PNR_INPUTS_4_scan_swap := flow/scan_swap.tcl
+PNR_INPUTS_5_grid := flow/grid.tcl flow/m7_tracks.tcl
+PNR_INPUTS_6_gplace := flow/gplace.tcl flow/timing.tcl $(SDC_FILES)
+PNR_INPUTS_7_scan_stitch := flow/scan_stitch.tcl
+PNR_INPUTS_8_place := flow/place.tcl flow/timing.tcl $(SDC_FILES)
+PNR_STAGES := 1_floorplan 2_macros 3_pins 4_scan_swap 5_grid 6_gplace 7_scan_stitch 8_place
+$(foreach stage,$(PNR_STAGES),$(eval $(call content_rule,$(stage),$(PNR_COMMON) $(PNR_INPUTS_$(stage)))))
+
+$(PNR_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(call content,1_floorplan)
+$(PNR_DIR)/2_macros.odb: $(PNR_DIR)/1_floorplan.odb $(call content,2_macros)
+$(PNR_DIR)/3_pins.odb: $(PNR_DIR)/2_macros.odb $(call content,3_pins)
+$(PNR_DIR)/4_scan_swap.odb: $(PNR_DIR)/3_pins.odb $(call content,4_scan_swap)
+$(PNR_DIR)/5_grid.odb: $(PNR_DIR)/4_scan_swap.odb $(call content,5_grid)
+$(PNR_DIR)/6_gplace.odb: $(PNR_DIR)/5_grid.odb $(call content,6_gplace)
+$(PNR_DIR)/7_scan_stitch.odb: $(PNR_DIR)/6_gplace.odb $(call content,7_scan_stitch)
+$(PNR_DIR)/8_place.odb: $(PNR_DIR)/7_scan_stitch.odb $(call content,8_place)
+
+# The script's name is the stage's name without its number
+$(PNR_DIR)/%.odb:
+	mkdir -p $(PNR_DIR)
+	PNR_DIR=$(PNR_DIR) NETLIST=$(SYNTH_NETLIST) PNR_THREADS=$(TOOL_THREADS) \
+		$(LAYPNR) -no_init -no_splash -exit -threads $(TOOL_THREADS) -log $(PNR_DIR)/$*.log \
+		flow/$(patsubst $(firstword $(subst _, ,$*))_%,%,$*).tcl > /dev/null \
+		|| { tail -20 $(PNR_DIR)/$*.log; exit 1; }
+
+# Simulation: one log for each run of the testbench, named TEST or TEST-SEED
+
+SIM_DIR := build/sim
+SIM_FILES := $(RTL_FILES) $(sort $(wildcard tb/models/*.v)) $(sort $(wildcard model/*.sv)) \
+	$(sort $(wildcard tb/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard tb/*.sv)))
+SIM_RUNS := workload latency random-1 random-2 backpressure rules parity bist resets bankload directed
+sim_plusargs = $(if $(findstring -,$(1)),+test=$(firstword $(subst -, ,$(1))) +seed=$(lastword $(subst -, ,$(1))),+test=$(1))
+
+sim: $(foreach run,$(SIM_RUNS),$(SIM_DIR)/$(run).log)
+
+# A run passes when the simulator exits 0 and the bench's last line is BENCH PASS
+$(eval $(call content_rule,sim,$(SIM_FILES)))
+$(SIM_DIR)/%.log: $(call content,sim)
+	mkdir -p $(SIM_DIR)
+	$(POPPY) sim --cache $(SIM_DIR)/cache --threads $(TOOL_THREADS) --top tb_$(TOP) $(SIM_FILES) \
+		$(call sim_plusargs,$*) > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	tail -1 $@.part | grep -qx 'BENCH PASS' || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+
+# Equivalence of the synthesized netlist with the RTL. eqcheck refuses links
+# and inputs in its own folder, so it runs in the real folder with the inputs
+# one below. Only exit 0 passes.
+
+EQ_DIR := build/eqcheck
+comma := ,
+space := $(subst x,,x x)
+EQ_LIBERTY := $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SLOW_LIBS) $(MACRO_LIBS))))
+eq_ref = $(GATESYN) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) $(RTL_FILES)
+
+eqcheck: $(EQ_DIR)/synth/passed
+
+$(eval $(call content_rule,eqcheck_synth,tools/eqcheck/synth.yaml $(RTL_FILES)))
+$(EQ_DIR)/synth/passed: $(SYNTH_NETLIST) $(call content,eqcheck_synth)
+	rm -rf $(EQ_DIR)/synth
+	mkdir -p $(EQ_DIR)/synth/in
+	$(eq_ref) -o $(EQ_DIR)/synth/in/ref.v --findings $(EQ_DIR)/synth/in/ref.findings \
+		> $(EQ_DIR)/synth/ref.log 2>&1 || { tail -20 $(EQ_DIR)/synth/ref.log; exit 1; }
+	cp $(SYNTH_NETLIST) $(EQ_DIR)/synth/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/synth/in/stages
+	sed "s|@LIBERTY@|$(EQ_LIBERTY)|" tools/eqcheck/synth.yaml > $(EQ_DIR)/synth/job.yaml
+	cd $$(realpath $(EQ_DIR)/synth) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 \
+		|| { tail -20 eqcheck.out; exit 1; }
+	grep -h Verdict $(EQ_DIR)/synth/eqcheck.out
+	touch $@
+
+# Equivalence of a layout's netlist, scan included: scan_en is held low and the
+# scan outputs leave both designs, since the RTL has its chains unstitched.
+
+eqcheck-layout: $(EQ_DIR)/layout/passed
+
+$(eval $(call content_rule,eqcheck_layout,tools/eqcheck/layout.yaml tools/eqcheck/write_netlist.tcl tools/eqcheck/drop_port.tcl $(RTL_FILES)))
+$(EQ_DIR)/layout/passed: $(PNR_LAST) $(SYNTH_NETLIST) $(call content,eqcheck_layout)
+	rm -rf $(EQ_DIR)/layout
+	mkdir -p $(EQ_DIR)/layout/in
+	STAGE_DB=$(PNR_LAST) STAGE_NETLIST=$(EQ_DIR)/layout/layout.v $(LAYPNR) -no_init -no_splash -exit \
+		-threads $(TOOL_THREADS) -log $(EQ_DIR)/layout/netlist.log tools/eqcheck/write_netlist.tcl > /dev/null \
+		|| { tail -20 $(EQ_DIR)/layout/netlist.log; exit 1; }
+	$(TCLSH) tools/eqcheck/drop_port.tcl scan_out $(EQ_DIR)/layout/layout.v $(EQ_DIR)/layout/in/net.v
+	$(eq_ref) --remove-port scan_out -o $(EQ_DIR)/layout/in/ref.v --findings $(EQ_DIR)/layout/in/ref.findings \
+		> $(EQ_DIR)/layout/ref.log 2>&1 || { tail -20 $(EQ_DIR)/layout/ref.log; exit 1; }
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/layout/in/stages
+	sed "s|@LIBERTY@|$(EQ_LIBERTY)|" tools/eqcheck/layout.yaml > $(EQ_DIR)/layout/job.yaml
+	cd $$(realpath $(EQ_DIR)/layout) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 \
+		|| { tail -20 eqcheck.out; exit 1; }
+	grep -h Verdict $(EQ_DIR)/layout/eqcheck.out
+	touch $@
