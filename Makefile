@@ -1,0 +1,65 @@
+# Kalemie-SCE block build: simulation, synthesis, layout, hand-off views and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/kalemie_sce.toml
+
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each stage depends on a digest file, which is rewritten only when the digest
+# of its inputs differs, so a fresh checkout keeps a build that is still valid.
+STAMP_DIR := build/stamps
+content = $(STAMP_DIR)/$(1).sha256
+define content_rule
+$(STAMP_DIR)/$(1).sha256: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+include tools/checks.mk
+include scripts/checks.mk
+
+.PHONY: all ci signoff early floorplan-check m7-check checks clean
+
+all: sim synth pnr
+
+# Continuous integration: the bench, the flow through global placement,
+# equivalence of that netlist, the early sign-off and the floorplan targets
+ci:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-ci
+	$(MAKE) eqcheck
+	$(MAKE) pnr
+	$(MAKE) eqcheck-layout
+	$(MAKE) early
+	$(MAKE) floorplan-check
+	$(MAKE) m7-check PLACED_DEF=$(PNR_DIR)/8_place.def
+
+early: $(PNR_LAST)
+	$(SIGNOFF) run $(CONFIG) --early $(PNR_LAST:.odb=.def) --out build/signoff-early
+
+floorplan-check: $(PNR_LAST)
+	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/1_floorplan.def $(PNR_LAST:.odb=.def) \
+		--chains $(PNR_DIR)/scan_chains.txt
+
+PLACED_DEF ?= $(PNR_DIR)/kalemie_sce.final.def
+m7-check:
+	$(PYTHON) scripts/check_m7_tracks.py $(PLACED_DEF)
+
+# The project's own checks beside the sign-off command
+checks: check-scan check-reset check-slvt check-ir floorplan-check m7-check
+
+# Whole sign-off from a clean checkout
+signoff: sim final
+	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) checks
+
+clean:
+	rm -rf build/*

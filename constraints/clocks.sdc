@@ -1,0 +1,23 @@
+# Clocks
+
+set core_period 888.9
+set tester_period 10000
+
+# In shift both clock ports carry the tester's clock, and every port gets 30%
+# of its period.
+if {$sdc_mode eq "func"} {
+    create_clock -name clk -period $core_period [get_ports clk]
+    create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+} else {
+    create_clock -name clk -period $tester_period [get_ports clk]
+    create_clock -name reg_clk -period $tester_period [get_ports reg_clk]
+}
+set shift_budget [expr {0.3 * $tester_period}]
+
+set_clock_uncertainty -setup 27 [get_clocks {clk reg_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
+
+# Tree latencies
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}

@@ -1,0 +1,28 @@
+# Scan ports on clk
+
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+
+# Shift
+if {$sdc_mode eq "shift"} {
+    set_input_delay {*}$core_edge -max $shift_budget $scan_inputs
+    set_input_delay {*}$core_edge -min 0 $scan_inputs
+    set_output_delay {*}$core_edge -max $shift_budget $scan_outputs
+    set_output_delay {*}$core_edge -min 0 $scan_outputs
+}
+
+# In func the chains are idle and the specification gives their ports no
+# budget. They keep nominal delays, so that they count as constrained, and
+# once the layout has put in scan flops, their paths are false.
+if {$sdc_mode eq "func"} {
+    set_input_delay {*}$core_edge -max $payload_budget $scan_inputs
+    set_input_delay {*}$core_edge -min 0 $scan_inputs
+    set_output_delay {*}$core_edge -max $core_output_budget $scan_outputs
+    set_output_delay {*}$core_edge -min 0 $scan_outputs
+    if {[llength [get_cells -hierarchical -quiet -filter {ref_name =~ SDF*} *]]} {
+        # scan data enters only in shift
+        set_false_path -from $scan_inputs
+        # scan outputs are observed only in shift
+        set_false_path -to $scan_outputs
+    }
+}
