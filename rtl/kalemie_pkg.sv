@@ -15,10 +15,9 @@ package kalemie_pkg;
   // windows and gathers
   localparam int FILTER_WORDS = 5;
   localparam int CHUNK_WORDS = 4;
-  localparam int CHUNK_BYTES = 16;
   // A window older than RING_WORDS - WINDOW_MARGIN words at its check is
-  // reported as not in the buffer, which leaves the gathers 16 beats of ingress.
-  localparam int WINDOW_MARGIN = 64;
+  // reported as not in the buffer, which leaves the gathers 32 beats of ingress.
+  localparam int WINDOW_MARGIN = 128;
   localparam int COMPARE_SLOTS = 4;
 
   // rules
