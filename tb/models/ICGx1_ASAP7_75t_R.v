@@ -13,9 +13,11 @@ module ICGx1_ASAP7_75t_R (
 
   reg enable_latch;
 
+  // Blocking on purpose: with a nonblocking update the latch opened a delta
+  // late in Verilator and the gated clock never pulsed.
   always @(CLK or ENA or SE) begin
     if (!CLK) begin
-      enable_latch <= ENA | SE;
+      enable_latch = ENA | SE;
     end
   end
 
