@@ -27,7 +27,7 @@ include tools/tools.mk
 include tools/checks.mk
 include scripts/checks.mk
 
-.PHONY: all ci signoff early floorplan-check m7-check checks clean
+.PHONY: all ci signoff early floorplan-check m7-check checks clean final
 
 all: sim synth pnr
 
@@ -42,16 +42,31 @@ ci:
 	$(MAKE) floorplan-check
 	$(MAKE) m7-check PLACED_DEF=$(PNR_DIR)/8_place.def
 
-early: $(PNR_LAST)
-	$(SIGNOFF) run $(CONFIG) --early $(PNR_LAST:.odb=.def) --out build/signoff-early
+early: $(PNR_PLACED)
+	$(SIGNOFF) run $(CONFIG) --early $(PNR_PLACED:.odb=.def) --out build/signoff-early
 
-floorplan-check: $(PNR_LAST)
-	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/1_floorplan.def $(PNR_LAST:.odb=.def) \
+floorplan-check: $(PNR_PLACED)
+	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/1_floorplan.def $(PNR_PLACED:.odb=.def) \
 		--chains $(PNR_DIR)/scan_chains.txt
 
 PLACED_DEF ?= $(PNR_DIR)/kalemie_sce.final.def
 m7-check:
 	$(PYTHON) scripts/check_m7_tracks.py $(PLACED_DEF)
+
+# Hand-off views from the finished layout
+FINAL_DEF := $(PNR_DIR)/kalemie_sce.final.def
+FINAL_GDS := $(PNR_DIR)/kalemie_sce.final.gds
+PICTURE := $(PNR_DIR)/kalemie_sce.png
+
+final: $(FINAL_GDS) $(PICTURE)
+
+$(FINAL_DEF): $(PNR_LAST)
+
+$(FINAL_GDS): $(FINAL_DEF) flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@
+
+$(PICTURE): $(FINAL_DEF) flow/picture.py
+	klayout -zz -r flow/picture.py -rd def_file=$(FINAL_DEF) -rd png_file=$@
 
 # The project's own checks beside the sign-off command
 checks: check-scan check-reset check-slvt check-ir floorplan-check m7-check
