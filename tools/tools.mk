@@ -19,7 +19,7 @@ SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 	$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram7_256x34.lib $(ASAP7_LIB_DIR)/fakeregfile_32x46.lib
 
-.PHONY: synth pnr sim eqcheck eqcheck-layout
+.PHONY: synth pnr route sim eqcheck eqcheck-layout
 
 # Synthesis
 
@@ -41,9 +41,12 @@ $(SYNTH_NETLIST): $(call content,synth)
 # Place and route: each stage is one script of flow/ on the database of the one before
 
 PNR_DIR := build/pnr
-PNR_LAST := $(PNR_DIR)/8_place.odb
+PNR_PLACED := $(PNR_DIR)/8_place.odb
+PNR_LAST := $(PNR_DIR)/12_finish.odb
 
-pnr: $(PNR_LAST)
+pnr: $(PNR_PLACED)
+
+route: $(PNR_LAST)
 
 # Inputs of each stage besides the database before it
 PNR_COMMON := flow/settings.tcl flow/libraries.tcl
@@ -55,7 +58,11 @@ PNR_INPUTS_5_grid := flow/grid.tcl flow/m7_tracks.tcl
 PNR_INPUTS_6_gplace := flow/gplace.tcl flow/timing.tcl $(SDC_FILES)
 PNR_INPUTS_7_scan_stitch := flow/scan_stitch.tcl
 PNR_INPUTS_8_place := flow/place.tcl flow/timing.tcl $(SDC_FILES)
-PNR_STAGES := 1_floorplan 2_macros 3_pins 4_scan_swap 5_grid 6_gplace 7_scan_stitch 8_place
+PNR_INPUTS_9_cts := flow/cts.tcl flow/corners.tcl $(SDC_FILES)
+PNR_INPUTS_10_grt := flow/grt.tcl flow/corners.tcl flow/m7_tracks.tcl $(SDC_FILES)
+PNR_INPUTS_11_drt := flow/drt.tcl flow/corners.tcl $(SDC_FILES)
+PNR_INPUTS_12_finish := flow/finish.tcl flow/corners.tcl $(SDC_FILES)
+PNR_STAGES := 1_floorplan 2_macros 3_pins 4_scan_swap 5_grid 6_gplace 7_scan_stitch 8_place 9_cts 10_grt 11_drt 12_finish
 $(foreach stage,$(PNR_STAGES),$(eval $(call content_rule,$(stage),$(PNR_COMMON) $(PNR_INPUTS_$(stage)))))
 
 $(PNR_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(call content,1_floorplan)
@@ -66,6 +73,10 @@ $(PNR_DIR)/5_grid.odb: $(PNR_DIR)/4_scan_swap.odb $(call content,5_grid)
 $(PNR_DIR)/6_gplace.odb: $(PNR_DIR)/5_grid.odb $(call content,6_gplace)
 $(PNR_DIR)/7_scan_stitch.odb: $(PNR_DIR)/6_gplace.odb $(call content,7_scan_stitch)
 $(PNR_DIR)/8_place.odb: $(PNR_DIR)/7_scan_stitch.odb $(call content,8_place)
+$(PNR_DIR)/9_cts.odb: $(PNR_DIR)/8_place.odb $(call content,9_cts)
+$(PNR_DIR)/10_grt.odb: $(PNR_DIR)/9_cts.odb $(call content,10_grt)
+$(PNR_DIR)/11_drt.odb: $(PNR_DIR)/10_grt.odb $(call content,11_drt)
+$(PNR_DIR)/12_finish.odb: $(PNR_DIR)/11_drt.odb $(call content,12_finish)
 
 # The script's name is the stage's name without its number
 $(PNR_DIR)/%.odb:
@@ -126,10 +137,10 @@ $(EQ_DIR)/synth/passed: $(SYNTH_NETLIST) $(call content,eqcheck_synth)
 eqcheck-layout: $(EQ_DIR)/layout/passed
 
 $(eval $(call content_rule,eqcheck_layout,tools/eqcheck/layout.yaml tools/eqcheck/write_netlist.tcl tools/eqcheck/drop_port.tcl $(RTL_FILES)))
-$(EQ_DIR)/layout/passed: $(PNR_LAST) $(SYNTH_NETLIST) $(call content,eqcheck_layout)
+$(EQ_DIR)/layout/passed: $(PNR_PLACED) $(SYNTH_NETLIST) $(call content,eqcheck_layout)
 	rm -rf $(EQ_DIR)/layout
 	mkdir -p $(EQ_DIR)/layout/in
-	STAGE_DB=$(PNR_LAST) STAGE_NETLIST=$(EQ_DIR)/layout/layout.v $(LAYPNR) -no_init -no_splash -exit \
+	STAGE_DB=$(PNR_PLACED) STAGE_NETLIST=$(EQ_DIR)/layout/layout.v $(LAYPNR) -no_init -no_splash -exit \
 		-threads $(TOOL_THREADS) -log $(EQ_DIR)/layout/netlist.log tools/eqcheck/write_netlist.tcl > /dev/null \
 		|| { tail -20 $(EQ_DIR)/layout/netlist.log; exit 1; }
 	$(TCLSH) tools/eqcheck/drop_port.tcl scan_out $(EQ_DIR)/layout/layout.v $(EQ_DIR)/layout/in/net.v
