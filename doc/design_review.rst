@@ -6,7 +6,8 @@ The plan was reviewed before any design work by reviewers who had no part
 in it and worked only from the requirements and the plan. Each finding came
 with a case that failed, and all were accepted. Rows R1 to R11 are from the
 first review, and rows S1 to S6 from a second review of the revised plan.
-The specification carries all fixes, and no requirement was eased. Bench
+Row D1 was found in the implementation. The specification carries all
+fixes, and no requirement was eased. Bench
 runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -181,3 +182,13 @@ runs are named by their ``+test`` argument.
      - Open packets never expire and closed ones expire by their end.
        Word counts are 16 bits, and packets may be up to 32,768 bytes.
      - ``directed`` (9,000-byte packet, candidate at byte 8,400)
+   * - D1
+     - low
+     - The bound of R1, two reads of one bank per candidate, holds only for
+       windows of up to 16 words. A rule of 62 to 64 bytes needs 17 words
+       at alignment 3, so one bank is read three times for it.
+     - None, since eight banks cannot avoid it. The severity is low because
+       the throughput target is stated for 32-byte rules. The specification
+       states the bound for windows of up to 16 words.
+     - RTL assertion on the reads per bank, ``bankload``,
+       ``random +seed=1``, ``random +seed=2``

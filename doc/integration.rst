@@ -46,8 +46,9 @@ Outline and pins
 ================
 
 The outline is a rectangle 1.6 times as tall as it is wide. The first
-estimate is about 107 x 171 um, and the outline is fixed at RTL freeze. The
-LEF abstract gives the exact size and pin positions. The north edge has no
+estimate was about 107 x 171 um, the floorplan run on the current netlist
+gives 114.8 x 183.6 um, and the outline is fixed at RTL freeze. The LEF
+abstract gives the exact size and pin positions. The north edge has no
 pins.
 
 .. list-table::
@@ -88,9 +89,11 @@ the package bumps, and we assume the following for the package:
 * A bump feeds the block through the M9 wires of its own net that lie
   under its pad.
 
-For the first estimate of the outline this gives twelve bumps, six of each
-net. The table lists them by their centres in um. The pads in the column at
-x = 100 are clipped to about 15 um by the east edge.
+For the first estimate of the outline and for the current one this gives
+twelve bumps, six of each net. The table lists them by their centres in
+um. At the first estimate the pads in the column at x = 100 were clipped
+to about 15 um by the east edge, and at the current outline they are
+whole.
 
 =======  ===========  ===========  ===========
 y \\ x   0            50           100
@@ -112,20 +115,20 @@ Reserved M7 tracks
 
 M7 is vertical on the kit's 64 nm track grid. Every third track, starting
 with the first, is reserved for the top, at ``x = 0.016 + 0.192 k`` um from
-the block's origin. At the first estimate of the outline that is about 550
-tracks. No shape of any net, power included, lies on a reserved track, and
-they are open in the LEF abstract. The top can run vertical buses across
-the block on them. The other M7 tracks, and M8 and M9, which carry the
-block's power mesh, are not available to the top.
+the block's origin. At the current outline that is 598 tracks. No shape of
+any net, power included, lies on a reserved track. The final DEF keeps
+route blockages on them, and they are open in the LEF abstract. The top can
+run vertical buses across the block on them. The other M7 tracks, and M8
+and M9, which carry the block's power mesh, are not available to the top.
 
 Clocks and resets
 =================
 
 ``clk`` and ``reg_clk`` are asynchronous to each other, at the periods
-given in the Kalemie-SCE specification, and in ``shift`` both come from the
-tester. Port budgets count from the mean clock arrival at the block's
-registers. The Liberty model gives the clock latency inside the block, and
-the top balances its tree to the ``clk`` pin with it.
+given in the Kalemie-SCE specification. In ``shift`` both come from the
+tester as one clock in phase. Port budgets count from the mean clock
+arrival at the block's registers. The Liberty model gives the clock latency
+inside the block, and the top balances its tree to the ``clk`` pin with it.
 
 ``rst_n`` and ``reg_rst_n`` are active low and may be driven asynchronously
 and independently. Each clock must run while its reset is low. The minimum

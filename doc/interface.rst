@@ -18,8 +18,11 @@ registers. Inputs are driven by a ``BUFx2_ASAP7_75t_R``, and outputs see a
 load of 5 fF. The requirements give an output budget only for results and
 an input budget only for payload and candidates. We apply 350 ps to all
 core-clock outputs and the larger input budget, 440 ps, to ``res_ready``.
-Scan ports are timed in ``shift`` only, against both clocks, and get 30% of
-the 10 ns shift period.
+Scan ports are timed in ``shift`` only. In ``shift``, ``clk`` and
+``reg_clk`` are timed as one 10 ns tester clock in phase, and every port
+gets 30% of that period. The reset pins, which ``test_mode`` passes
+straight to the logic, then get a 3.0 ns input delay against their own
+clock.
 
 =================  ===  =====  ===========  ======  ==============================
 Port               Dir  Width  Clock        Budget  Meaning
@@ -47,10 +50,11 @@ Port               Dir  Width  Clock        Budget  Meaning
 ``reg_wdata``      in   32     ``reg_clk``  2.0 ns  write data
 ``reg_ack``        out  1      ``reg_clk``  2.0 ns  access acknowledge
 ``reg_rdata``      out  32     ``reg_clk``  2.0 ns  read data
-``scan_en``        in   1      shift        3.0 ns  scan shift enable, 0 in
-                                                    ``func``
-``test_mode``      in   1      shift        3.0 ns  bypasses the reset
-                                                    synchronizers, 0 in ``func``
+``scan_en``        in   1      static               scan shift enable, 0 in
+                                                    ``func``, 1 in ``shift``
+``test_mode``      in   1      static               bypasses the reset
+                                                    synchronizers, 0 in
+                                                    ``func``, 1 in ``shift``
 ``scan_in``        in   8      shift        3.0 ns  scan chain inputs
 ``scan_out``       out  8      shift        3.0 ns  scan chain outputs
 =================  ===  =====  ===========  ======  ==============================
@@ -81,7 +85,12 @@ BIST. The block never back-pressures payload. The ring simply overwrites
 the oldest bytes. Bytes past TKEEP are ignored.
 
 ``cand_ready`` is low during core reset, during BIST, and while the
-32-entry candidate queue is full. ``res_valid`` is low during core reset.
+candidate queue holds 31 entries or more. ``res_valid`` is low during core
+reset.
+
+Both ready signals rise one cycle after the core reset ends. They fall one
+cycle after BIST starts to hold the engine, and a transfer in that cycle
+is processed normally.
 
 Candidate and result formats
 ============================
@@ -149,7 +158,11 @@ Parity counts only over the words that were read for the candidate:
   all content rows of the rule, four macro words each, if an
   alignment survived the checksum
 
-Payload words at or past ``ceil(L / 4)`` of a closed packet are never read.
+A candidate that passed the window check reads all of these words and
+rows, but the last group counts only as stated. A candidate that the
+checksum drops therefore reports a parity error only for its queue entry,
+its descriptor or its first five payload words. Payload words at or past
+``ceil(L / 4)`` of a closed packet are never read.
 
 Register port
 =============
@@ -164,26 +177,31 @@ The port is synchronous to ``reg_clk`` and uses a four-phase handshake:
 4. The block drops ``reg_ack``. The next request may start once
    ``reg_ack`` has been seen low.
 
-Registers of the register domain answer in a few ``reg_clk`` cycles.
-Core-domain registers take a round trip through the crossing and may wait
-much longer (the drain fence and rule accesses during BIST). The requester
-must not assume a fixed access time.
+Addresses 0x000 to 0x00F are answered in the register domain within a
+few ``reg_clk`` cycles. Every other address, mapped or not, takes a round
+trip through the crossing to the core and may wait much longer (the drain
+fence and rule accesses during BIST). The requester must not assume a
+fixed access time.
 
 Accesses to the core domain cross as a qualified crossing. The register
 side keeps address, direction and write data in registers for the whole
 access and passes a request level to the core through a two-flop
 synchronizer. The core performs the access, holds the read data and returns
 an acknowledge level through a two-flop synchronizer. Both levels return to
-zero before the next access. A new access starts only once the core reports
-the previous one finished, also after a register reset, so the held data is
-stable whenever the core samples it.
+zero before the next access. A third level, core idle, tells the register
+side through its own two-flop synchronizer that the core has finished.
+The register side starts a new access only while it sees core idle high.
+After a register reset the core may still be finishing an old access, and
+this rule keeps the held data stable whenever the core samples it, so no
+write is torn and no stale acknowledge is taken for a new access.
 
 Register map
 ============
 
 ``reg_addr`` is a word address. Unmapped addresses read as zero and ignore
-writes, and are acknowledged. Counters are 32 bits, wrap, and are cleared
-by a core reset. A result is counted when it is delivered.
+writes, and are acknowledged. Those outside 0x000 to 0x00F are answered by
+the core like its own registers. Counters are 32 bits, wrap, and are
+cleared by a core reset. A result is counted when it is delivered.
 
 ===========  ==================  ======  ======  ===========  ==============================
 Address      Name                Access  Domain  Reset        Contents
@@ -216,8 +234,9 @@ Register          Bits        Field
 ``STATUS``        0           BIST busy (waiting for the drain, or testing)
                   1           drain fence busy
                   2           candidate queue empty
-                  3           engine idle (queue, pipeline and result queue
-                              empty)
+                  3           engine idle: no candidate between acceptance
+                              and delivery, and no payload beat waiting to
+                              be written
 ``BIST_CONTROL``  0           start on a write of 1, reads 1 while busy
                   1           done, set when BIST ends
                   2           fail, set with done when any macro failed
@@ -238,9 +257,10 @@ Register          Bits        Field
 ================  ==========  ==================================================
 
 Unlisted bits read as zero. ``done``, ``fail`` and ``BIST_FAIL`` are
-cleared by the next start and by a core reset. Descriptor and content reads
-return the 32 data bits, and a write computes fresh parity (with injection,
-if enabled).
+cleared by the next start and by a core reset. ``BIST_FAIL`` shows the
+failing macros found so far while the test runs, and ``fail`` is set only
+together with ``done``. Descriptor and content reads return the 32 data
+bits, and a write computes fresh parity (with injection, if enabled).
 
 A rule occupies consecutive content rows from its first row, and rule byte
 ``j`` lies in row ``row + j / 16`` at row byte ``j mod 16``. The checksum
@@ -253,10 +273,12 @@ Resets
 ======
 
 Each reset is asynchronous at its pin and reaches its domain through four
-flops. The domain enters reset two cycles of its own clock after the pin
-falls and leaves it four or five cycles after the pin rises. Each clock
-must therefore run while its reset is low. The resets are independent and
-may overlap in any order.
+flops. A domain is in reset from the output of its synchronizer on, which
+follows the pin two cycles of its own clock after the pin falls and four
+or five cycles after it rises. In the first two cycles after the pin falls,
+``reg_ack`` and the core outputs can therefore still be high, and the
+logic behind them still works normally. Each clock must run while its
+reset is low. The resets are independent and may overlap in any order.
 
 =============  =============================  =================================
 Reset          Minimum low time               Clears
@@ -268,12 +290,11 @@ Reset          Minimum low time               Clears
 ``reg_rst_n``  8 ``reg_clk`` cycles (40 ns)   register port, ``SCRATCH``
 =============  =============================  =================================
 
-The 16 ``clk`` cycles cover the four synchronizer stages, one cycle of
-synchronous clear and about 11 cycles (two ``reg_clk`` periods) in which
-the register side sees the core's acknowledge drop. The 8 ``reg_clk``
-cycles cover the four stages, one cycle of clear and a round trip of about
-three cycles in which the core sees the request drop and drops its
-acknowledge. Neither reset touches the macro contents.
+Both minimum lengths cover the four synchronizer stages and the cycle of
+synchronous clear with margin, and they are the lengths at which the
+resets are tested. The register crossing does not depend on them, because
+a new core access waits for core idle after a reset of any length. Neither
+reset touches the macro contents.
 
 Core reset alone
 ----------------
@@ -286,9 +307,13 @@ and a result on the link is withdrawn. A BIST run is aborted, and the
 macros then hold partial test patterns and the rules must be reloaded.
 Otherwise the rules survive.
 
-``ID`` and ``SCRATCH`` are served during a core reset. An access to a
-core-domain register waits, unacknowledged, and is carried out once after
-the core leaves reset. Whether an unmapped address waits too is free.
+Addresses 0x000 to 0x00F are served during a core reset. Any other
+access, to an unmapped address too, waits unacknowledged and is carried out
+after the core leaves reset. An access that the core had already carried
+out when the reset came, but whose acknowledge had not yet reached the
+register side, may be carried out a second time. A repeated write stores
+the same value, a repeated fence is harmless, and a repeated BIST start
+runs BIST again after the aborted run.
 
 The first packet received after the core leaves reset is head-lost up to
 and including its TLAST beat. If the reset cut a packet, the upstream holds
@@ -302,8 +327,11 @@ Register reset alone
 registers, BIST and a fence already started go on unchanged. A read in
 progress is lost. A write in progress may already have been applied, and if
 the requester keeps ``reg_req`` high through the reset, it is carried out
-again afterwards. Repeating a write does no harm, because a BIST start
-while BIST is busy is ignored and a second fence only waits again.
+again afterwards. A repeated write stores the same value and a second
+fence only waits again. A repeated BIST start is ignored while BIST is
+busy, and otherwise runs BIST again. If the core is still finishing the
+old access when the register side leaves reset, the next core access waits
+for it.
 
 Both resets
 -----------
@@ -323,8 +351,10 @@ Rule memories
 -------------
 
 Register accesses to descriptors and content share the macro ports with the
-pipeline. Their order against candidate reads is free, and each access
-moves one 32-bit word. A candidate reads its descriptor once and uses
+pipeline. A register access takes its macro for one cycle, and pipeline
+reads of that macro wait for that cycle. Beyond that, the order of
+register accesses against candidate reads is free, and each access moves
+one 32-bit word. A candidate reads its descriptor once and uses
 either the whole old descriptor or the whole new one.
 
 Rules are replaced without stopping traffic, as follows:
@@ -344,14 +374,13 @@ Drain fence
 -----------
 
 A write to ``DRAIN_FENCE`` is acknowledged once every candidate that read
-its descriptor before the write reached the core has delivered its result
-(``res_valid`` and ``res_ready`` high). That includes candidates that are
-still waiting in the filter for their window. A candidate that reads its
-descriptor in the cycle the fence arrives may be counted either way. New
-candidates are not stalled. The acknowledge waits as long as the result
-link is stalled or a covered candidate waits for its window. A fence
-pending during a core reset is acknowledged soon after the core leaves
-reset, because the candidates it covered are gone.
+its descriptor up to and including the cycle in which the fence request
+reaches the core has delivered its result (``res_valid`` and ``res_ready``
+high). That includes candidates that are still waiting in the filter for
+their window. New candidates are not stalled. The acknowledge waits as long
+as the result link is stalled or a covered candidate waits for its window.
+A fence pending during a core reset is acknowledged soon after the core
+leaves reset, because the candidates it covered are gone.
 
 Candidates and their windows
 ----------------------------
@@ -364,11 +393,13 @@ wait. A candidate accepted before its packet's first beat may find no
 packet or an older packet, and its result is not defined.
 
 A late candidate can lose its window in three ways. Its packet may have
-been pushed out of the 64-entry packet table by newer packets, expired a
-lap after its end, or had its bytes overwritten by the ring while the
-candidate waited behind a stalled result link. Payload is never held back,
-so 1,000 cycles of ``res_ready`` low at line rate overwrite more than the
-whole ring. The outcome is bounded as follows:
+been pushed out of the 64-entry packet table by newer packets, expired one
+to two laps after its end, or had its bytes overwritten by the ring while
+the candidate waited behind a stalled result link. Payload is never held
+back, so 1,000 cycles of ``res_ready`` low at line rate overwrite more than
+the whole ring. A candidate that waits more than seven ring laps of
+payload (7 x 2,048 words) reports ``ST_NOT_IN_BUFFER``, or a status that
+takes precedence over it, in any case. The outcome is bounded as follows:
 
 * A status other than ``ST_NOT_IN_BUFFER``, ``ST_INVALID_RULE`` and
   ``ST_PARITY_ERROR`` is always the one computed from the packet's
@@ -400,17 +431,17 @@ then drops ``s_axis_tready`` and ``cand_ready`` and treats the open packet,
 if any, as closed at its current length. Candidates already accepted
 finish, those waiting for the rest of that packet usually with
 ``ST_NOT_IN_BUFFER``, and each gets its result as ``res_ready`` allows.
-Once the queue, pipeline and result queue are empty, March C- runs on all
-14 macros. At the end the packet table is cleared, the write pointer keeps
-counting, the first packet received afterwards is head-lost, ready signals
-return and ``done`` is set. If the upstream was in the middle of a packet,
-the rest of it is that head-lost packet.
+Once the engine has been idle (``STATUS`` bit 3) for 8 cycles in a row,
+March C- runs on all 14 macros. At the end the packet table is cleared, the
+write pointer keeps counting, the first packet received afterwards is
+head-lost, ready signals return and ``done`` is set. If the upstream was in
+the middle of a packet, the rest of it is that head-lost packet.
 
 March C- leaves all words zero. A zero descriptor has length 0, and all
 candidates get ``ST_INVALID_RULE`` until the rules are reloaded.
 
-While BIST holds the macros, descriptor and content accesses wait
-unacknowledged and are carried out after the test. A rule write is
+From the start write until BIST ends, descriptor and content accesses
+wait unacknowledged and are carried out after the test. A rule write is
 therefore not lost to the zeroing. Other registers, the fence included, are
 served throughout. A start while BIST is busy is ignored, and a write of 0
 has no effect.

@@ -38,9 +38,17 @@ Setup is signed off at SS, 0.63 V and 100 C, and hold at both SS and FF.
 Both clocks carry 27 ps of setup and 8 ps of hold uncertainty in all modes.
 
 Two modes are timed. In ``func`` the pins ``scan_en`` and ``test_mode`` are
-held at 0. In ``shift`` both are held at 1 and both clock ports run at 10
-ns (100 MHz) from the tester. BIST is not a timed mode. It runs on ``clk``
-in ``func``.
+held at 0. In ``shift`` both are held at 1, and both clock ports carry the
+tester's 10 ns (100 MHz) clock in phase and are timed as one clock.
+BIST is not a timed mode. It runs on ``clk`` in ``func``.
+
+The clock trees are built from ``BUFx12_ASAP7_75t_SL`` buffers for a
+maximum skew of 20 ps, with the wires estimated as M5, where the tree is
+routed. The SRAM clock pins are taken off the clock nets before the tree is
+built, because left on them the macros get a subtree of their own that is
+poorly balanced against the flops. Afterwards each macro hangs on its own
+copy of the leaf buffer nearest its clock pin and is clocked at the
+latency of that buffer's flops.
 
 Each clock has an active-low reset, ``rst_n`` for the core and
 ``reg_rst_n`` for the register side. Both are asynchronous at the pin and
@@ -80,9 +88,9 @@ Unit              Job
                   first, then the compare gather, then the filter gather
 ``gather`` (two)  turns a word range into per-bank requests, collects the
                   words as their banks are granted and rotates them into order
-``comparator``    reads one content row a beat, compares at all four byte
-                  shifts, masks the last beat, checks parity and picks the
-                  lowest alignment that matched throughout
+``comparator``    reads one content row per 16 rule bytes, compares at all
+                  four byte shifts, masks the last beat, checks parity and
+                  picks the lowest alignment that matched throughout
 ``result``        keeps the in-order result queue and drives the result link
 ``regs``          register port, clock crossing, counters and error injection
 ``mbist``         March C- controller and per-macro comparators
@@ -96,11 +104,13 @@ start a multiple of four. A candidate for rule 7, a 32-byte rule, names
 word offset 20. The filter finds the packet and reads descriptor 7.
 Alignment 3 needs packet bytes 83 to 114, and the candidate waits until
 word 1,028 has been written. The filter gather then reads words 1,020 to
-1,024 from banks 4, 5, 6, 7 and 0, and the filter tests the 16 bytes at
-packet bytes 80, 81, 82 and 83 against the descriptor. If any alignment
-passes, the compare gather reads words 1,025 to 1,028 from banks 1, 2, 3
-and 4, and at 16 lanes the comparator finishes the rule in two beats. Bank
-4 is read twice, which is the most a 32-byte rule can cost one bank.
+1,024 from banks 4, 5, 6, 7 and 0, and the compare gather reads words
+1,025 to 1,028 from banks 1, 2, 3 and 4 right behind it, together with
+content rows 20 and 21. The filter tests the 16 bytes at packet bytes 80,
+81, 82 and 83 against the descriptor, and at 16 lanes the comparator
+finishes the rule in two beats. If no alignment passes, the words are
+still read and the result is "dropped by the checksum". Bank 4 is read
+twice, which is the most a 32-byte rule can cost one bank.
 
 Memories and word formats
 =========================
@@ -160,52 +170,69 @@ Packet table
 An entry is created on a packet's first beat (tag, start word, open) and
 closed on its TLAST beat, which adds the length in bytes. The table update
 and the ring write of a beat become visible to the filter in the same
-cycle. A lookup compares all 16 tag bits, and the newest match wins. When a
-65th packet starts, the oldest entry is dropped. A sweep expires closed
-entries whose end lies more than one lap behind the write pointer. An open
-packet does not expire, however long it grows.
+cycle. A lookup compares all 16 tag bits. An insert drops any older entry
+with the same tag one cycle later and hides it from lookups meanwhile. A
+lookup therefore hits at most one entry, the newest. When a 65th packet
+starts, the oldest entry is dropped. Closed entries age at every lap of the
+write pointer and expire at the second, which is one to two laps after
+their end. An open packet never expires, however long it grows.
 
-After a core reset, and after BIST, the first packet received is marked
-head-lost up to and including its TLAST beat, because its first beats may
-have been cut off.
+After a core reset, and after BIST, the first packet received is head-lost
+up to and including its TLAST beat, because its first beats may have been
+cut off. It is written to the ring but never entered in the table, so its
+candidates find no packet.
 
 Filter
 ------
 
 The filter serves the queue head in order, in these steps:
 
-1. Look up the packet. A missing or head-lost entry gives "window not in
-   the buffer".
-2. Read the descriptor. A length outside 16 to 64 bytes, or a rule that
-   runs past content row 255, gives "invalid rule".
-3. Hold the candidate until its packet has written all words up to
+1. Look up the packet and read the descriptor, both in the cycle the
+   candidate leaves the queue. A missing packet gives "window not in the
+   buffer". A length outside 16 to 64 bytes, or a rule that runs past
+   content row 255, gives "invalid rule".
+2. Hold the candidate until its packet has written all words up to
    ``off + floor((len + 2) / 4)``, which is the last word alignment 3
    needs, or until the packet closes. Candidates behind it wait. If the
    packet closed short and alignment 0 does not fit
    (``4*off + len > packet length``), the status is "window not in the
    buffer". Otherwise the candidate goes on, and alignments that do not
-   fit are removed after the checksums.
-4. Take a slot in the 16-entry result queue. From here on nothing waits on
-   ``res_ready``.
-5. Check the window. The oldest word (``start + off``) must be among the
-   last 1,920 words written, which is one lap less a 128-word margin.
-6. Gather five words (fewer if the packet ends), compute the checksum at
-   each alignment and keep the alignments that match the descriptor's
-   checksum and fit. If none is kept, the status is "dropped by the
-   checksum".
+   fit are removed after the checksums. A candidate whose status is
+   already known from step 1, or from a parity error in its queue entry
+   or descriptor, does not wait.
+3. Take a slot in the 16-entry result queue and check the window, both as
+   the candidate leaves the hold of step 2. From here on nothing waits on
+   ``res_ready``. The window is lost if its oldest word (``start + off``)
+   lies more than 1,920 words behind the write pointer, which is one lap
+   less a 128-word margin.
+4. Start the filter gather of five words (fewer if the packet ends) and
+   hand the candidate to the comparator, which starts the rest of its
+   reads at once.
+5. Compute the checksum at each alignment and keep the alignments that
+   match the descriptor's checksum and fit. If none is kept, the status is
+   "dropped by the checksum".
 
-Where several reasons apply, the status precedence of the interface
-specification decides. The hold in step 3 lets a candidate arrive with, or
-even before, the beats that hold its window.
+A candidate that ends in steps 1 to 3 has its status written straight into
+its result slot and never enters the comparator. Where several reasons
+apply, the status precedence of the interface specification decides. The
+hold in step 2 lets a candidate arrive with, or even before, the beats that
+hold its window.
 
-The 128-word margin in step 5 is 32 cycles of ingress at one beat a cycle.
+The 128-word margin in step 3 is 32 cycles of ingress at one beat a cycle.
 Without contention a 32-byte rule needs about 9 cycles from the check to
 its last compare grant, and the margin covers that several times over.
-Contention can stretch the gathers, though, and the check is therefore
-repeated when the last compare word is granted. A window whose oldest word
-has been overwritten by then also gives "window not in the buffer". Because
-the result slot is taken before the check, a stalled result link can only
-make a candidate wait in the queue, ahead of its check.
+Note that the age used for the check is one cycle old. The check can
+therefore be late by at most one beat (four words), which the margin also
+absorbs. Contention can stretch the gathers, and each gather checks again
+at its last grant. A window whose first word lies more than 2,048 words
+behind the write pointer by then also gives "window not in the buffer".
+
+Because the result slot is taken at the check, a stalled result link can
+only make a candidate wait ahead of its check. The age there is a 16-bit
+difference, which a long enough stall could wrap. The filter therefore
+counts the ring laps that each candidate waits after its lookup and
+reports its window lost after seven. By then the window of any legal
+packet has been overwritten, and before then the age cannot wrap.
 
 Checksum
 --------
@@ -221,20 +248,30 @@ with ``A' = A - b[0] + b[16]`` and ``B' = B - 16 * b[0] + A'`` (modulo
 Compare
 -------
 
-Beat 0 of the compare is the filter window itself, five words with their
-parity, and no bank is read twice for the same bytes. A later beat needs
-bytes at four alignments, which lie in five words. The gather keeps the
-last word of the previous beat and reads four new ones.
+The compare works in chunks of 16 rule bytes. Chunk 0 is the filter
+window itself, five words with their parity, and no bank is read twice for
+the same bytes. A later chunk needs bytes at four alignments, which lie in
+five words. The compare gather keeps the last word of the previous chunk
+and reads four new ones, and each chunk reads one content row. The
+comparator issues all of these reads as soon as the candidate has passed
+the window check, ahead of its checksums. A candidate that the checksum
+drops has read its words too.
 
 The comparator has ``4 x COMPARE_LANES`` byte comparators at fixed shifts
-of 0 to 3 bytes and compares all alignments that passed the checksum in the
-same beats. A rule takes ``ceil(length / COMPARE_LANES)`` beats however
-many alignments survive, and the last beat is masked by length. The lowest
-alignment that matched in all beats is reported. Candidates dropped earlier
-still pass the comparator stage as empty slots, which keeps the order
-without a reorder buffer. A match cannot use bytes past TLAST, because
-steps 3 and 6 of the filter hold each alignment to
+of 0 to 3 bytes and compares all four alignments in the same beats. At 16
+lanes a chunk takes one beat. At 8 lanes it takes two, and the second is
+skipped when the rule ends in the first. A rule therefore takes
+``ceil(length / COMPARE_LANES)`` beats however many alignments survive,
+and the last beat is masked by length. At the end the checksum pass mask
+is joined in, and the lowest alignment that passed and matched in all
+beats is reported. A match cannot use bytes past TLAST, because steps 2
+and 5 of the filter hold each alignment to
 ``4*off + a + len <= packet length``.
+
+The comparator writes its status into the candidate's result slot, and
+slots leave in the order in which they were taken. Candidates that ended
+at the filter are already in their slots. The order is kept without a
+reorder buffer and without passing them through the comparator.
 
 Bank arbiter
 ------------
@@ -274,8 +311,15 @@ The average is not the bound. Nine consecutive words touch their first bank
 twice (words ``off`` and ``off + 8``). If all windows start in the same
 bank, that bank serves two reads in four cycles on top of its writes and is
 85% busy. The remaining 15%, with the 32 queue entries, absorbs bursts.
-This depends on reusing the filter words as beat 0. Reading them again
-would put a bank at three reads per candidate, over 100%.
+This depends on reusing the filter words as chunk 0. Reading them again
+would put a bank at three reads per candidate, over 100%. The table counts
+all nine words for every candidate, because candidates that the checksum
+drops read them too.
+
+Two reads per bank hold for every window of up to 16 words, which covers
+rules of up to 61 bytes. A rule of 62 to 64 bytes needs 17 words at
+alignment 3, and one bank is then read three times. Eight banks cannot
+avoid this, and the throughput target is stated for 32-byte rules.
 
 At 16 lanes a 32-byte rule takes two compare beats. At 8 lanes it takes
 four, which at one candidate in four cycles would fill the comparator with
@@ -330,27 +374,30 @@ total                                      about 9,500 um²
 At 52% that needs about 18,300 um² of core. With the height 1.6 times the
 width, the width is the square root of 18,300 / 1.6, about 107 um, and the
 height about 171 um. These are estimates. The outline is fixed at RTL
-freeze, once synthesis has counted the cells, and not before.
+freeze, once synthesis has counted the cells, and not before. On the
+current netlist the floorplan run counts 5,332 um² of cells and 4,978 um²
+of macros and gives a die of 114.8 x 183.6 um at 52.05%.
 
 Macros sit in a north strip and a south strip, with the logic in the band
 between them, and data flows west to east through the band. A
 ``fakeram7_256x34`` is 42 um tall, and the two strips take 84 um of the
-height, leaving a band of about 87 um less the halos.
+height. At the first estimate that leaves a band of about 87 um less the
+halos, and at the current outline about 95 um.
 
 =====  =======================================================================
 Strip  Macros, west to east
 =====  =======================================================================
 north  ``u_payload_bank[0..3]``, ``u_rule_desc``, ``u_rule_content[0..1]``
-south  ``u_payload_bank[4..7]``, ``u_cand_queue``, a gap for the register and
+south  ``u_cand_queue``, ``u_payload_bank[4..7]``, a gap for the register and
        scan pins, ``u_rule_content[2..3]``
 =====  =======================================================================
 
 The payload banks take the west halves of both strips. The arbiter and both
 aligners sit mid-band between them, where the 34-bit read buses converge.
 The content macros take the east ends beside the comparator, which keeps
-the 136-bit content bus short. The queue sits near the candidate pins.
-Macro pins are on one vertical edge, and neighbours are mirrored in pairs
-to face a common pin channel.
+the 136-bit content bus short. The queue sits at the west end of the south
+strip, near the candidate pins. Macro pins are on one vertical edge, and
+neighbours are mirrored in pairs to face a common pin channel.
 
 =====  ========================================================  =====
 Edge   Pins                                                      Count
@@ -362,7 +409,7 @@ north  none
 =====  ========================================================  =====
 
 At a pitch of 0.288 um (six M4 tracks) the 231 west pins take about 67 um
-of the 87 um band. The order of the pins is given in the integration notes.
+of the band. The order of the pins is given in the integration notes.
 
 Power grid and routing
 ======================
@@ -375,11 +422,13 @@ and the router read one list of them. The tracks carry route blockages, an
 M7 power strap is a minimum-width wire on an unreserved track, and V6 and
 V7 vias land only on such straps. All three rules are needed. A wider M7
 strap, with its spacing, covers five tracks and always hits a reserved one,
-and route blockages stop only the signal router.
+and route blockages stop only the signal router. The blockages stay in the
+final DEF, and the LEF abstract leaves the tracks open.
 
-The grid has M1 rails, M2 and M3 where the kit needs them, M5 and M6 straps
-sized for IR, and an M8 and M9 mesh. Macro power pins are on M4 and are
-strapped over each macro.
+The grid has M1 and M2 rails, M5 and M6 straps sized for IR, minimum-width
+M7 straps and an M8 and M9 mesh. The M7 straps come in VDD and VSS pairs
+on the two free tracks after a reserved one, every 84 tracks. Macro power
+pins are on M4 and are strapped over each macro.
 
 The package bumps are the only feed points. They alternate between VDD and
 VSS on a 50 um array, and bumps of one net are 70.7 um apart. We take each
@@ -388,7 +437,13 @@ of its net under the pad, as stated for the package in the integration
 notes. M9 runs vertically, and the narrowest pads are the 8 um wide halves
 on the west edge. The VDD straps and the VSS straps must therefore each
 repeat at 8 um or less, interleaved, with one of each within the first 8
-um, and then each pad covers wires of its net.
+um, and then each pad covers wires of its net. As built, the M8 and M9
+straps are 0.48 um wide and each net repeats every 1.08 um. A full pad
+covers about 15 straps of its own net.
+
+The block's VDD and VSS pins are exactly the M9 shapes under the bump
+pads. The sign-off IR check therefore feeds each net from the pads and
+from nowhere else.
 
 IR drop
 =======
@@ -408,9 +463,10 @@ workload run gives the activity for the power and IR checks between
 that run and is not estimated here.
 
 The north strip carries 10.5 mW of macros. At the first estimate of the
-outline only one VDD bump, at (50, 150), lies under it. An IR run on the
-database right after the grid is built, with the macro figures and an
-estimated cell power, is therefore a gate for the floorplan. If one bump
+outline and at the current one, only one VDD bump, at (50, 150), lies
+under it. An IR run on the database right after the grid is built, with
+the macro figures and an estimated cell power, is therefore a gate for the
+floorplan. If one bump
 has to carry a whole strip, the macros are moved before placement.
 
 Test
@@ -425,8 +481,8 @@ are stitched by location after the first global placement. In the RTL
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate``
 wrapper, with the test enable on ``scan_en``. The pipeline gates register
-groups with a common enable, such as the packet table entries, the result
-queue entries and the counters.
+groups with a common enable, such as the packet table entries and the
+result queue entries. The counters are plain enabled flops.
 
 One BIST controller on ``clk`` runs March C- on all 14 macros in parallel.
 Software starts and reads it through the register port. BIST is entered
@@ -449,9 +505,12 @@ beats for a 64-byte rule      4                   8
 sustained 32-byte candidates  one in four cycles  one in five cycles
 ============================  ==================  ==================
 
-Compare lanes move the size more than anything else. Synthesis counts cells
-at 16 first, and the parameter is set to the value that comes nearest the
-planned 50,000 cells.
+At 8 lanes a chunk still reads one content row, and its two beats share
+it. The requirements expected the lanes to move the size most, but trial
+synthesis counted 32,900 cells at 16 lanes and 33,200 at 8. Here they
+barely move it. We keep 16. It comes nearest the planned 50,000 cells, and
+at 8 lanes the block would miss the target of 250 candidates per 1,000
+cycles.
 
 Limits checked by the project
 =============================
