@@ -24,7 +24,17 @@ module reset_sync (
     delay <= {delay[0], capture[1]};
   end
 
-  // scan bypass
-  assign rst_sync_n = test_mode ? rst_pin_n : delay[1];
+  // Scan bypass. The pin passes through a kept AND cell, so in func the raw
+  // reset stops at a gate held by test_mode. As a plain mux, synthesis added a
+  // consensus term that let the pin reach every control flop structurally.
+  logic pin_in_test;
+
+  AND2x2_ASAP7_75t_R u_bypass_gate (
+    .A(test_mode),
+    .B(rst_pin_n),
+    .Y(pin_in_test)
+  );
+
+  assign rst_sync_n = pin_in_test | (!test_mode & delay[1]);
 
 endmodule
