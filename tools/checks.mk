@@ -43,6 +43,6 @@ check-reset:
 	@mkdir -p $(RESET_DIR)
 	@timeout $(CHECK_TIMEOUT) $(POPPY) sim --cache $(RESET_DIR)/cache --threads $(TOOL_THREADS) --seed 1 --top xcheck_tb \
 		--two-state=random:1 --two-state-module fakeram7_256x34 --two-state-module fakeregfile_32x46 \
-		$(RESET_RTL) tb/models/ICGx1_ASAP7_75t_R.v $(CHECK_MACRO_MODELS) tests/xcheck/xcheck_tb.sv \
+		$(RESET_RTL) tb/models/ICGx1_ASAP7_75t_R.v tb/models/AND2x2_ASAP7_75t_R.v $(CHECK_MACRO_MODELS) tests/xcheck/xcheck_tb.sv \
 		> $(RESET_DIR)/xcheck.log 2>&1; \
 	$(call sim_verdict,$(RESET_DIR)/xcheck.log,four-state reset)

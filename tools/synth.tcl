@@ -42,6 +42,9 @@ set_clock_latency 0 [get_clocks {clk reg_clk}]
 # Instantiated clock gates stay, also those whose enable is constant
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# The reset bypass gate stays, so that the raw reset stops at it in func
+set_dont_touch [get_cells -hierarchical *u_bypass_gate]
+
 # Paths get 5% more late derate than the SDC gives layout: the margin that
 # layout and repair eat, for about 1% of area
 set_layout_estimate -figures {derate 0.05}
