@@ -1,4 +1,4 @@
-// Reference model of Kalemie-SCE: packets, rules, expected results and the register map
+// Reference model of Kalemie-SCE
 package sce_model_pkg;
 
   import kalemie_pkg::*;
@@ -12,12 +12,12 @@ package sce_model_pkg;
 
   // Where the block may or may not have seen an overwrite, the model allows both outcomes. A window
   // at least GUARD_WORDS from being overwritten when its result appears must give the true result.
-  localparam longint GUARD_WORDS = 512;
+  localparam longint GUARD_WORDS = 128;
   localparam longint SLACK_WORDS = 16;
   localparam longint EVICT_SLACK = 2;
   localparam int SLOT_SLACK = 2;
 
-  // outcome sets: bit 0..3 match at that alignment, bit 3+s for status s
+  // outcome sets, bit a for a match at alignment a and bit 3+s for status s
   localparam int OUTCOMES = 9;
   localparam int ALL_OUTCOMES = (1 << OUTCOMES) - 1;
 
@@ -56,7 +56,7 @@ package sce_model_pkg;
     return text;
   endfunction
 
-  // rolling checksum of 16 bytes, byte i in bits [8i+7:8i]
+  // rolling checksum of 16 bytes
   function automatic bit [15:0] checksum_of(bit [127:0] window);
     bit [7:0] sum_a = 0;
     bit [7:0] sum_b = 0;
@@ -94,7 +94,7 @@ package sce_model_pkg;
     return length < RULE_MIN_BYTES || length > RULE_MAX_BYTES || row + (length + 15) / 16 > CONTENT_ROWS;
   endfunction
 
-  // counter index of each register, 3 + status for the result counters
+  // counter indices
   localparam int CNT_PACKETS = 0;
   localparam int CNT_CANDIDATES = 1;
   localparam int CNT_RESULTS = 2;
@@ -130,13 +130,9 @@ package sce_model_pkg;
     function bit chance(int percent);
       return below(100) < percent;
     endfunction
-
-    function bit [127:0] wide();
-      return {next(), next(), next(), next()};
-    endfunction
   endclass
 
-  // one version of a rule as a candidate may read it
+  // one version of a rule
   class sce_rule_view;
     bit [31:0] desc;
     bit desc_bad;
@@ -148,7 +144,7 @@ package sce_model_pkg;
     endfunction
   endclass
 
-  // descriptors and content as software wrote them
+  // rules as software wrote them
   class sce_rule_table;
     bit [31:0] desc[256];
     bit desc_bad[256];
@@ -214,7 +210,7 @@ package sce_model_pkg;
     endfunction
   endclass
 
-  // a packet as the testbench sends it and as the block has received it
+  // packet as sent and received
   class sce_packet;
     int serial;
     bit [15:0] tag;
@@ -282,7 +278,7 @@ package sce_model_pkg;
       return value;
     endfunction
 
-    // worst parity over words [first, last]
+    // worst parity over a word range
     function byte_t parity_over(int first, int last);
       byte_t state = PARITY_GOOD;
       for (int w = first; w <= last; w++) begin
@@ -297,7 +293,7 @@ package sce_model_pkg;
     endfunction
   endclass
 
-  // one accepted candidate with everything needed to judge its result
+  // accepted candidate
   class sce_candidate;
     int serial;
     bit [15:0] tag;
@@ -310,13 +306,13 @@ package sce_model_pkg;
 
     int epoch;
     longint accept_cycle;
-    longint wp_accept;
-    longint wp_early;
+    longint words_at_accept;
+    longint words_at_check;
     longint packets_accept;
 
     bit presented;
     longint present_cycle;
-    longint wp_present;
+    longint words_at_present;
     longint packets_present;
 
     function new();
@@ -331,7 +327,7 @@ package sce_model_pkg;
     endfunction
   endclass
 
-  // packet store, rule table and the in-order scoreboard of expected results
+  // packets, rules and scoreboard
   class sce_model;
     sce_rule_table rules;
     sce_candidate expected[$];
@@ -344,13 +340,13 @@ package sce_model_pkg;
     sce_packet open_packet;
     int next_serial;
 
-    // descriptor write on its way through the register crossing
+    // descriptor write in flight
     bit desc_write_pending;
     int desc_write_rule;
     bit [31:0] desc_write_value;
     bit desc_write_bad;
 
-    // results seen since the start of the run
+    // results of the run
     int checked;
     int errors;
     int status_count[8];
@@ -426,7 +422,7 @@ package sce_model_pkg;
       end
     endfunction
 
-    // the packet table is gone and the next packet is head-lost
+    // table gone, next packet head-lost
     function void new_epoch();
       epoch++;
       head_lost_pending = 1;
@@ -434,7 +430,7 @@ package sce_model_pkg;
       open_packet = null;
     endfunction
 
-    // BIST takes the open packet as closed at its current length
+    // open packet closed by BIST
     function void close_open_packet();
       if (open_packet == null)
         return;
@@ -444,7 +440,7 @@ package sce_model_pkg;
       end
     endfunction
 
-    // every result still owed is lost in a core reset
+    // results lost in a core reset
     function int drop_expected(bit in_reset);
       int count = expected.size();
       foreach (expected[k])
@@ -471,8 +467,8 @@ package sce_model_pkg;
         candidate.started_at_accept = packet.started;
       candidate.epoch = epoch;
       candidate.accept_cycle = cycle;
-      candidate.wp_accept = words_written;
-      candidate.wp_early = words_written;
+      candidate.words_at_accept = words_written;
+      candidate.words_at_check = words_written;
       candidate.packets_accept = packet_starts;
       candidate.views.push_back(rules.view(rule));
       if (desc_write_pending && desc_write_rule == rule)
@@ -482,7 +478,7 @@ package sce_model_pkg;
       return candidate;
     endfunction
 
-    // rule updates: a candidate in flight may read the old or the new descriptor
+    // A candidate in flight may read the old or the new descriptor.
     function void desc_write_requested(int rule, bit [31:0] value, bit bad);
       desc_write_pending = 1;
       desc_write_rule = rule;
@@ -512,12 +508,12 @@ package sce_model_pkg;
         return;
       expected[0].presented = 1;
       expected[0].present_cycle = cycle;
-      expected[0].wp_present = words_written;
+      expected[0].words_at_present = words_written;
       expected[0].packets_present = packet_starts;
       last_latency = latency(expected[0]);
     endfunction
 
-    // cycles from the later of acceptance and the beat holding the window's last word
+    // latency from acceptance or window beat
     function int latency(sce_candidate candidate);
       sce_packet packet = candidate.packet;
       longint start = candidate.accept_cycle;
@@ -537,7 +533,7 @@ package sce_model_pkg;
       return int'(candidate.present_cycle - start);
     endfunction
 
-    // outcome of one rule version, packet state and parity case
+    // one rule version, packet state and parity case
     function int judge(sce_candidate candidate, sce_rule_view view, bit found, bit window_ok, bit late_check,
                        bit queue_bad);
       sce_packet packet = candidate.packet;
@@ -571,7 +567,7 @@ package sce_model_pkg;
       filter_parity = packet.parity_over(offset, filter_last);
       compare_parity = packet.parity_over(offset, last_word);
 
-      // NOT_IN_BUFFER from the overwrite check, possibly the one made during the compare
+      // overwrite check, also the one during the compare
       if (!window_ok) begin
         mask = outcome_bit(ST_NOT_IN_BUFFER, 0);
         if (late_check && (compare_parity != PARITY_GOOD || view.content_bad))
@@ -579,7 +575,7 @@ package sce_model_pkg;
         return mask;
       end
 
-      // an open packet must have every word of the window before any result
+      // window must be complete
       if (!packet.closed && packet.data.size() < 4 * (last_word + 1))
         return 0;
 
@@ -589,10 +585,11 @@ package sce_model_pkg;
         any_pass |= pass[a];
       end
 
+      // a dropped candidate reads only its five filter words
       if (!any_pass) begin
         if (filter_parity != PARITY_BAD)
           mask |= outcome_bit(ST_CHECKSUM_DROP, 0);
-        if (filter_parity != PARITY_GOOD || view.content_bad)
+        if (filter_parity != PARITY_GOOD)
           mask |= outcome_bit(ST_PARITY_ERROR, 0);
         return mask;
       end
@@ -615,7 +612,7 @@ package sce_model_pkg;
       return true_outcome;
     endfunction
 
-    // every outcome that the specification allows for this candidate
+    // all outcomes allowed
     function int allowed(sce_candidate candidate);
       sce_packet packet = candidate.packet;
       bit found_options[2];
@@ -650,9 +647,9 @@ package sce_model_pkg;
       // ring overwrite
       if (packet != null) begin
         longint oldest = packet.start_word + candidate.offset;
-        if (candidate.wp_early >= oldest + RING_WORDS + 1 + SLACK_WORDS) begin
+        if (candidate.words_at_check >= oldest + RING_WORDS + 1 + SLACK_WORDS) begin
           window_options[0] = 1;
-        end else if (candidate.wp_present + GUARD_WORDS <= oldest + RING_WORDS) begin
+        end else if (candidate.words_at_present + GUARD_WORDS <= oldest + RING_WORDS) begin
           window_options[1] = 1;
         end else begin
           window_options[0] = 1;
@@ -675,7 +672,7 @@ package sce_model_pkg;
       return mask;
     endfunction
 
-    // classification of the overwrite case, for the run summary
+    // overwrite case for the summary
     function int window_case(sce_candidate candidate);
       longint oldest;
       if (candidate.packet == null)
@@ -683,14 +680,14 @@ package sce_model_pkg;
       if (!candidate.packet.started)
         return 0;
       oldest = candidate.packet.start_word + candidate.offset;
-      if (candidate.wp_early >= oldest + RING_WORDS + 1 + SLACK_WORDS)
+      if (candidate.words_at_check >= oldest + RING_WORDS + 1 + SLACK_WORDS)
         return 2;
-      if (candidate.wp_present + GUARD_WORDS > oldest + RING_WORDS)
+      if (candidate.words_at_present + GUARD_WORDS > oldest + RING_WORDS)
         return 1;
       return 0;
     endfunction
 
-    // One result left the block: check it against the oldest candidate still owed.
+    // check one delivered result
     function string delivered(bit [31:0] result, longint cycle);
       sce_candidate candidate;
       bit [2:0] status = result[26:24];
@@ -711,8 +708,8 @@ package sce_model_pkg;
         candidate.packet.outstanding--;
 
       // A later candidate cannot take a result slot before this one has left.
-      if (expected.size() >= slot_bound && expected[slot_bound - 1].wp_early < words_written)
-        expected[slot_bound - 1].wp_early = words_written;
+      if (expected.size() >= slot_bound && expected[slot_bound - 1].words_at_check < words_written)
+        expected[slot_bound - 1].words_at_check = words_written;
 
       checked++;
       events[CNT_RESULTS]++;

@@ -1,4 +1,4 @@
-// Stimulus for the Kalemie-SCE testbench: rules, packets with planted signatures, candidate plans
+// Stimulus for the Kalemie-SCE testbench
 package sce_stimulus_pkg;
 
   import kalemie_pkg::*;
@@ -31,7 +31,7 @@ package sce_stimulus_pkg;
     byte_t bytes[64];
     bit [31:0] desc;
 
-    // a copy of the rule in the payload passes the checksum
+    // planted copies pass the checksum
     function bit plantable();
       return kind != KIND_INVALID;
     endfunction
@@ -50,7 +50,7 @@ package sce_stimulus_pkg;
     longint not_before;
   endclass
 
-  class sce_cand_stim;
+  class sce_planned_candidate;
     sce_packet packet;
     bit [15:0] tag;
     bit [7:0] rule;
@@ -60,7 +60,7 @@ package sce_stimulus_pkg;
     bit [26:0] reserved;
   endclass
 
-  // a planted or random position that candidates can be aimed at later
+  // position for a later candidate
   class sce_target;
     sce_packet packet;
     int rule;
@@ -68,7 +68,7 @@ package sce_stimulus_pkg;
     longint ready;
   endclass
 
-  // weights and shapes of random traffic
+  // random traffic shape
   class sce_mix;
     int min_length = 64;
     int max_length = 1518;
@@ -79,7 +79,6 @@ package sce_stimulus_pkg;
     int candidates_per_kbyte = 13;
     int lead = 10;
     int lag = 40;
-    bit tag_pool = 0;
     bit reserved_bits = 0;
 
     function new();
@@ -100,7 +99,7 @@ package sce_stimulus_pkg;
 
     sce_beat beats[$];
     sce_beat beats_planned[$];
-    sce_cand_stim cands[$];
+    sce_planned_candidate cands[$];
     sce_target pool[$];
 
     sce_packet owner[int];
@@ -139,7 +138,7 @@ package sce_stimulus_pkg;
       end
     endfunction
 
-    // A rule takes its bytes from the content image at its row; rows can be shared between rules.
+    // Rules take their bytes from the content image, and rows may be shared between rules.
     function sce_rule_spec define_rule(int id, int row, int length, int kind);
       sce_rule_spec spec = new();
       bit [127:0] head = 0;
@@ -198,7 +197,7 @@ package sce_stimulus_pkg;
       return null;
     endfunction
 
-    // tags: a tag is given to a new packet only once every candidate of its last packet has its result
+    // A tag goes to a new packet only once every candidate of its last packet has its result.
 
     function bit tag_free(int tag);
       if (phantom.exists(tag))
@@ -223,7 +222,7 @@ package sce_stimulus_pkg;
       return 16'(tag);
     endfunction
 
-    // a tag that no packet of this run has carried, kept away from packets for good
+    // tag never carried by a packet
     function bit [15:0] phantom_tag();
       int tag;
       do
@@ -309,7 +308,7 @@ package sce_stimulus_pkg;
       item.last = beat == packet.beats() - 1;
       item.data = packet.beat_data(beat);
       item.keep = 16'((32'd1 << bytes) - 1);
-      // null lanes carry junk, which the block must not store
+      // junk in null lanes
       for (int k = bytes; k < 16; k++)
         item.data[8*k +: 8] = byte_t'(rng.next());
       item.not_before = cycle;
@@ -326,7 +325,7 @@ package sce_stimulus_pkg;
 
     // candidate plans
 
-    // the beat that holds the last word a candidate can need
+    // beat with the window's last word
     function int window_beat(sce_packet packet, int length, int offset);
       int last_word = offset + (length + 2) / 4;
       int beat = last_word / 4;
@@ -341,7 +340,7 @@ package sce_stimulus_pkg;
 
     function void add_candidate(sce_packet packet, bit [15:0] tag, int rule_id, int offset, longint not_before,
                                 int aim);
-      sce_cand_stim item = new();
+      sce_planned_candidate item = new();
       int position = cands.size();
       item.packet = packet;
       item.tag = tag;
@@ -361,7 +360,7 @@ package sce_stimulus_pkg;
       add_candidate(packet, packet.tag, rule_id, offset, not_before, AIM_MATCH);
     endfunction
 
-    // random traffic: one packet with its candidates planned around its window beats
+    // one random packet and its candidates
 
     function int pick_aim(sce_mix mix);
       int total = 0;
@@ -493,7 +492,7 @@ package sce_stimulus_pkg;
       return packet;
     endfunction
 
-    // pool traffic: plants every few words, candidates taken later by the caller
+    // packet with plants for the pool
 
     function sce_packet pool_packet(int length, int rule_length, int match_percent, int sled_percent);
       sce_packet packet = random_packet(length);
@@ -538,7 +537,7 @@ package sce_stimulus_pkg;
       return packet;
     endfunction
 
-    // a target that is ready by the given cycle and no older than the age limit
+    // ready target within the age limit
     function sce_target take_target(longint by_cycle, longint oldest, bit reuse);
       int eligible[$];
       sce_target found;

@@ -15,7 +15,7 @@ module tb_kalemie_sce;
   real drive_delay = 0.08889;
   real sample_delay = 0.35556;
 
-  // The register clock runs at an odd phase so that no register input ever changes on a core edge.
+  // The register clock runs at an odd phase so that no register input changes on a core edge.
   localparam real REG_PERIOD_NS = 5.0;
   localparam real REG_PHASE_NS = 1.3713579;
   localparam real REG_DRIVE_NS = 0.5;
@@ -102,7 +102,7 @@ module tb_kalemie_sce;
   sce_beat current_beat = null;
   bit beat_fire = 0;
   bit cand_presented = 0;
-  sce_cand_stim current_cand = null;
+  sce_planned_candidate current_cand = null;
   bit cand_fire = 0;
   bit res_fire = 0;
   logic [31:0] res_sampled = 0;
@@ -112,8 +112,6 @@ module tb_kalemie_sce;
   sce_candidate last_accepted = null;
   longint last_delivery_cycle = 0;
 
-  bit payload_enable = 1;
-  bit cand_enable = 1;
   byte_t payload_inject = PARITY_GOOD;
   byte_t queue_inject = PARITY_GOOD;
   logic [31:0] inject_value = 0;
@@ -142,8 +140,6 @@ module tb_kalemie_sce;
   bit bist_requested = 0;
   bit bist_closed = 0;
   bit bist_holding = 0;
-  longint bist_hold_cycle = 0;
-  longint bist_end_cycle = 0;
 
   // measurements
   longint measure_from = -1;
@@ -158,10 +154,7 @@ module tb_kalemie_sce;
   // register port
   bit reg_port_busy = 0;
   bit reg_checks = 0;
-  bit last_write_done = 0;
   longint last_ack_cycle = 0;
-  longint last_request_cycle = 0;
-  longint last_request_reg_cycle = 0;
 
   // failures
 
@@ -224,7 +217,7 @@ module tb_kalemie_sce;
     end
   end
 
-  // core cycle: commit the handshakes of the edge, drive, then sample for the next edge
+  // commit, drive, sample
 
   function automatic void commit();
     if (beat_fire) begin
@@ -238,9 +231,9 @@ module tb_kalemie_sce;
       model.beat(beat.packet, beat.index, beat.last, payload_inject, cycle);
     end
     if (cand_fire) begin
-      sce_cand_stim stim = current_cand;
+      sce_planned_candidate planned = current_cand;
       cand_presented = 0;
-      last_accepted = model.accept(stim.tag, stim.rule, stim.offset, stim.packet, queue_inject, cycle);
+      last_accepted = model.accept(planned.tag, planned.rule, planned.offset, planned.packet, queue_inject, cycle);
     end
     if (res_fire) begin
       string message = model.delivered(res_sampled, cycle);
@@ -258,7 +251,7 @@ module tb_kalemie_sce;
 
   function automatic void drive();
     // payload
-    if (!beat_presented && payload_enable && traffic.beats.size() > 0 && traffic.beats[0].not_before <= cycle) begin
+    if (!beat_presented && traffic.beats.size() > 0 && traffic.beats[0].not_before <= cycle) begin
       current_beat = traffic.beats.pop_front();
       beat_presented = 1;
     end
@@ -270,9 +263,9 @@ module tb_kalemie_sce;
       s_axis_tuser = current_beat.packet.tag;
     end
 
-    // candidates, never ahead of their packet's first beat
-    if (!cand_presented && cand_enable && traffic.cands.size() > 0) begin
-      sce_cand_stim head = traffic.cands[0];
+    // candidates, never before their packet
+    if (!cand_presented && traffic.cands.size() > 0) begin
+      sce_planned_candidate head = traffic.cands[0];
       bit packet_seen = 1;
       if (head.packet != null) begin
         packet_seen = head.packet.started;
@@ -323,12 +316,12 @@ module tb_kalemie_sce;
     if (res_valid === 1'b1 && $isunknown(res_data))
       report_error($sformatf("res_data unknown while res_valid: %h", res_data));
 
-    // nothing crosses a port of the core while it is in reset
+    // no transfers in core reset
     if (core_quiet && (s_axis_tready !== 1'b0 || cand_ready !== 1'b0 || res_valid !== 1'b0))
       report_error($sformatf("core in reset but s_axis_tready %b cand_ready %b res_valid %b", s_axis_tready,
                              cand_ready, res_valid));
 
-    // a result once offered stays until taken
+    // results held until taken
     if (previous_res_valid === 1'b1 && !previous_res_ready && rst_n === 1'b1 && cycle > rst_fall_cycle + 4 &&
         (res_valid !== 1'b1 || res_data !== previous_res_data))
       report_error($sformatf("result 0x%08h withdrawn or changed before res_ready (now valid %b data 0x%08h)",
@@ -340,7 +333,7 @@ module tb_kalemie_sce;
     if (res_valid === 1'b1)
       model.presented(cycle);
 
-    // BIST: ready signals drop, the engine drains, the macros are tested, the table is cleared
+    // BIST hold and release
     if (bist_requested && rst_n === 1'b1) begin
       if (!bist_closed && s_axis_tready === 1'b0) begin
         model.close_open_packet();
@@ -350,18 +343,16 @@ module tb_kalemie_sce;
         model.new_epoch();
         model.rules.erase();
         bist_holding = 1;
-        bist_hold_cycle = cycle;
       end else if (bist_holding && (s_axis_tready === 1'b1 || cand_ready === 1'b1)) begin
         bist_holding = 0;
         bist_closed = 0;
         bist_requested = 0;
-        bist_end_cycle = cycle;
       end
     end
     if (bist_holding && (beat_fire || cand_fire))
       report_error("a transfer was accepted while BIST held the block");
 
-    // the ring never back-pressures outside reset and BIST
+    // ring never back-pressures
     if (rst_n === 1'b1 && cycle >= rst_rise_cycle + 8 && !bist_requested && s_axis_tready !== 1'b1)
       report_error("s_axis_tready low outside reset and BIST");
 
@@ -396,7 +387,7 @@ module tb_kalemie_sce;
     end
   end
 
-  // register port: four-phase handshake on reg_clk
+  // register port
 
   initial begin : register_monitor
     logic previous_ack;
@@ -443,8 +434,6 @@ module tb_kalemie_sce;
     reg_write = write;
     reg_addr = address;
     reg_wdata = data;
-    last_request_cycle = cycle;
-    last_request_reg_cycle = reg_cycle;
 
     forever begin
       @(posedge reg_clk);
@@ -480,13 +469,13 @@ module tb_kalemie_sce;
       end
     end
     if (reg_abort) begin
-      // back in the first register cycle after the reset, like a requester reset with the block
+      // A requester reset with the block starts again in the first cycle after the reset.
       wait (reg_abort == 1'b0);
       reg_port_busy = 0;
       return;
     end
 
-    // junk on the idle bus catches late sampling
+    // junk on the idle bus
     @(posedge reg_clk);
     #(REG_DRIVE_NS);
     reg_write = ready_rng.chance(50);
@@ -516,7 +505,6 @@ module tb_kalemie_sce;
       scratch_value = data;
     if (address == A_DRAIN_FENCE && done)
       model.fence_acked();
-    last_write_done = done;
   endtask
 
   task automatic reg_read(logic [11:0] address, output logic [31:0] data);
@@ -565,7 +553,7 @@ module tb_kalemie_sce;
     queue_inject = PARITY_GOOD;
   endtask
 
-  // the requester sits in the register domain, so it drops its request with the reset
+  // The requester sits in the register domain and drops its request with the reset.
   task automatic register_reset(int cycles);
     @(posedge reg_clk);
     #(REG_DRIVE_NS);
@@ -683,7 +671,7 @@ module tb_kalemie_sce;
   // traffic shapes
 
   function automatic real spec_rate();
-    // 100 Gb/s of payload in bytes per core cycle, with a small margin for rounding
+    // 100 Gb/s in bytes per cycle, plus rounding
     return 100.0 * period_ns / 8.0 * 1.006;
   endfunction
 
@@ -708,7 +696,7 @@ module tb_kalemie_sce;
     end
   endtask
 
-  // one candidate every few cycles, each aimed at a window written shortly before
+  // one candidate per slot
   task automatic slot_candidates(longint start, longint stop, int every, bit reuse);
     for (longint slot = start; slot < stop; slot += every) begin
       sce_target target;
@@ -723,7 +711,7 @@ module tb_kalemie_sce;
     end
   endtask
 
-  // candidates as fast as the block takes them
+  // candidates as fast as taken
   task automatic stream_candidates(longint start, longint stop);
     wait_until_cycle(start);
     while (cycle < stop) begin
@@ -760,7 +748,7 @@ module tb_kalemie_sce;
       end
   endtask
 
-  // every written row, then every descriptor; rows and descriptors of the parity rules with injection
+  // rows, then descriptors
   task automatic load_rules();
     bit bad_row[256];
     foreach (bad_row[row])
@@ -815,7 +803,6 @@ module tb_kalemie_sce;
       @(posedge clk);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // runs
 
   task automatic test_workload();
@@ -862,7 +849,7 @@ module tb_kalemie_sce;
     if (measure_backpressure != 0)
       report_error($sformatf("%0d cycles of candidate back-pressure at the specified rate", measure_backpressure));
 
-    // saturated: a beat every cycle and candidates as fast as accepted, for the power window
+    // saturated phase for power
     traffic.rate = 16.0;
     peak_start = window_end + 300;
     peak_end = peak_start + PEAK_CYCLES;
@@ -892,7 +879,7 @@ module tb_kalemie_sce;
     return last_accepted.accept_cycle == packet.beat_cycle[beat];
   endfunction
 
-  // one 32-byte-rule candidate on an idle block, its window written first unless the beat is given
+  // idle latency of one candidate
   task automatic latency_case(string name, int rule_id, int alignment, int how, output int cycles);
     sce_packet packet = traffic.random_packet(256);
     sce_rule_spec spec = traffic.rule(rule_id);
@@ -903,7 +890,7 @@ module tb_kalemie_sce;
     else if (how != 2)
       traffic.plant(packet, spec, 4*offset + alignment, 0);
     if (how == 3) begin
-      // the beat with the window's last word and the candidate in the same cycle
+      // window beat and candidate together
       int beat = traffic.window_beat(packet, spec.length, offset);
       now = cycle + 4;
       for (int k = 0; k < packet.beats(); k++)
@@ -966,8 +953,9 @@ module tb_kalemie_sce;
       void'(traffic.define_rule(19, 54, 200, KIND_INVALID));
       traffic.fill_rows(254, 2);
       void'(traffic.define_rule(20, 254, 48, KIND_INVALID));
+      void'(traffic.define_rule(21, 56, 32, KIND_BAD_CONTENT));
     end else begin
-      // every length from 8 to 64 bytes, rows shared between rules
+      // lengths 8 to 64, shared rows
       traffic.fill_rows(0, 48);
       for (int length = 8; length <= 64; length++) begin
         int rows = (length + 15) / 16;
@@ -1013,7 +1001,7 @@ module tb_kalemie_sce;
         report_error($sformatf("the random run produced no match at alignment %0d", alignment));
   endtask
 
-  // payload whose bytes repeat those written one ring lap before, under fresh tags
+  // payload repeating the last lap
   function automatic sce_packet replay_packet();
     int index = traffic.beats_planned.size() - RING_WORDS / 4;
     sce_packet packet;
@@ -1076,7 +1064,7 @@ module tb_kalemie_sce;
     stall_phase(traffic.rng.range(1000, 2000), 1);
     drain(20000);
 
-    // candidates exactly one and two laps late, over payload that repeats the lap
+    // one and two laps late
     packet = traffic.random_packet(1024);
     spec = traffic.rule(7);
     traffic.plant(packet, spec, 64, 0);
@@ -1094,7 +1082,7 @@ module tb_kalemie_sce;
       report_error($sformatf("only %0d candidates had overwritten windows; the run does not test the overwrite check", model.must_nib));
   endtask
 
-  // rules test: safe rewrites
+  // safe rule rewrites
 
   bit row_busy[256];
 
@@ -1162,13 +1150,15 @@ module tb_kalemie_sce;
     check_read(A_DRAIN_FENCE, 32'h0, "DRAIN_FENCE");
     reg_write_word(A_ERROR_INJECT, 32'h0000_0B10);
     check_read(A_ERROR_INJECT, 32'h0000_0B10, "ERROR_INJECT");
+    reg_write_word(A_ERROR_INJECT, 32'hFFFF_FFFF);
+    check_read(A_ERROR_INJECT, 32'h0000_0F1F, "ERROR_INJECT with unlisted bits written");
     reg_write_word(A_ERROR_INJECT, 32'h0);
     check_read(A_ERROR_INJECT, 32'h0, "ERROR_INJECT");
     reg_write_word(A_DRAIN_FENCE, 32'h1);
     for (int k = 0; k < COUNTERS; k++)
       check_read(counter_address(k), 32'(model.events[k]), "counter before candidates");
 
-    // live rules on rows of their own, and rules with invalid descriptors
+    // live and invalid rules
     foreach (row_busy[row])
       row_busy[row] = 0;
     for (int id = 1; id <= 8; id++) begin
@@ -1195,13 +1185,13 @@ module tb_kalemie_sce;
     void'(traffic.define_rule(47, 255, 16, KIND_NORMAL));
     load_rules();
 
-    // read back what software wrote
+    // read back
     for (int k = 0; k < traffic.rules.size(); k += 3)
       check_read(desc_address(traffic.rules[k].id), traffic.rules[k].desc, "rule descriptor");
     for (int row = 252; row < 256; row++)
       check_read(content_address(row, row % 4), model.rules.content_word(row, row % 4), "rule content");
 
-    // invalid descriptors win over everything but parity
+    // invalid descriptors
     packet = traffic.random_packet(400);
     traffic.plant(packet, traffic.rule(45), 40, 0);
     traffic.plant(packet, traffic.rule(46), 120, 0);
@@ -1214,7 +1204,7 @@ module tb_kalemie_sce;
     traffic.add_candidate(null, traffic.phantom_tag(), 46, 3, 0, AIM_NO_PACKET);
     drain(2000);
 
-    // rewrites during traffic: new rows, descriptor in one write, fence, old rows free
+    // rewrites during traffic
     ready_mode = READY_RANDOM;
     ready_percent = 70;
     burst_per_mille = 3;
@@ -1234,7 +1224,7 @@ module tb_kalemie_sce;
     join
     drain(20000);
 
-    // a fence while a candidate waits for its window: no acknowledge before that result
+    // fence over a waiting candidate
     packet = traffic.random_packet(512);
     traffic.plant(packet, traffic.rule(1), 400, 0);
     for (int k = 0; k < packet.beats(); k++)
@@ -1280,7 +1270,7 @@ module tb_kalemie_sce;
     load_rules();
     traffic.rate = 16.0;
 
-    // payload: a clean packet, a packet written with injection, then one with a bad stretch
+    // payload parity
     packet = traffic.random_packet(512);
     traffic.plant(packet, traffic.rule(1), 40, 0);
     traffic.plant(packet, traffic.rule(2), 201, 0);
@@ -1319,7 +1309,7 @@ module tb_kalemie_sce;
     traffic.aim_at(packet, 3, 60, 0);
     drain(1000);
 
-    // descriptor
+    // descriptor parity
     set_inject(32'h2);
     reg_write_word(desc_address(4), traffic.rule(4).desc);
     set_inject(32'h0);
@@ -1336,7 +1326,7 @@ module tb_kalemie_sce;
     traffic.aim_at(packet, 4, 16, 0);
     drain(1000);
 
-    // content
+    // content parity
     set_inject(32'h4);
     write_rows(12, 2);
     set_inject(32'h0);
@@ -1354,7 +1344,7 @@ module tb_kalemie_sce;
     traffic.aim_at(packet, 5, 8, 0);
     drain(1000);
 
-    // queue, one entry at a time through the bypass, then a queue filled behind a result stall
+    // queue parity, bypass and full
     set_inject(32'h8);
     for (int k = 0; k < 4; k++) begin
       traffic.aim_at(packet, k == 3 ? 6 : 5, 8, 0);
@@ -1390,7 +1380,7 @@ module tb_kalemie_sce;
     load_rules();
     traffic.rate = spec_rate();
 
-    // mid-traffic with candidates queued behind a result stall
+    // BIST in mid-traffic
     ready_mode = READY_RANDOM;
     ready_percent = 60;
     fork
@@ -1407,7 +1397,7 @@ module tb_kalemie_sce;
           report_error($sformatf("STATUS 0x%08h right after a BIST start, busy bit clear", value));
       end
     join
-    // the content write waits until BIST gives the macros back
+    // pending content write
     do
       reg_read(A_STATUS, value);
     while (value[0] === 1'b1 && value[3] !== 1'b1);
@@ -1418,7 +1408,7 @@ module tb_kalemie_sce;
     drain(20000);
     load_rules();
 
-    // a packet half received and a candidate waiting for its window
+    // BIST in a half packet
     packet = traffic.random_packet(1024);
     traffic.plant(packet, traffic.rule(5), 600, 0);
     traffic.plant(packet, traffic.rule(5), 40, 0);
@@ -1437,7 +1427,7 @@ module tb_kalemie_sce;
     traffic.aim_at(packet, 5, 10, cycle + 30);
     drain(2000);
 
-    // injected fault on one macro
+    // injected BIST fault
     macro = traffic.rng.below(MACROS);
     $display("BIST with a fault injected on macro %0d", macro);
     set_inject(32'h10 | (32'(macro) << 8));
@@ -1446,7 +1436,7 @@ module tb_kalemie_sce;
     set_inject(32'h0);
     check_read(A_BIST_CONTROL, 32'h6, "BIST_CONTROL after a failing BIST");
 
-    // rules reloaded, traffic again
+    // reload and traffic
     load_rules();
     ready_mode = READY_RANDOM;
     ready_percent = 70;
@@ -1469,7 +1459,7 @@ module tb_kalemie_sce;
     traffic.schedule(cut);
     traffic.aim_at(cut, 2, 4, cut.planned_cycle[2]);
     cut_cycle = cut.planned_cycle[beat_cut];
-    // the first candidate after the cut goes out in the cycle the reset ends
+    // candidate as the reset ends
     traffic.aim_at(cut, 1, 20, cut_cycle + 16);
     wait_until_cycle(cut_cycle - 1);
     core_reset(16);
@@ -1481,7 +1471,7 @@ module tb_kalemie_sce;
     drain(1000);
   endtask
 
-  // a register write of a spare descriptor with a reset thrown in after a given delay
+  // write with a reset inside
   task automatic write_under_reset(int rule, logic [31:0] value, int core_delay, int reg_delay, bit core, bit register);
     fork
       reg_write_word(desc_address(rule), value);
@@ -1517,11 +1507,11 @@ module tb_kalemie_sce;
     load_rules();
     traffic.rate = 16.0;
 
-    // core reset in each beat of an 8-beat packet, the stream held across it
+    // core reset in each beat
     for (int beat = 0; beat < 8; beat++)
       reset_in_packet(beat);
 
-    // core reset between packets: the next packet is head-lost
+    // reset between packets
     begin
       sce_packet first = traffic.random_packet(96);
       sce_packet second;
@@ -1541,7 +1531,7 @@ module tb_kalemie_sce;
       drain(1000);
     end
 
-    // register reset alone in mid-traffic, core traffic carries on
+    // register reset alone
     reg_write_word(A_SCRATCH, 32'h1234_5678);
     ready_mode = READY_RANDOM;
     traffic.rate = spec_rate();
@@ -1562,7 +1552,7 @@ module tb_kalemie_sce;
     join
     drain(20000);
 
-    // both resets together at their minimum lengths, in mid-traffic, with accesses right after
+    // both resets together
     ready_mode = READY_RANDOM;
     fork
       feed_random(mix, cycle + 2000);
@@ -1578,7 +1568,7 @@ module tb_kalemie_sce;
     join
     drain(20000);
 
-    // a long core reset: the register domain still answers, core registers wait
+    // long core reset
     fork
       core_reset(400);
       begin
@@ -1593,14 +1583,14 @@ module tb_kalemie_sce;
     join
     check_read(desc_address(253), 32'h0F0F_3C3C, "descriptor written across a core reset");
 
-    // length of one core register access, in both clocks
+    // length of one access
     start = cycle;
     reg_write_word(desc_address(254), 32'h0);
     core_span = int'(last_ack_cycle - start) + 12;
     reg_span = int'(core_span * period_ns / REG_PERIOD_NS) + 3;
     $display("core register access: about %0d core cycles, %0d register cycles swept", core_span, reg_span);
 
-    // core reset in each cycle of a transfer
+    // core reset sweep
     for (int delay = 0; delay < core_span; delay++) begin
       logic [31:0] pattern = {16'(delay), 16'hC0C0};
       write_under_reset(255, pattern, delay, 0, 1, 0);
@@ -1608,7 +1598,7 @@ module tb_kalemie_sce;
       check_read(A_SCRATCH, scratch_value, "SCRATCH across a core reset");
     end
 
-    // register reset, then both, in each register cycle of a transfer
+    // register and joint reset sweeps
     for (int both = 0; both < 2; both++)
       for (int delay = 0; delay < reg_span; delay++) begin
         logic [31:0] pattern = {16'(delay), 8'(both), 8'hA5};
@@ -1624,7 +1614,7 @@ module tb_kalemie_sce;
         check_read(A_SCRATCH, 32'h0, "SCRATCH after a register reset");
       end
 
-    // traffic after all of it
+    // traffic afterwards
     ready_mode = READY_RANDOM;
     feed_random(mix, cycle + 1500);
     drain(20000);
@@ -1680,7 +1670,7 @@ module tb_kalemie_sce;
         offsets.push_back(9);
       end
       2: begin
-        // every window starts in bank 0
+        // every window in bank 0
         length = traffic.rng.range(64, 1518);
         first = int'((8 - traffic.plan_words % 8) % 8);
         for (int offset = first; 4*offset + 32 <= length; offset += 8)
@@ -1737,7 +1727,7 @@ module tb_kalemie_sce;
     load_rules();
     traffic.rate = spec_rate();
 
-    // signatures at the end of a 300-byte packet, and one that would need a null lane
+    // ends of 300-byte packets
     packet = traffic.random_packet(300);
     traffic.plant(packet, traffic.rule(1), 284, 0);
     traffic.schedule(packet);
@@ -1753,7 +1743,7 @@ module tb_kalemie_sce;
     traffic.aim_at(packet, 4, 71, 0);
     drain(2000);
 
-    // candidate with the beat holding the rule's first bytes, payload idle in between
+    // candidate with the first beat
     for (int id = 2; id <= 3; id++) begin
       packet = traffic.random_packet(160);
       traffic.plant(packet, traffic.rule(id), 0, 0);
@@ -1766,7 +1756,7 @@ module tb_kalemie_sce;
         report_error("candidate and first beat not accepted in the same cycle");
     end
 
-    // signature ending exactly at the packet end, candidate there before the last beat
+    // signature at the packet end
     packet = traffic.random_packet(64);
     traffic.plant(packet, traffic.rule(2), 32, 0);
     traffic.schedule(packet);
@@ -1777,7 +1767,7 @@ module tb_kalemie_sce;
     traffic.aim_at(packet, 2, 8, 0);
     drain(2000);
 
-    // jumbo packet longer than the ring
+    // jumbo packet
     packet = traffic.random_packet(9000);
     traffic.plant(packet, traffic.rule(2), 8400, 0);
     traffic.plant(packet, traffic.rule(3), 100, 0);
@@ -1786,7 +1776,7 @@ module tb_kalemie_sce;
     traffic.aim_at(packet, 3, 25, traffic.ready_cycle(packet, 32, 2100) + 4);
     drain(5000);
 
-    // packet A tag 0x0105, then B tag 0x0245
+    // tags 0x0105 and 0x0245
     if (!traffic.tag_free(16'h0105) || !traffic.tag_free(16'h0245))
       report_error("directed tags 0x0105/0x0245 already busy");
     packet = traffic.new_packet(200, 16'h0105);
@@ -1800,7 +1790,6 @@ module tb_kalemie_sce;
     drain(2000);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
 
   function automatic real watchdog_ns();
     case (test_name)
