@@ -1,0 +1,19 @@
+====
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Slacks are in ps at the slow corner (setup) and the worst corner
+(hold), from the stage's own report unless the row says sign-off. Area is
+the standard-cell area without fill, taps and macros.
+
+====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
+Run   Commit    Stage reached          WNS    TNS   Hold   Overflow  DRC    Area um2  Record
+====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
+r01   5c20617   placement              +19.0  0     +29.9  n/a       n/a    6,217     `r01 <r01_first_placement.rst>`_
+r02   3134ef2   GDS                    +50.7  0     +11.5  0         0      6,568     `r02 <r02_first_route.rst>`_
+s01   3134ef2   whole sign-off         +55.9  0     -0.4   0         0      6,568     `s01 <s01_first_signoff.rst>`_
+====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
+
+The project's own checks were each seen to fail on a doctored input, as
+recorded in `c01 <c01_own_checks.rst>`_.

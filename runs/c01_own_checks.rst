@@ -1,0 +1,27 @@
+==========================================
+c01: the project's own checks on bad input
+==========================================
+
+Each check that the project writes was run once on a doctored input, in a
+scratch folder, to see it fail. The doctored inputs are not kept.
+
+==========================  ==============================================  ===========================================
+Check                       Doctored input                                  Outcome
+==========================  ==============================================  ===========================================
+floorplan and scan targets  candidate pin moved to the east edge            FAIL (pin side)
+floorplan and scan targets  payload bank 1 left unmirrored                  FAIL (macro orientation)
+floorplan and scan targets  one scan input disconnected                     FAIL (chain break, flops missing)
+floorplan and scan targets  settings with an aspect of 1.5                  FAIL (aspect)
+free M7 tracks              VDD strap moved onto a reserved track           FAIL
+scan shift simulation       one scan-in link cut in chain 3                 FAIL (X from that flop on)
+scan shift simulation       two flops of chain 2 swapped in the chain file  FAIL (14 wrong flop values)
+scan shift simulation       lockup latch of chain 7 bypassed                FAIL (chain seen one flop short)
+four-state reset            reset of the result queue's fill flags removed  FAIL (res_valid and cand_ready unknown)
+SLVT share                  every third logic cell made SLVT (33.3%)        FAIL
+IR map at 1.25 x peak       synthetic voltages with a 21.8 mV hot spot      FAIL (limit 21.0 mV)
+equivalence                 netlist with one gate swapped                   NOT-EQUIVALENT, exit 1
+==========================  ==============================================  ===========================================
+
+Every check also fails when an input file is missing or a line cannot be
+read. On the files of r01 and r02 the floorplan, M7, scan shift, four-state
+reset and SLVT checks passed; the IR map failed on the drop of s01.
