@@ -64,11 +64,13 @@ def main():
     shapes += list(component_shapes(design, lef))
 
     if arguments.abstract:
+        # Microns are rounded to the DEF's grid, because an obstruction that ends exactly at the
+        # clearance of a reserved track would otherwise fail or pass by floating-point error.
         abstract = defparse.Lef([arguments.abstract])
         for macro_name, macro in abstract.macros.items():
             for layer_name, x1, y1, x2, y2 in macro["shapes"]:
-                shapes.append(("abstract " + macro_name, layer_name, x1 * design.units, y1 * design.units,
-                               x2 * design.units, y2 * design.units))
+                shapes.append(("abstract " + macro_name, layer_name,
+                               *(round(value * design.units) for value in (x1, y1, x2, y2))))
 
     m7 = sorted((shape for shape in shapes if shape[1] == "M7"), key=lambda shape: shape[2])
     faults = []
