@@ -129,6 +129,12 @@ module tb_kalemie_sce;
   int burst_left = 0;
 
   // resets
+  // A domain enters reset two edges after its pin falls, so its outputs are
+  // quiet from the third cycle. It leaves reset four or five cycles after the
+  // pin rises, and the readies follow one cycle later.
+  localparam int RESET_ACT_CYCLES = 3;
+  localparam int READY_EARLIEST = 5;
+  localparam int READY_LATEST = 6;
   longint rst_fall_cycle = 0;
   longint rst_rise_cycle = 0;
   longint reg_cycle = 0;
@@ -243,7 +249,7 @@ module tb_kalemie_sce;
       if (message != "")
         report_error(message);
     end
-    if (rst_n === 1'b0 && cycle == rst_fall_cycle + 5) begin
+    if (rst_n === 1'b0 && cycle == rst_fall_cycle + RESET_ACT_CYCLES + 2) begin
       model.new_epoch();
       void'(model.drop_expected(1));
     end
@@ -300,15 +306,21 @@ module tb_kalemie_sce;
   endfunction
 
   function automatic void sample();
-    bit core_quiet = rst_n === 1'b0 && cycle >= rst_fall_cycle + 4;
+    bit core_quiet;
+
+    // nothing counts before the power-on reset has acted
+    beat_fire = 0;
+    cand_fire = 0;
+    res_fire = 0;
+    if (!checks_on)
+      return;
 
     beat_fire = s_axis_tvalid && s_axis_tready === 1'b1;
     cand_fire = cand_valid && cand_ready === 1'b1;
     res_fire = res_valid === 1'b1 && res_ready;
     res_sampled = res_data;
-
-    if (!checks_on)
-      return;
+    core_quiet = cycle >= rst_fall_cycle + RESET_ACT_CYCLES &&
+                 (rst_n === 1'b0 || cycle < rst_rise_cycle + READY_EARLIEST);
 
     if ($isunknown({s_axis_tready, cand_ready, res_valid}))
       report_error($sformatf("unknown control output: s_axis_tready %b cand_ready %b res_valid %b", s_axis_tready,
@@ -322,7 +334,7 @@ module tb_kalemie_sce;
                              cand_ready, res_valid));
 
     // results held until taken
-    if (previous_res_valid === 1'b1 && !previous_res_ready && rst_n === 1'b1 && cycle > rst_fall_cycle + 4 &&
+    if (previous_res_valid === 1'b1 && !previous_res_ready && rst_n === 1'b1 &&
         (res_valid !== 1'b1 || res_data !== previous_res_data))
       report_error($sformatf("result 0x%08h withdrawn or changed before res_ready (now valid %b data 0x%08h)",
                              previous_res_data, res_valid, res_data));
@@ -353,8 +365,10 @@ module tb_kalemie_sce;
       report_error("a transfer was accepted while BIST held the block");
 
     // ring never back-pressures
-    if (rst_n === 1'b1 && cycle >= rst_rise_cycle + 8 && !bist_requested && s_axis_tready !== 1'b1)
+    if (rst_n === 1'b1 && cycle >= rst_rise_cycle + READY_LATEST && !bist_requested && s_axis_tready !== 1'b1)
       report_error("s_axis_tready low outside reset and BIST");
+    if (rst_n === 1'b1 && cycle == rst_rise_cycle + READY_LATEST && !bist_requested && cand_ready !== 1'b1)
+      report_error("cand_ready not back after a core reset");
 
     if (cycle >= measure_from && cycle < measure_to) begin
       measure_cycles++;
@@ -399,8 +413,8 @@ module tb_kalemie_sce;
       reg_cycle++;
       #(REG_DRIVE_NS + REG_SAMPLE_NS);
       if (reg_checks) begin
-        quiet = reg_rst_n === 1'b0 && reg_cycle >= reg_rst_fall + 4;
-        near_reset = reg_rst_n === 1'b0 || reg_cycle <= reg_rst_fall + 4;
+        quiet = reg_rst_n === 1'b0 && reg_cycle >= reg_rst_fall + RESET_ACT_CYCLES;
+        near_reset = reg_rst_n === 1'b0 || reg_cycle < reg_rst_fall + RESET_ACT_CYCLES;
         if ($isunknown(reg_ack)) begin
           report_error("reg_ack unknown");
         end else begin
@@ -574,13 +588,24 @@ module tb_kalemie_sce;
     int waited = 0;
     rst_n = 0;
     reg_rst_n = 0;
-    rst_fall_cycle = 0;
-    reg_rst_fall = 0;
+
+    // Both pins are low from time zero, which is no edge, so the synchronizers
+    // take them at the first clock edge. Until the resets have acted the state
+    // is whatever the flops and macros started with.
+    rst_fall_cycle = 1;
+    reg_rst_fall = 1;
+    fork
+      begin
+        wait_until_cycle(rst_fall_cycle + RESET_ACT_CYCLES);
+        checks_on = 1;
+      end
+      begin
+        while (reg_cycle < reg_rst_fall + RESET_ACT_CYCLES)
+          @(posedge reg_clk);
+        reg_checks = 1;
+      end
+    join
     repeat (8)
-      @(posedge clk);
-    checks_on = 1;
-    reg_checks = 1;
-    repeat (10)
       @(posedge reg_clk);
     #(REG_DRIVE_NS);
     reg_rst_n = 1;
@@ -1046,6 +1071,48 @@ module tb_kalemie_sce;
     join
   endtask
 
+  // A candidate held ahead of its window check counts ring laps and reports
+  // its window lost after seven. The stall lasts until the 16-bit window age
+  // has wrapped to a small value again, where only that count still stops the
+  // filter from comparing a window that the ring has replaced.
+  task automatic lap_stall();
+    int candidates = 24;
+    sce_packet packet = traffic.random_packet(1024);
+    int lost_before = model.status_count[ST_NOT_IN_BUFFER];
+    longint release_words;
+    int lost;
+
+    for (int k = 0; k < candidates; k++)
+      traffic.plant(packet, traffic.rule(1 + k % 6), 36 * k + k % 4, 0);
+    traffic.schedule(packet);
+    wait_sent(400);
+    ready_mode = READY_LOW;
+    for (int k = 0; k < candidates; k++)
+      traffic.aim_at(packet, 1 + k % 6, 9 * k, 0);
+    wait_sent(400);
+
+    release_words = packet.start_word + (longint'(1) << PTR_W) + 700;
+    $display("result stall from cycle %0d until %0d words have passed the window", cycle,
+             release_words - packet.start_word);
+    traffic.rate = 16.0;
+    while (model.words_written < release_words) begin
+      if (traffic.plan_cycle < cycle + 150)
+        traffic.schedule(traffic.random_packet(traffic.rng.range(64, 1518)));
+      else
+        @(posedge clk);
+    end
+    ready_mode = READY_ALWAYS;
+    drain(20000);
+    traffic.rate = spec_rate();
+
+    // The model lets two candidates beyond the result queue pass their check
+    // before the stall.
+    lost = model.status_count[ST_NOT_IN_BUFFER] - lost_before;
+    if (lost < candidates - RESULT_DEPTH - 2)
+      report_error($sformatf("%0d of %0d candidates stalled over 32 ring laps report NOT_IN_BUFFER", lost,
+                             candidates));
+  endtask
+
   task automatic test_backpressure();
     sce_packet packet;
     sce_rule_spec spec;
@@ -1063,6 +1130,7 @@ module tb_kalemie_sce;
     stall_phase(traffic.rng.range(1000, 2000), 0);
     stall_phase(traffic.rng.range(1000, 2000), 1);
     drain(20000);
+    lap_stall();
 
     // one and two laps late
     packet = traffic.random_packet(1024);
@@ -1427,14 +1495,16 @@ module tb_kalemie_sce;
     traffic.aim_at(packet, 5, 10, cycle + 30);
     drain(2000);
 
-    // injected BIST fault
-    macro = traffic.rng.below(MACROS);
-    $display("BIST with a fault injected on macro %0d", macro);
-    set_inject(32'h10 | (32'(macro) << 8));
-    start_bist();
-    wait_bist(1, 14'(1 << macro));
-    set_inject(32'h0);
-    check_read(A_BIST_CONTROL, 32'h6, "BIST_CONTROL after a failing BIST");
+    // injected BIST faults, one SRAM and the queue
+    for (int round = 0; round < 2; round++) begin
+      macro = round == 0 ? traffic.rng.below(M_QUEUE) : M_QUEUE;
+      $display("BIST with a fault injected on macro %0d", macro);
+      set_inject(32'h10 | (32'(macro) << 8));
+      start_bist();
+      wait_bist(1, 14'(1 << macro));
+      set_inject(32'h0);
+      check_read(A_BIST_CONTROL, 32'h6, "BIST_CONTROL after a failing BIST");
+    end
 
     // reload and traffic
     load_rules();
@@ -1741,6 +1811,22 @@ module tb_kalemie_sce;
       packet.planned[285 + k] = traffic.rule(4).bytes[k];
     traffic.schedule(packet);
     traffic.aim_at(packet, 4, 71, 0);
+    drain(2000);
+
+    // A 16-byte rule on the last bytes of a packet that fills its last beat,
+    // and the next packet written with bad parity. The filter gather stops at
+    // the packet end, so the match must not see that parity.
+    packet = traffic.random_packet(64);
+    traffic.plant(packet, traffic.rule(1), 48, 0);
+    traffic.schedule(packet);
+    wait_sent(200);
+    set_inject(32'h1);
+    other = traffic.random_packet(64);
+    traffic.schedule(other);
+    wait_sent(200);
+    set_inject(32'h0);
+    traffic.aim_at(packet, 1, 12, 0);
+    traffic.aim_at(other, 1, 0, 0);
     drain(2000);
 
     // candidate with the first beat
