@@ -397,9 +397,11 @@ been pushed out of the 64-entry packet table by newer packets, expired one
 to two laps after its end, or had its bytes overwritten by the ring while
 the candidate waited behind a stalled result link. Payload is never held
 back, so 1,000 cycles of ``res_ready`` low at line rate overwrite more than
-the whole ring. A candidate that waits more than seven ring laps of
-payload (7 x 2,048 words) reports ``ST_NOT_IN_BUFFER``, or a status that
-takes precedence over it, in any case. The outcome is bounded as follows:
+the whole ring. A candidate that waits ahead of its window check while
+more than seven ring laps of payload (7 x 2,048 words) are written reports
+``ST_NOT_IN_BUFFER``, or a status that takes precedence over it. A
+candidate that has passed its check keeps its result however long the
+result link stalls. The outcome is bounded as follows:
 
 * A status other than ``ST_NOT_IN_BUFFER``, ``ST_INVALID_RULE`` and
   ``ST_PARITY_ERROR`` is always the one computed from the packet's
