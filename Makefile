@@ -27,14 +27,14 @@ include tools/tools.mk
 include tools/checks.mk
 include scripts/checks.mk
 
-.PHONY: all ci signoff early floorplan-check m7-check checks clean final
+.PHONY: all ci signoff early floorplan-check m7-check checks clean final handoff
 
 all: sim synth pnr
 
 # Continuous integration: the bench, the flow through global placement,
 # equivalence of that netlist, the early sign-off and the floorplan targets
 ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
 	$(MAKE) eqcheck
 	$(MAKE) pnr
 	$(MAKE) eqcheck-layout
@@ -60,6 +60,8 @@ PICTURE := $(PNR_DIR)/kalemie_sce.png
 
 final: $(FINAL_GDS) $(PICTURE)
 
+handoff: final views
+
 $(FINAL_DEF): $(PNR_LAST)
 
 $(FINAL_GDS): $(FINAL_DEF) flow/stream_gds.py
@@ -72,7 +74,7 @@ $(PICTURE): $(FINAL_DEF) flow/picture.py
 checks: check-scan check-reset check-slvt check-ir floorplan-check m7-check
 
 # Whole sign-off from a clean checkout
-signoff: sim final
+signoff: sim handoff
 	$(SIGNOFF) run $(CONFIG)
 	$(MAKE) checks
 
