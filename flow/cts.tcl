@@ -113,9 +113,11 @@ global_connect
 detailed_placement
 
 # Port budgets on the tree
+# The budgets count from the register nearest the mean clock arrival, which is picked while the
+# constraints are read, so the new tree nets get their parasitics first.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

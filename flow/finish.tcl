@@ -31,6 +31,7 @@ write_verilog -remove_cells $physical_masters $pnr_dir/kalemie_sce.final.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $pnr_dir/kalemie_sce.final.spef
 read_spef $pnr_dir/kalemie_sce.final.spef
+read_constraints
 
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1

@@ -66,6 +66,36 @@ add_pdn_stripe -grid macros -layer M5 -width $macro_m5_width -pitch $macro_m5_pi
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
+# Queue macro straps
+# The queue's register file draws about 7 mW at peak on 6 x 17 um, five times the power density of a
+# 256x34, and with the macro straps above it lost 24 mV in its few V4 to V7 cuts and the thin M7 straps.
+# It gets a grid of its own: M5 at half the pitch, M6 straps of its own, and M7 straps of minimum width
+# on the free track pairs over it, placed like the core ones but counted from the macro's edge.
+set queue_left ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
+    set queue_left [[$inst getBBox] xMin]
+  }
+}
+foreach position [m7_reserved_tracks] {
+  if {$position > $queue_left} {
+    set queue_m7_offset [ord::dbu_to_microns [expr {$position + $m7_step - $queue_left}]]
+    break
+  }
+}
+set queue_m7_pitch [ord::dbu_to_microns [expr {$queue_m7_pitch_tracks * $m7_step}]]
+
+define_pdn_grid -name queue -macro -cells fakeregfile_32x46 -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid queue -layer M5 -width $macro_m5_width -pitch $queue_m5_pitch -offset $queue_m5_offset
+add_pdn_stripe -grid queue -layer M6 -width $m6_width -pitch $queue_m6_pitch -offset $queue_m6_offset
+add_pdn_stripe -grid queue -layer M7 -width $m7_width -spacing $m7_spacing -pitch $queue_m7_pitch \
+  -offset $queue_m7_offset -starts_with POWER
+add_pdn_connect -grid queue -layers {M4 M5}
+add_pdn_connect -grid queue -layers {M5 M6}
+add_pdn_connect -grid queue -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid queue -layers {M7 M8}
+
 pdngen
 
 # Reserved M7 tracks
@@ -105,6 +135,11 @@ foreach net_name {VDD VSS} {
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} {
     set bterm [odb::dbBTerm_create [$block findNet $net_name] $net_name]
+  }
+  # pdngen makes a pin wherever an M8 or M9 strap meets the die edge. Those pins would feed the grid
+  # all along the edges, so they are dropped and the bump pads stay the only feed points.
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
   }
   $bterm setIoType INOUT
   $bterm setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]

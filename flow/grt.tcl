@@ -37,18 +37,21 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -verbose -congestion_report_file $pnr_dir/10_grt_congestion.rpt
 
 # Repair on the routes' parasitics
+# The constraints are read again on these wires, because the port budgets' reference register is
+# picked while they are read. Picked without wires, it had been an SRAM clock pin 15 ps later than
+# sign-off's reference, so input ports met hold here by 15 ps more than at sign-off.
 estimate_parasitics -global_routing
+read_constraints
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
-# Hold is repaired to 15 ps because sign-off times one corner at a time and counts the port budgets
-# from the register nearest that corner's mean arrival. This session picks one register for all
-# corners, and at FF an input port had 8 ps less hold at sign-off than here.
+# Hold is repaired to 10 ps, against 5 after the tree, because paths lose up to 3 ps from these
+# estimates to the extracted wires of sign-off.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $pnr_dir/10_grt_congestion_repair.rpt
 check_placement -verbose

@@ -109,7 +109,11 @@ set x [place_on_tracks $macro(content1) [expr {$x + $pin_channel}] $north_y R0 -
 # pins, and the gap between bank 7 and content row 2 takes the register and scan pins.
 set south_y $core_bottom
 set x $core_left
-set x [place_on_tracks $macro(queue) $x $south_y R180 1]
+
+# The queue is lifted to the top of the strip, beside the half VSS bump at (0, 50). In the corner its
+# VSS current came from bumps 45 um away and left 17 mV of drop at the macro.
+set queue_y [expr {$south_y + [macro_height $macro(bank4)] - [macro_height $macro(queue)]}]
+set x [place_on_tracks $macro(queue) $x $queue_y R180 -1]
 set x [place_on_tracks $macro(bank4) [expr {$x + $pin_channel}] $south_y MX 1]
 set x [place_on_tracks $macro(bank5) [expr {$x + $macro_back_gap}] $south_y R180 1]
 set x [place_on_tracks $macro(bank6) [expr {$x + $pin_channel}] $south_y MX 1]

@@ -76,6 +76,11 @@ set m9_spacing 0.06
 set m9_pitch 1.08
 set macro_m5_width 0.12
 set macro_m5_pitch 2.16
+set queue_m5_pitch 1.08
+set queue_m5_offset 0.3
+set queue_m6_pitch 2.16
+set queue_m6_offset 0.3
+set queue_m7_pitch_tracks 6
 
 # Bumps
 set bump_pitch 50.0
