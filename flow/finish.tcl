@@ -31,6 +31,8 @@ write_verilog -remove_cells $physical_masters $pnr_dir/kalemie_sce.final.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $pnr_dir/kalemie_sce.final.spef
 read_spef $pnr_dir/kalemie_sce.final.spef
+
+# Port budgets on the extracted wires
 read_constraints
 
 report_clock_skew -digits 1

@@ -67,16 +67,17 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 # Queue macro straps
-# The queue's register file draws about 7 mW at peak on 6 x 17 um, five times the power density of a
-# 256x34, and with the macro straps above it lost 24 mV in its few V4 to V7 cuts and the thin M7 straps.
-# It gets a grid of its own: M5 at half the pitch, M6 straps of its own, and M7 straps of minimum width
-# on the free track pairs over it, placed like the core ones but counted from the macro's edge.
-set queue_left ""
+# The queue's register file draws about 7 mW at peak on 6 x 17 um, over five times the power density
+# of a 256x34. Under the macro straps above, its few V4 to V7 cuts and the two thin M7 straps over it
+# dropped 24 mV. It gets a grid of its own: M5 at half the pitch, M6 straps of its own, and
+# minimum-width M7 straps on the free track pairs over it, placed like the core ones but counted from
+# the macro's edge.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
-    set queue_left [[$inst getBBox] xMin]
+    set queue_box [$inst getBBox]
   }
 }
+set queue_left [$queue_box xMin]
 foreach position [m7_reserved_tracks] {
   if {$position > $queue_left} {
     set queue_m7_offset [ord::dbu_to_microns [expr {$position + $m7_step - $queue_left}]]
@@ -97,6 +98,61 @@ add_pdn_connect -grid queue -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid queue -layers {M7 M8}
 
 pdngen
+
+# Core M7 strap ends at the queue
+# pdngen cuts the core M7 straps at the queue grid's halo. Where a cut falls inside an M8 strap, it
+# squeezes a V7 array into what is left of the crossing and ends the M7 strap at the array's edge,
+# which leaves less than the 11 nm of M7 end enclosure that V7 needs (V7.M7.EN.1). Such ends are
+# lengthened by one M7 width.
+set end_enclosure [ord::microns_to_dbu 0.011]
+set reach [ord::microns_to_dbu [expr {$macro_halo + 1.0}]]
+set near_left [expr {[$queue_box xMin] - $reach}]
+set near_right [expr {[$queue_box xMax] + $reach}]
+set near_bottom [expr {[$queue_box yMin] - $reach}]
+set near_top [expr {[$queue_box yMax] + $reach}]
+set lengthened 0
+foreach net_name {VDD VSS} {
+  set cuts {}
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMax] < $near_left || [$box xMin] > $near_right} continue
+      if {[$box isVia]} {
+        foreach cut [$box getViaBoxes] {
+          if {[[$cut getTechLayer] getName] eq "V7"} {
+            lappend cuts [list [$cut xMin] [$cut yMin] [$cut xMax] [$cut yMax]]
+          }
+        }
+      } elseif {[$box getTechLayer] eq $m7} {
+        lappend straps [list $swire [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach strap $straps {
+    lassign $strap swire x1 y1 x2 y2
+    set short_bottom 0
+    set short_top 0
+    foreach cut $cuts {
+      lassign $cut cut_x1 cut_y1 cut_x2 cut_y2
+      if {$cut_x1 < $x1 || $cut_x2 > $x2 || $cut_y1 < $y1 || $cut_y2 > $y2} continue
+      if {$cut_y1 - $y1 < $end_enclosure && $y1 > $near_bottom && $y1 < $near_top} {
+        set short_bottom 1
+      }
+      if {$y2 - $cut_y2 < $end_enclosure && $y2 > $near_bottom && $y2 < $near_top} {
+        set short_top 1
+      }
+    }
+    if {$short_bottom} {
+      odb::dbSBox_create $swire $m7 $x1 [expr {$y1 - [$m7 getWidth]}] $x2 $y1 STRIPE
+      incr lengthened
+    }
+    if {$short_top} {
+      odb::dbSBox_create $swire $m7 $x1 $y2 $x2 [expr {$y2 + [$m7 getWidth]}] STRIPE
+      incr lengthened
+    }
+  }
+}
+puts "grid: $lengthened M7 strap ends lengthened at the queue"
 
 # Reserved M7 tracks
 # The blockages come after the grid because pdngen drops any strap next to a blockage, even at legal

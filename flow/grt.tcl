@@ -46,8 +46,8 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
-# Hold is repaired to 10 ps, against 5 after the tree, because paths lose up to 3 ps from these
-# estimates to the extracted wires of sign-off.
+# Hold is repaired to 10 ps, against 5 after the tree, because hold slack fell by up to 4 ps from
+# these estimates to the extracted wires of sign-off.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5

@@ -122,8 +122,10 @@ while {[llength $queue]} {
 puts "scan: $crossing_count registers capture a crossing"
 
 # Order by location
-# A serpentine over bands of rows, clk domain first, then cut into chains of equal length. Only the
-# chain that takes the domain change needs a lockup latch.
+# A serpentine over bands of rows, clk domain last, then cut into chains of equal length. Only the
+# chain that takes the domain change needs a lockup latch. Every chain then ends in the clk domain,
+# whose clock the scan outputs are timed against; a chain ending on a reg_clk flop made that port
+# a crossing in func.
 proc serpentine {insts} {
   set band [ord::microns_to_dbu $::scan_band]
   set keyed {}
@@ -136,7 +138,7 @@ proc serpentine {insts} {
 }
 
 set ordered {}
-foreach clock [lsort -command {apply {{a b} {expr {($a ne "clk") - ($b ne "clk")}}}} $domains] {
+foreach clock [lsort -command {apply {{a b} {expr {($a eq "clk") - ($b eq "clk")}}}} $domains] {
   set members {}
   foreach inst $flops {
     if {$domain($inst) eq $clock} {
