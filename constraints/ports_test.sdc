@@ -20,8 +20,12 @@ if {$sdc_mode eq "func"} {
     set_output_delay {*}$core_edge -max $core_output_budget $scan_outputs
     set_output_delay {*}$core_edge -min 0 $scan_outputs
     if {[llength [get_cells -hierarchical -quiet -filter {ref_name =~ SDF*} *]]} {
-        # scan data enters only in shift
-        set_false_path -from $scan_inputs
+        # Scan data enters only in shift, which the layout's equivalence check
+        # with scan_en held low proves. A chain may start on a reg_clk flop, so
+        # these paths are bounded like a crossing rather than cut.
+        set_max_delay -ignore_clock_latency $core_period -from $scan_inputs
+        # no hold on unused scan data
+        set_false_path -hold -from $scan_inputs
         # scan outputs are observed only in shift
         set_false_path -to $scan_outputs
     }
