@@ -35,10 +35,15 @@ set m $core_margin
 set a $aspect_ratio
 set die_width [expr {(2 * $m * (1 + $a) + sqrt(4 * $m * $m * (1 + $a) * (1 + $a) - 4 * $a * (4 * $m * $m - $core_target))) / (2 * $a)}]
 set core_sites [expr {int(round(($die_width - 2 * $m) / $site_width))}]
-set core_width [expr {$core_sites * $site_width}]
+set core_rows [expr {int(round(($a * ($core_sites * $site_width + 2 * $m) - 2 * $m) / $row_height))}]
+
+# The outline is frozen with the RTL, so a netlist that sizes to another one stops here
+if {$core_sites != $frozen_core_sites || $core_rows != $frozen_core_rows} {
+  error "floorplan: the netlist sizes the core to $core_rows rows of $core_sites sites, not the frozen $frozen_core_rows of $frozen_core_sites"
+}
+set core_width [expr {$frozen_core_sites * $site_width}]
 set die_width [expr {$core_width + 2 * $m}]
-set core_rows [expr {int(round(($a * $die_width - 2 * $m) / $row_height))}]
-set core_height [expr {$core_rows * $row_height}]
+set core_height [expr {$frozen_core_rows * $row_height}]
 set die_height [expr {$core_height + 2 * $m}]
 
 initialize_floorplan -site $site_name \

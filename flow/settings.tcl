@@ -29,6 +29,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set target_utilization 0.52
 set aspect_ratio 1.6
 set core_margin 2.16
+# Outline frozen with the RTL: the core that the sizing below gave for the frozen netlist
+set frozen_core_sites 2047
+set frozen_core_rows 665
 set row_height 0.27
 set site_width 0.054
 
