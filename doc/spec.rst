@@ -373,10 +373,12 @@ total                                      about 9,500 um²
 
 At 52% that needs about 18,300 um² of core. With the height 1.6 times the
 width, the width is the square root of 18,300 / 1.6, about 107 um, and the
-height about 171 um. These are estimates. The outline is fixed at RTL
-freeze, once synthesis has counted the cells, and not before. On the
-current netlist the floorplan run counts 5,332 um² of cells and 4,978 um²
-of macros and gives a die of 114.8 x 183.6 um at 52.05%.
+height about 171 um. These are estimates. The outline was fixed at RTL
+freeze, once synthesis had counted the cells. The frozen netlist has
+5,334 um² of cells and 4,978 um² of macros, which fill 51.96% of a core of
+665 rows of 2,047 sites (110.538 x 179.550 um). With a 2.16 um margin the
+die is 114.858 x 183.870 um. The floorplan stage stops if a netlist sizes
+to another outline.
 
 Macros sit in a north strip and a south strip, with the logic in the band
 between them, and data flows west to east through the band. A
@@ -521,3 +523,12 @@ ratio and starting utilization, pin sides, macro orientation and keep-outs,
 the free M7 tracks, the scan chains by a shift simulation, unknown control
 outputs after reset in a four-state simulation, and the IR map at 1.25
 times peak power.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 2c073de, the last change to ``rtl/``. The
+whole sign-off run s04 and the outline above rest on it, and coverage
+stands at 99.7% of lines and 99.5% of branches over all testbench runs.
+A later change to the RTL needs a reason from a report, a review or a
+failing test, and is made as an ECO on the frozen database.

@@ -13,6 +13,10 @@ Run   Commit    Stage reached          WNS    TNS   Hold   Overflow  DRC    Area
 r01   5c20617   placement              +19.0  0     +29.9  n/a       n/a    6,217     `r01 <r01_first_placement.rst>`_
 r02   3134ef2   GDS                    +50.7  0     +11.5  0         0      6,568     `r02 <r02_first_route.rst>`_
 s01   3134ef2   whole sign-off         +55.9  0     -0.4   0         0      6,568     `s01 <s01_first_signoff.rst>`_
+r03   dd4cbe7   GDS                    +41.2  0     +10.8  0         0      6,502     `r03 <r03_ir_and_hold.rst>`_
+s02   dd4cbe7   whole sign-off         +43.8  0     +10.5  0         0      6,502     `s02 <s02_second_signoff.rst>`_
+s03   9e957e3   whole sign-off         +37.8  0     +9.2   0         0      6,511     `s03 <s03_third_signoff.rst>`_
+s04   0780dd1   whole sign-off, PASS   +41.6  0     +9.9   0         0      6,521     `s04 <s04_signoff_pass.rst>`_
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
 The project's own checks were each seen to fail on a doctored input, as
