@@ -34,7 +34,7 @@ all: sim synth pnr
 # Continuous integration: the bench, the flow through global placement,
 # equivalence of that netlist, the early sign-off and the floorplan targets
 ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) eqcheck
 	$(MAKE) pnr
 	$(MAKE) eqcheck-layout
