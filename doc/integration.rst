@@ -23,11 +23,12 @@ Hand-off views
      - the routed block merged with the standard cells and the SRAM macro
        layouts
    * - LEF abstract
-     - outline, signal pins, obstructions on M1 to M7 with the reserved M7
+     - outline, signal pins, obstructions on M1 to M9 with the reserved M7
        tracks left open, and the VDD and VSS pins on M9 under each bump pad
+       (the only supply pins)
    * - Liberty timing model
-     - port timing of the routed block at the slow and fast corners in
-       ``func``
+     - port timing of the routed block in ``func``, one model each for the
+       SS, TT and FF corners
    * - netlist
      - the scan-inserted netlist and the order of the flops on each of the
        eight chains
@@ -46,8 +47,8 @@ Outline and pins
 ================
 
 The outline is a rectangle 1.6 times as tall as it is wide. The first
-estimate was about 107 x 171 um, the floorplan run on the current netlist
-gives 114.8 x 183.6 um, and the outline is fixed at RTL freeze. The LEF
+estimate was about 107 x 171 um. The outline was fixed at RTL freeze at
+114.858 x 183.870 um. The LEF
 abstract gives the exact size and pin positions. The north edge has no
 pins.
 
@@ -115,7 +116,7 @@ Reserved M7 tracks
 
 M7 is vertical on the kit's 64 nm track grid. Every third track, starting
 with the first, is reserved for the top, at ``x = 0.016 + 0.192 k`` um from
-the block's origin. At the current outline that is 598 tracks. No shape of
+the block's origin. At the frozen outline that is 599 tracks. No shape of
 any net, power included, lies on a reserved track. The final DEF keeps
 route blockages on them, and they are open in the LEF abstract. The top can
 run vertical buses across the block on them. The other M7 tracks, and M8
