@@ -19,7 +19,7 @@ SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 	$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram7_256x34.lib $(ASAP7_LIB_DIR)/fakeregfile_32x46.lib
 
-.PHONY: synth pnr route sim eqcheck eqcheck-layout
+.PHONY: synth pnr route sim equiv equiv-layout
 
 # Synthesis
 
@@ -115,7 +115,7 @@ space := $(subst x,,x x)
 EQ_LIBERTY := $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SLOW_LIBS) $(MACRO_LIBS))))
 eq_ref = $(GATESYN) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) $(RTL_FILES)
 
-eqcheck: $(EQ_DIR)/synth/passed
+equiv: $(EQ_DIR)/synth/passed
 
 $(eval $(call content_rule,eqcheck_synth,tools/eqcheck/synth.yaml $(RTL_FILES)))
 $(EQ_DIR)/synth/passed: $(SYNTH_NETLIST) $(call content,eqcheck_synth)
@@ -134,7 +134,7 @@ $(EQ_DIR)/synth/passed: $(SYNTH_NETLIST) $(call content,eqcheck_synth)
 # Equivalence of a layout's netlist, scan included: scan_en is held low and the
 # scan outputs leave both designs, since the RTL has its chains unstitched.
 
-eqcheck-layout: $(EQ_DIR)/layout/passed
+equiv-layout: $(EQ_DIR)/layout/passed
 
 $(eval $(call content_rule,eqcheck_layout,tools/eqcheck/layout.yaml tools/eqcheck/write_netlist.tcl tools/eqcheck/drop_port.tcl $(RTL_FILES)))
 $(EQ_DIR)/layout/passed: $(PNR_PLACED) $(SYNTH_NETLIST) $(call content,eqcheck_layout)
