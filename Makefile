@@ -35,9 +35,9 @@ all: sim synth pnr
 # equivalence of that netlist, the early sign-off and the floorplan targets
 ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
-	$(MAKE) eqcheck
+	$(MAKE) equiv
 	$(MAKE) pnr
-	$(MAKE) eqcheck-layout
+	$(MAKE) equiv-layout
 	$(MAKE) early
 	$(MAKE) floorplan-check
 	$(MAKE) m7-check PLACED_DEF=$(PNR_DIR)/8_place.def
