@@ -22,6 +22,8 @@ The project's own checks passed on the same layout:
 * SLVT share: 1,383 of 39,806 logic cells (3.5%)
 * IR map at 1.25 times peak: VDD 17.7 mV (2.52%), VSS 16.0 mV (2.29%),
   limit 3% of the 0.7 V typical supply at which the drop is computed
+  (``s04_ir_map.png``; the worst spots are the pin channels of the north
+  strip, on the clock buffers that feed the macros)
 * floorplan and scan targets, free M7 tracks on the final DEF and on the
   LEF abstract
 
