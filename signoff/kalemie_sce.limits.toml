@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned 50,000 cells, ceiling at twice that
-cells = 100000
+# About 35,000 cells at the first synthesis with 16 compare lanes, ceiling at twice that
+cells = 70000
 
 [limits]
 # 3% per rail at 1.25 times peak power is 2.4% at the peak workload's own power
@@ -106,3 +106,9 @@ max = 0
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 28
+
+# Outline frozen with the RTL: 114.858 x 183.870 um, 1.6:1 tall at 52% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 21119
