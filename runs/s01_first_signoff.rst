@@ -48,3 +48,6 @@ Causes and fixes:
   fix belongs to the macro's supply connection (next run).
 * The hold miss is a shift-mode scan input path that the flow reads about
   8 ps more optimistically than the sign-off command.
+
+The path reports of this run were not kept, and its layout was replaced by
+the next run's. The lines above are all that remains of its paths.

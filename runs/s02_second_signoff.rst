@@ -21,3 +21,6 @@ stitching put the ``clk`` flops first, so the domain change, and with it the
 end of the last chain, fell in the ``reg_clk`` group. The ``reg_clk`` flops
 now come first, the lockup latch sits mid-chain, and every chain ends on a
 ``clk`` flop (run s03).
+
+The path reports of this run were not kept, and its layout was replaced by
+the next run's. The lines above are all that remains of its paths.

@@ -16,3 +16,6 @@ func the scan inputs had a false path, which leaves a crossing unbounded.
 They now get the crossings' bound instead (a maximum delay of one core
 period without clock latency, and no hold). Scan data is unused in func,
 which the layout's equivalence check with ``scan_en`` held low proves.
+
+The path reports of this run were not kept, and its layout was replaced by
+the next run's. The lines above are all that remains of its paths.

@@ -38,3 +38,20 @@ the macros carries the 10% derate of a typical-only view.
 
 The outline was frozen afterwards (commit after 0780dd1); the flow rebuilt
 from the frozen floorplan gives a byte-identical final DEF.
+
+Worst paths
+===========
+
+From the sign-off timing reports of s06, which ran on the byte-identical
+layout (the full table is in the s06 record)::
+
+  setup func SS  +41.6 ps  u_regs.u_core.counter[5][2] -> counter[5][30]  (counter increment)
+  setup func SS  +55.8 ps  u_filter_gather.word_data[4][0] -> u_filter.u_checksum.sum_part[3][3][7]
+  setup shift SS +3407.5 ps  rst_n -> res_valid  (reset pin in test_mode, 10 ns clock)
+  hold  func FF  +9.9 ps   u_filter.front[1][84] -> u_filter.front[0][85]  (flop to flop)
+  hold  func FF  +10.1 ps  u_result.g_slot[11].tag[9] -> u_result.res_data[22]
+  hold  shift FF +9.9 ps   the same paths as in func
+
+To widen the margin we would first raise timing repair's setup margin and
+allow more SLVT on the counter and checksum paths (3.5% of cells against a
+limit of 32%), and raise the hold margin to 15 ps.
