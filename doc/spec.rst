@@ -17,9 +17,12 @@ rest of its window 16 bytes a beat, and the comparator checks all surviving
 alignments against the rule content in the same beats. Rules are loaded and
 replaced through a register port while traffic runs.
 
-The block is one flat level, ``kalemie_sce``, in the ASAP7 PDK. We plan
-about 50,000 placed cells and 14 SRAM macros. That is small enough to
-place, route and sign off flat, and there are no hardened partitions. What
+The block is one flat level, ``kalemie_sce``, in the ASAP7 PDK, with 14
+SRAM macros. The plan first estimated 50,000 placed cells. The first
+synthesis at the largest lane setting gave about 35,000, and the planned
+size was corrected to that count (see the sizing parameter below). That is
+small enough to place, route and sign off flat, and there are no hardened
+partitions. What
 is seen at the ports and registers is specified in the Kalemie-SCE
 interface specification.
 
@@ -510,9 +513,27 @@ sustained 32-byte candidates  one in four cycles  one in five cycles
 At 8 lanes a chunk still reads one content row, and its two beats share
 it. The requirements expected the lanes to move the size most, but trial
 synthesis counted 32,900 cells at 16 lanes and 33,200 at 8. Here they
-barely move it. We keep 16. It comes nearest the planned 50,000 cells, and
-at 8 lanes the block would miss the target of 250 candidates per 1,000
-cycles.
+barely move it. We keep 16. It comes nearest the first estimate of 50,000
+cells, and at 8 lanes the block would miss the target of 250 candidates
+per 1,000 cycles. Nothing was padded to reach the estimate. Instead the
+planned size was corrected to the count of the first synthesis at 16
+lanes, about 35,000 cells (34,603 in the frozen netlist, which keeps every
+register). The specification's limits allow twice that, 70,000 cells.
+
+The placed design is larger than the synthesized netlist by the clock
+tree, the scan ports' buffers and the timing repair. The table counts the
+instances of the final DEF of run s06.
+
+================================  ========
+Placed instances                  Count
+================================  ========
+standard cells, without fill      39,806
+SRAM macros                       14
+tap cells, counted apart          4,344
+fill cells, not counted           253,554
+================================  ========
+
+So 39,820 instances stand against the first estimate of 50,000.
 
 Limits checked by the project
 =============================
