@@ -47,8 +47,11 @@ maximum skew of 20 ps, with the wires estimated as M5, where the tree is
 routed. The SRAM clock pins are taken off the clock nets before the tree is
 built, because left on them the macros get a subtree of their own that is
 poorly balanced against the flops. Afterwards each macro hangs on its own
-copy of the leaf buffer nearest its clock pin and is clocked at the
-latency of that buffer's flops.
+copy of the leaf buffer nearest its clock pin and is clocked at the latency
+of that buffer's flops. A leaf buffer is one that drives flops. A buffer
+that drives only clock gates does not count, because a macro hung there is
+clocked ahead of every gated flop. Each clock gate drives a subtree of its
+own, and there is no clock mux.
 
 Each clock has an active-low reset, ``rst_n`` for the core and
 ``reg_rst_n`` for the register side. Both are asynchronous at the pin and

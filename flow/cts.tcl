@@ -35,7 +35,9 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew 2
 
 # Macro clock pins back on the tree
 # Each macro gets a buffer of its own, a copy of the leaf buffer nearest to its clock pin and fed
-# from the same net, so that the macro is clocked at the latency of that buffer's flops.
+# from the same net, so that the macro is clocked at the latency of that buffer's flops. A buffer that
+# feeds only clock gates is no leaf: a macro hung on its copy is clocked ahead of every flop, by 70 ps
+# for one payload bank.
 proc leaf_buffers {root_net} {
   set leaves {}
   set nets [list $root_net]
@@ -46,7 +48,7 @@ proc leaf_buffers {root_net} {
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set master [[$iterm getInst] getMaster]
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match ICG* [$master getName]]} {
           set drives_register 1
         } elseif {[string match BUF* [$master getName]]} {
           lappend next [[[$iterm getInst] findITerm Y] getNet]
