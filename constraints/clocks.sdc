@@ -17,6 +17,13 @@ set shift_budget [expr {0.3 * $tester_period}]
 set_clock_uncertainty -setup 27 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
 
+# Clock transition
+# The limit is set for the slow corner, where it binds. At 70 ps there a register clock pin stays
+# under the sign-off bar of 60 ps at the typical corner, since its slew at SS is at least 1.2 times
+# that at TT.
+set clock_transition_limit 70
+set_max_transition -clock_path $clock_transition_limit [get_clocks {clk reg_clk}]
+
 # Tree latencies
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

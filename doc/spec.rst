@@ -53,6 +53,31 @@ that drives only clock gates does not count, because a macro hung there is
 clocked ahead of every gated flop. Each clock gate drives a subtree of its
 own, and there is no clock mux.
 
+The skew of a clock is the spread of its rising edge over all its register
+and SRAM clock pins, measured on the finished layout at one corner without
+the OCV derates. It must stay within 30 ps at SS, TT and FF in both modes.
+The tree is built for 20 ps on estimated wires, and 30 ps leaves 10 ps for
+what routing and the later repairs add. A clock within 30 ps also keeps
+every register within 30 ps of the mean arrival, which sign-off asks of the
+registers on port paths in an ASAP7 block, so no port register can miss it
+wherever the tree puts it.
+
+The clock transition limit is 70 ps at SS, at every pin of both trees: the
+clock ports, buffers and clock gates, and the register and SRAM clock pins.
+It is the constraints' ``set_max_transition -clock_path``, which applies at
+every corner and binds at SS, where edges are slowest. We derive it from
+the sign-off bar of 60 ps at register clock pins at TT. The Liberty tables
+of ``BUFx12_ASAP7_75t_SL`` give 1.41 times the TT transition at SS. On the
+routed trees the ratio is 1.23 to 1.44 at register clock pins, and as low
+as 1.13 on long upper nets, where the wire's own RC, the same at every
+corner, takes a larger share. The bar applies at register clock pins, so we
+take 1.2, and a register clock pin at 70 ps at SS is at most 58 ps at TT.
+The limit lies well inside the Liberty tables, which cover clock edges of 5
+to 320 ps for the flops and clock gates and 9 to 227 ps for the SRAMs, so
+no clock pin is timed by extrapolation. The leaves aim at 37.5 ps, the
+libraries' own pace, which leaves room under the limit for the levels above
+them and for the wires to the SRAM buffers.
+
 Each clock has an active-low reset, ``rst_n`` for the core and
 ``reg_rst_n`` for the register side. Both are asynchronous at the pin and
 pass through a ``reset_sync`` of four flops. The first two have an
@@ -524,8 +549,9 @@ The sign-off command does not measure these targets, and short scripts of
 the project check them: SLVT at most 32% of cells, the outline's aspect
 ratio and starting utilization, pin sides, macro orientation and keep-outs,
 the free M7 tracks, the scan chains by a shift simulation, unknown control
-outputs after reset in a four-state simulation, and the IR map at 1.25
-times peak power.
+outputs after reset in a four-state simulation, the IR map at 1.25 times
+peak power, and the skew and clock transition limits of both clock trees
+at each corner and mode.
 
 RTL freeze
 ==========

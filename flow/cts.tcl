@@ -30,8 +30,11 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off the clock nets"
 
 # Trees
+# Leaves aim at 37.5 ps, the pace that the tree builder takes from the libraries. Without -max_slew it
+# aims at 80% of the constraints' clock transition limit, and the levels above the leaves and the routed
+# wires then come out over that limit.
 set clock_buffer BUFx12_ASAP7_75t_SL
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew 20
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew 20 -max_slew 37.5
 
 # Macro clock pins back on the tree
 # Each macro gets a buffer of its own, a copy of the leaf buffer nearest to its clock pin and fed
@@ -136,6 +139,7 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+report_check_types -max_slew -max_count 3
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $pnr_dir/9_cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $pnr_dir/9_cts_hold.rpt
 

@@ -40,6 +40,7 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+report_check_types -max_slew -max_count 3
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $pnr_dir/12_finish_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $pnr_dir/12_finish_hold.rpt
 file delete $pnr_dir/12_finish_scenes.rpt
