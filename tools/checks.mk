@@ -46,3 +46,17 @@ check-reset:
 		$(RESET_RTL) tb/models/ICGx1_ASAP7_75t_R.v tb/models/AND2x2_ASAP7_75t_R.v $(CHECK_MACRO_MODELS) tests/xcheck/xcheck_tb.sv \
 		> $(RESET_DIR)/xcheck.log 2>&1; \
 	$(call sim_verdict,$(RESET_DIR)/xcheck.log,four-state reset)
+
+# Clock trees of the finished layout, one laypnr session for each corner and mode
+
+CLOCK_DIR := $(CHECK_DIR)/clock
+CLOCK_CORNERS := ss tt ff
+CLOCK_MODES := func shift
+CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(CLOCK_DIR)/$(corner)_$(mode).txt))
+
+$(CLOCK_DIR)/%.txt: $(PNR_DIR)/12_finish.odb scripts/clock_tree.tcl flow/settings.tcl $(SDC_FILES)
+	@mkdir -p $(CLOCK_DIR)
+	@CLOCK_CORNER=$(firstword $(subst _, ,$*)) SIGNOFF_MODE=$(lastword $(subst _, ,$*)) CLOCK_REPORT=$@ \
+		PNR_DIR=$(PNR_DIR) PNR_THREADS=$(TOOL_THREADS) \
+		$(LAYPNR) -no_init -no_splash -exit -threads $(TOOL_THREADS) -log $(CLOCK_DIR)/$*.log \
+		scripts/clock_tree.tcl > /dev/null || { tail -20 $(CLOCK_DIR)/$*.log; exit 1; }
