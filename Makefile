@@ -71,7 +71,7 @@ $(PICTURE): $(FINAL_DEF) flow/picture.py
 	klayout -zz -r flow/picture.py -rd def_file=$(FINAL_DEF) -rd png_file=$@
 
 # The project's own checks beside the sign-off command
-checks: check-scan check-reset check-slvt check-ir floorplan-check m7-check
+checks: check-scan check-reset check-slvt check-ir check-clocks floorplan-check m7-check
 
 # Whole sign-off from a clean checkout
 signoff: sim handoff

@@ -16,3 +16,12 @@ IR_RUN ?= build/signoff/kalemie_sce
 
 check-ir:
 	@$(PYTHON) scripts/ir_map.py $(IR_RUN) --png $(CHECK_DIR)/ir/ir_map.png
+
+# Skew and slew of the clock trees at every corner and mode, from the reports of the layout tool.
+# The skew bound is the specification's, and each report carries the constraints' slew limit.
+CLOCK_SKEW_LIMIT ?= 30
+
+.PHONY: check-clocks
+
+check-clocks: $(CLOCK_REPORTS)
+	@$(PYTHON) scripts/check_clock_tree.py --skew-limit $(CLOCK_SKEW_LIMIT) $(CLOCK_REPORTS)
