@@ -26,25 +26,27 @@ now make a leaf (commit 66bb178). The worst slew on that
 layout was 60.3 ps at SS, at ``clkbuf_7_74__f_clk/A``.
 
 With a draft limit of 75 ps in the constraints, a trial of the clock tree
-stage showed that the tree builder takes the limit as its aim::
-
-  [INFO LPN-0154] ... leaves of the tree aim at a slew of 57.8 ps at the
-  registers (set_max_transition -clock_path, within twice the libraries' pace)
-
-The leaves came out at 56.5 ps at SS, so the stage now passes the
-libraries' pace of 37.5 ps as ``-max_slew`` (commit 7fb4a32, with the limit
-of 70 ps). We also tried placing each
+stage showed that the tree builder takes the limit as its aim at the leaves
+(57.8 ps), and the leaves came out at 56.5 ps at SS. The stage now passes
+the libraries' pace of 37.5 ps as ``-max_slew`` (commit 7fb4a32, with the
+limit of 70 ps). The layout tool's lines for this are kept in
+``tools/logs/r04_clock_tree.txt``. We also tried placing each
 SRAM's buffer beside its leaf instead of at the SRAM. That put the SRAM's
 25 fF clock pin at the end of up to 61 um of wire, and the pin slew reached
 114 ps on the estimates, so the buffer stays at the SRAM.
 
 The constraints change reran synthesis (34,617 cells, 34,603 before) and the
-whole layout. The stage reports::
+whole layout. On estimated wires the tree builder gave ``clk`` a latency of
+213.9 to 226.2 ps and 12.3 ps of skew. The stage reports, after repair,
+with the worst clock slew at SS against the limit:
 
-  9_cts    CTS-0901 clk: Latency 213.9 - 226.2 ps, skew 12.3 ps, largest slew at a register 37.1 ps
-           max slew: clkbuf_macro_7/A 70.00 50.05 19.95 (MET)
-  10_grt   worst slack max 25.8, min 10.4; max slew: clkbuf_macro_7/A 70.00 57.58 12.42 (MET)
-  12_finish worst slack max 29.3, min 7.3; max slew: clkbuf_macro_7/A 70.00 46.03 23.97 (MET)
+==============  ==========  =========  ==================================
+Stage           Setup (ps)  Hold (ps)  Worst clock slew
+==============  ==========  =========  ==================================
+clock tree      +22.9       +8.0       50.1 ps at ``clkbuf_macro_7/A``
+global route    +25.8       +10.4      57.6 ps at ``clkbuf_macro_7/A``
+finished        +29.3       +7.3       46.0 ps at ``clkbuf_macro_7/A``
+==============  ==========  =========  ==================================
 
 The detailed router left no violation, and the final global route had no
 overflow. The own check then passed::
