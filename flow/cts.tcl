@@ -31,15 +31,15 @@ puts "cts: [llength $macro_clock_pins] macro clock pins taken off the clock nets
 
 # Trees
 # Leaves aim at 37.5 ps, the pace that the tree builder takes from the libraries. Without -max_slew it
-# aims at 80% of the constraints' clock transition limit, and the levels above the leaves and the routed
-# wires then come out over that limit.
+# aims at about 80% of the constraints' clock transition limit, which left the leaves at 56 ps at SS and
+# little room under the limit for the levels above them and the wires to the macro buffers.
 set clock_buffer BUFx12_ASAP7_75t_SL
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew 20 -max_slew 37.5
 
 # Macro clock pins back on the tree
 # Each macro gets a buffer of its own, a copy of the leaf buffer nearest to its clock pin and fed
 # from the same net, so that the macro is clocked at the latency of that buffer's flops. A buffer that
-# feeds only clock gates is no leaf: a macro hung on its copy is clocked ahead of every flop, by 70 ps
+# feeds only clock gates is no leaf: a macro hung on its copy is clocked ahead of the flops, by 65 ps
 # for one payload bank.
 proc leaf_buffers {root_net} {
   set leaves {}
