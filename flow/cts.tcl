@@ -30,12 +30,17 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off the clock nets"
 
 # Trees
+# Leaves aim at 37.5 ps, the pace that the tree builder takes from the libraries. Without -max_slew it
+# aims at about 80% of the constraints' clock transition limit, which left the leaves at 56 ps at SS and
+# little room under the limit for the levels above them and the wires to the macro buffers.
 set clock_buffer BUFx12_ASAP7_75t_SL
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew 20
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew 20 -max_slew 37.5
 
 # Macro clock pins back on the tree
 # Each macro gets a buffer of its own, a copy of the leaf buffer nearest to its clock pin and fed
-# from the same net, so that the macro is clocked at the latency of that buffer's flops.
+# from the same net, so that the macro is clocked at the latency of that buffer's flops. A buffer that
+# feeds only clock gates is no leaf: a macro hung on its copy is clocked ahead of the flops, by 65 ps
+# for one payload bank.
 proc leaf_buffers {root_net} {
   set leaves {}
   set nets [list $root_net]
@@ -46,7 +51,7 @@ proc leaf_buffers {root_net} {
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set master [[$iterm getInst] getMaster]
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match ICG* [$master getName]]} {
           set drives_register 1
         } elseif {[string match BUF* [$master getName]]} {
           lappend next [[[$iterm getInst] findITerm Y] getNet]
@@ -134,6 +139,7 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+report_check_types -max_slew -max_count 3
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $pnr_dir/9_cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $pnr_dir/9_cts_hold.rpt
 
