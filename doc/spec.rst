@@ -150,6 +150,68 @@ the wrong ports and its ``fakeram7`` models OR new data into the old word.
 We therefore simulate with models of our own. The macros come with typical
 Liberty only. Timing through them carries a 10% derate and is an estimate.
 
+Macro enables
+-------------
+
+Every enabled cycle of a macro costs power, and the power and IR sign-off
+counts it, even when nothing uses the data read. A macro is therefore
+enabled only for an access that the design must make, and its enables are
+low in every other cycle. An SRAM read asserts ``ce``, and a write asserts
+``ce`` and ``we``. The queue macro has ``wen`` and ``ren``. Cycles below are
+clock edges at the macro pins, counted from the edge that accepts a
+transfer.
+
+========================  ======  ============================================
+Macro                     Access  Made for
+========================  ======  ============================================
+``u_payload_bank[0..7]``  write   each accepted beat, at the second edge after
+                                  its acceptance. Beat ``n`` since the last
+                                  core reset is written to banks 0-3 if ``n``
+                                  is even and 4-7 if it is odd, at row
+                                  ``(n / 2) mod 256``.
+``u_payload_bank[0..7]``  read    each word of the window of a candidate that
+                                  passed its window check, once. These are
+                                  words ``off`` to ``off + floor((len + 2) / 4)``
+                                  of the packet, less any at or past word
+                                  ``ceil(L / 4)`` of a closed packet.
+``u_rule_desc``           read    each accepted candidate, in acceptance order,
+                                  at its rule ID and before its result, and
+                                  each register read of ``RULE_DESC``
+``u_rule_desc``           write   each register write of ``RULE_DESC``
+``u_rule_content[0..3]``  read    each content row of the rule of a candidate
+                                  that passed its window check, rows ``row``
+                                  to ``row + ceil(len / 16) - 1``, once, with
+                                  all four macros enabled at the same row
+``u_rule_content[m]``     either  each register access to ``RULE_CONTENT``
+                                  whose address bits ``[1:0]`` are ``m``, with
+                                  that macro alone enabled
+``u_cand_queue``          write   each accepted candidate, at the edge after
+                                  its acceptance, unless no entry waits in the
+                                  macro. The candidate may then go straight to
+                                  the head buffer instead.
+``u_cand_queue``          read    each written entry, once and oldest first,
+                                  after the edge that wrote it and before the
+                                  candidate's result
+========================  ======  ============================================
+
+A candidate that the checksum drops has made all of its reads too, since
+the comparator issues them before the checksums are known. For example, a
+32-byte candidate at word offset 20 of a long packet that passes its window
+check enables the banks nine times (bank 4 twice), the descriptor once and
+all four content macros in two cycles.
+
+While BIST holds the macros, March C- takes them for 2,560 cycles. In each
+of these cycles all 13 SRAMs are enabled at the same address, with ``we``
+in the writes. Every address sees ten operations, a write followed by four
+pairs of a read and a write and a last read. The queue macro makes the same
+operation at addresses 0 to 31 and is idle while the SRAMs test the others.
+
+A core reset drops every access in flight. From the second cycle of the
+reset until the core leaves it, every enable is low. A register access cut
+by a reset may be made once more afterwards, as the interface
+specification allows. The testbench checks all of these rules at the pins
+of the macro models in every run.
+
 Pipeline rules
 ==============
 
