@@ -53,6 +53,7 @@
     "top": "tb_kalemie_sce",
     "files": [
       "model/sce_model_pkg.sv",
+      "tb/sce_macro_check_pkg.sv",
       "tb/sce_stimulus_pkg.sv",
       "tb/tb_kalemie_sce.sv"
     ],

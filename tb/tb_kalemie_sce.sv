@@ -6,6 +6,7 @@ module tb_kalemie_sce;
   import kalemie_pkg::*;
   import sce_model_pkg::*;
   import sce_stimulus_pkg::*;
+  import sce_macro_check_pkg::*;
 
   // run selection
   string test_name = "workload";
@@ -91,6 +92,7 @@ module tb_kalemie_sce;
   sce_model model;
   sce_traffic traffic;
   sce_random ready_rng;
+  sce_macro_check macro_check;
 
   // core-side state
   longint cycle = 0;
@@ -141,6 +143,13 @@ module tb_kalemie_sce;
   longint reg_rst_fall = 0;
   longint reg_rst_rise = 0;
   bit reg_abort = 0;
+  int core_resets = 0;
+  int register_resets = 0;
+
+  // Registered enables still reach the macros in the first cycle of a core
+  // reset, and none may rise before the reset has ended.
+  localparam int MACRO_QUIET_FROM = RESET_ACT_CYCLES + 1;
+  localparam int MACRO_QUIET_UNTIL = READY_EARLIEST;
 
   // BIST
   bit bist_requested = 0;
@@ -175,6 +184,11 @@ module tb_kalemie_sce;
 `endif
   endfunction
 
+  function automatic void collect_macro_failures();
+    while (macro_check.failures.size() > 0)
+      report_error(macro_check.failures.pop_front());
+  endfunction
+
   function automatic void conclude();
     if (concluded)
       return;
@@ -187,6 +201,7 @@ module tb_kalemie_sce;
              model.status_count[ST_PARITY_ERROR]);
     $display("SUMMARY %s: %0d results lost in core resets, %0d windows certainly overwritten, %0d near overwrite, %0d errors",
              test_name, model.lost_in_reset, model.must_nib, model.window_either, errors);
+    $display("SUMMARY %s macro pins: %s", test_name, macro_check.summary());
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -235,14 +250,19 @@ module tb_kalemie_sce;
                                beat.packet.serial, beat.packet.tag, beat.packet.previous_same_tag.serial,
                                beat.packet.previous_same_tag.outstanding));
       model.beat(beat.packet, beat.index, beat.last, payload_inject, cycle);
+      macro_check.accept_beat(cycle, beat.data, beat.keep);
     end
     if (cand_fire) begin
       sce_planned_candidate planned = current_cand;
       cand_presented = 0;
       last_accepted = model.accept(planned.tag, planned.rule, planned.offset, planned.packet, queue_inject, cycle);
+      macro_check.accept_candidate(cycle, last_accepted,
+                                   37'(make_candidate(planned.tag, planned.rule, planned.offset)));
     end
     if (res_fire) begin
+      sce_candidate owed = model.expected.size() > 0 ? model.expected[0] : null;
       string message = model.delivered(res_sampled, cycle);
+      macro_check.deliver(owed, res_sampled[26:24]);
       last_delivery_cycle = cycle;
       if (verbose)
         $display("cycle %0d result %s", cycle, model.last_result);
@@ -252,7 +272,9 @@ module tb_kalemie_sce;
     if (rst_n === 1'b0 && cycle == rst_fall_cycle + RESET_ACT_CYCLES + 2) begin
       model.new_epoch();
       void'(model.drop_expected(1));
+      macro_check.core_reset(model.words_written);
     end
+    collect_macro_failures();
   endfunction
 
   function automatic void drive();
@@ -305,6 +327,14 @@ module tb_kalemie_sce;
     endcase
   endfunction
 
+  function automatic int macro_edge_mode();
+    if (rst_n === 1'b0)
+      return cycle >= rst_fall_cycle + MACRO_QUIET_FROM ? EDGE_QUIET : EDGE_SKIP;
+    if (cycle <= rst_rise_cycle + MACRO_QUIET_UNTIL)
+      return EDGE_QUIET;
+    return EDGE_CHECK;
+  endfunction
+
   function automatic void sample();
     bit core_quiet;
 
@@ -345,6 +375,8 @@ module tb_kalemie_sce;
     if (res_valid === 1'b1)
       model.presented(cycle);
 
+    macro_check.clock_edge(cycle, macro_edge_mode(), bist_requested);
+
     // BIST hold and release
     if (bist_requested && rst_n === 1'b1) begin
       if (!bist_closed && s_axis_tready === 1'b0) begin
@@ -359,6 +391,7 @@ module tb_kalemie_sce;
         bist_holding = 0;
         bist_closed = 0;
         bist_requested = 0;
+        macro_check.bist_end();
       end
     end
     if (bist_holding && (beat_fire || cand_fire))
@@ -382,6 +415,7 @@ module tb_kalemie_sce;
       if (cand_ready !== 1'b1)
         measure_ready_low++;
     end
+    collect_macro_failures();
   endfunction
 
   initial begin : core_loop
@@ -433,6 +467,8 @@ module tb_kalemie_sce;
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit completed);
     int waited = 0;
+    register_access expected;
+    int resets_before;
     while (reg_port_busy)
       @(posedge reg_clk);
     reg_port_busy = 1;
@@ -444,6 +480,8 @@ module tb_kalemie_sce;
       @(posedge reg_clk);
       #(REG_DRIVE_NS);
     end
+    expected = macro_check.register_begin(write, address, data);
+    resets_before = core_resets + register_resets;
     reg_req = 1;
     reg_write = write;
     reg_addr = address;
@@ -482,6 +520,7 @@ module tb_kalemie_sce;
         end
       end
     end
+    macro_check.register_end(expected, completed && !reg_abort, core_resets + register_resets != resets_before);
     if (reg_abort) begin
       // A requester reset with the block starts again in the first cycle after the reset.
       wait (reg_abort == 1'b0);
@@ -556,6 +595,7 @@ module tb_kalemie_sce;
     #(drive_delay);
     rst_n = 0;
     rst_fall_cycle = cycle;
+    core_resets++;
     repeat (cycles)
       @(posedge clk);
     #(drive_delay);
@@ -574,6 +614,7 @@ module tb_kalemie_sce;
     reg_rst_n = 0;
     reg_abort = 1;
     reg_req = 0;
+    register_resets++;
     reg_rst_fall = reg_cycle;
     repeat (cycles)
       @(posedge reg_clk);
@@ -598,6 +639,7 @@ module tb_kalemie_sce;
       begin
         wait_until_cycle(rst_fall_cycle + RESET_ACT_CYCLES);
         checks_on = 1;
+        macro_check.check_models();
       end
       begin
         while (reg_cycle < reg_rst_fall + RESET_ACT_CYCLES)
@@ -1904,6 +1946,7 @@ module tb_kalemie_sce;
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     model = new();
+    macro_check = new();
     traffic = new(seed);
     ready_rng = new(seed + 1000);
     $display("run %s seed %0d, core clock %0.4f ns, register clock %0.1f ns", test_name, seed, period_ns, REG_PERIOD_NS);
@@ -1926,6 +1969,8 @@ module tb_kalemie_sce;
     drain(20000);
     wait_cycles(50);
     check_counters();
+    macro_check.finish();
+    collect_macro_failures();
     conclude();
   end
 

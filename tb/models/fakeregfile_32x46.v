@@ -1,4 +1,28 @@
 // Simulation model of the 32x46 register file macro
+
+// Pins of each instance as sampled at its last clock edge, for the testbench
+package fakeregfile_32x46_pins;
+
+  localparam int INSTANCES = 4;
+
+  int          count = 0;
+  string       path[INSTANCES];
+  logic        wen[INSTANCES];
+  logic [4:0]  waddr[INSTANCES];
+  logic [45:0] wdata[INSTANCES];
+  logic        ren[INSTANCES];
+  logic [4:0]  raddr[INSTANCES];
+
+  function automatic int enter(string name);
+    if (count >= INSTANCES)
+      return -1;
+    path[count] = name;
+    count++;
+    return count - 1;
+  endfunction
+
+endpackage
+
 module fakeregfile_32x46 (
   rdata_out,
   raddr_in,
@@ -33,6 +57,28 @@ module fakeregfile_32x46 (
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
+    end
+  end
+
+  // pin record
+  integer slot = -1;
+
+  initial begin
+    slot = fakeregfile_32x46_pins::enter($sformatf("%m"));
+  end
+
+  always @(posedge wclk) begin
+    if (slot >= 0) begin
+      fakeregfile_32x46_pins::wen[slot] = wen_in;
+      fakeregfile_32x46_pins::waddr[slot] = waddr_in;
+      fakeregfile_32x46_pins::wdata[slot] = wdata_in;
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (slot >= 0) begin
+      fakeregfile_32x46_pins::ren[slot] = ren_in;
+      fakeregfile_32x46_pins::raddr[slot] = raddr_in;
     end
   end
 
