@@ -72,3 +72,18 @@ scheme = "qualified"
 from = ["u_regs.u_core.crossing_rdata"]
 to = ["u_regs.u_port.reg_rdata"]
 reason = "read data held stable while the synchronized acknowledge is up"
+
+# Both overwrite checks off: the backpressure and directed runs get results from overwritten windows.
+[[fault]]
+patch = "tests/faults/overwrite_checks_off.patch"
+fails = "bench"
+
+# Bank address a cycle behind its enable: every run sees beats written to the wrong row.
+[[fault]]
+patch = "tests/faults/bank_address_late.patch"
+fails = "bench"
+
+# Reset synchronizer without its plain flops: every run sees the ready signals rise too early after reset.
+[[fault]]
+patch = "tests/faults/reset_sync_plain_stages.patch"
+fails = "bench"
