@@ -6,8 +6,8 @@ The plan was reviewed before any design work by reviewers who had no part
 in it and worked only from the requirements and the plan. Each finding came
 with a case that failed, and all were accepted. Rows R1 to R11 are from the
 first review, and rows S1 to S6 from a second review of the revised plan.
-Row D1 was found in the implementation. The specification carries all
-fixes, and no requirement was eased. Bench
+Rows D1 to D5 were found in the implementation and its verification. The
+specification carries all fixes, and no requirement was eased. Bench
 runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -192,3 +192,51 @@ runs are named by their ``+test`` argument.
        states the bound for windows of up to 16 words.
      - RTL assertion on the reads per bank, ``bankload``,
        ``random +seed=1``, ``random +seed=2``
+   * - D2
+     - low
+     - With the chip enable of payload bank 2 held high, or the read enable
+       of the queue macro held high, the macro reads in every idle cycle
+       and nothing captures the data. No port shows it and every bench run
+       passed, so both survived as mutants, while the power and IR sign-off
+       counts the extra reads.
+     - The specification states which accesses assert each macro enable.
+       The testbench checks every enable of all 14 macros at the pins of
+       the macro models against the accesses that the stimulus and the
+       reference model require.
+     - every bench run, sign-off ``mutants`` (run r08)
+   * - D3
+     - none
+     - A mutant holds ``finish_free`` in the comparator high, which would
+       let the engine finish a candidate while the previous one still
+       waits in the finish stage for its checksum pass mask.
+     - None, since the mutant changes no output. A pass mask enters its
+       FIFO two cycles after the filter window of its candidate is done.
+       The engine cannot finish that candidate before the cycle after the
+       window is done, and its finish stage holds it from the cycle after
+       that. The mask is therefore always there, the finish stage never
+       waits, and ``finish_free`` is always true. The sign-off proof does
+       not finish on the whole block, so the mutant stays a survivor.
+     - sign-off ``mutants`` (listed survivor, run r08)
+   * - D4
+     - low
+     - The filter's window overwrite check and the gather's recheck at the
+       last compare grant cover for each other. With either one disabled
+       alone every bench run passes, and no test reaches the comparator's
+       "window not in the buffer" status, because no stimulus stretches a
+       gather by the 128-word margin.
+     - None yet. Disabling both is a listed fault that the bench catches.
+       A test for the recheck alone needs a gather held back by about 32
+       beats of ingress, which the arbiter's priorities make hard to reach.
+     - ``backpressure``, ``directed``, sign-off ``faults``
+       (``overwrite_checks_off``)
+   * - D5
+     - low
+     - A reset synchronizer without its two plain flops asserts the domain
+       reset at any phase, the hazard of S4. A zero-delay simulation cannot
+       show a write corrupted by that. The testbench sees only the release,
+       which then comes two cycles early and raises the ready signals
+       before the interface specification allows.
+     - The release check of the testbench catches the removal. The
+       assertion phase needs a check of the reset crossings on the netlist,
+       which no listed fault covers yet.
+     - every bench run, sign-off ``faults`` (``reset_sync_plain_stages``)
