@@ -73,7 +73,11 @@ release. An assertion at an arbitrary phase does not show in a zero-delay
 simulation and needs a check of the reset crossings on the netlist (row
 D5).
 
-Not run here: gate-level simulation and the macros check, which also read
-the changed macro models, and the rest of the sign-off. The bench finds
-each model instance by its path, and synthesis keeps these paths (for
-example ``u_payload_bank[2].u_wrap.u_macro``) in the netlists.
+The bench finds each model instance by its path, and synthesis keeps
+these paths (for example ``u_payload_bank[2].u_wrap.u_macro``) in the
+netlists. On a netlist synthesized from commit ed3aa44, ``--only gatesim``
+passed all eleven runs from three random starts and from all ones (129 s),
+with the same macro access counts as the RTL. Its final-netlist item
+could not run, since no layout was built here. The four-state reset check
+passed with the changed models. Not run: the macros check, which also
+reads the models, and the rest of the sign-off.
