@@ -161,38 +161,38 @@ low in every other cycle. An SRAM read asserts ``ce``, and a write asserts
 clock edges at the macro pins, counted from the edge that accepts a
 transfer.
 
-========================  ======  ============================================
-Macro                     Access  Made for
-========================  ======  ============================================
-``u_payload_bank[0..7]``  write   each accepted beat, at the second edge after
-                                  its acceptance. Beat ``n`` since the last
-                                  core reset is written to banks 0-3 if ``n``
-                                  is even and 4-7 if it is odd, at row
-                                  ``(n / 2) mod 256``.
-``u_payload_bank[0..7]``  read    each word of the window of a candidate that
-                                  passed its window check, once. These are
-                                  words ``off`` to ``off + floor((len + 2) / 4)``
-                                  of the packet, less any at or past word
-                                  ``ceil(L / 4)`` of a closed packet.
-``u_rule_desc``           read    each accepted candidate, in acceptance order,
-                                  at its rule ID and before its result, and
-                                  each register read of ``RULE_DESC``
-``u_rule_desc``           write   each register write of ``RULE_DESC``
-``u_rule_content[0..3]``  read    each content row of the rule of a candidate
-                                  that passed its window check, rows ``row``
-                                  to ``row + ceil(len / 16) - 1``, once, with
-                                  all four macros enabled at the same row
-``u_rule_content[m]``     either  each register access to ``RULE_CONTENT``
-                                  whose address bits ``[1:0]`` are ``m``, with
-                                  that macro alone enabled
-``u_cand_queue``          write   each accepted candidate, at the edge after
-                                  its acceptance, unless no entry waits in the
-                                  macro. The candidate may then go straight to
-                                  the head buffer instead.
-``u_cand_queue``          read    each written entry, once and oldest first,
-                                  after the edge that wrote it and before the
-                                  candidate's result
-========================  ======  ============================================
+========================  ===========  ============================================
+Macro                     Access       Made for
+========================  ===========  ============================================
+``u_payload_bank[0..7]``  write        each accepted beat, at the second edge after
+                                       its acceptance. Beat ``n`` since the last
+                                       core reset is written to banks 0-3 if ``n``
+                                       is even and 4-7 if it is odd, at row
+                                       ``(n / 2) mod 256``.
+``u_payload_bank[0..7]``  read         each word of the window of a candidate that
+                                       passed its window check, once. These are
+                                       words ``off`` to ``off + floor((len + 2) / 4)``
+                                       of the packet, less any at or past word
+                                       ``ceil(L / 4)`` of a closed packet.
+``u_rule_desc``           read         each accepted candidate, in acceptance order,
+                                       at its rule ID and before its result, and
+                                       each register read of ``RULE_DESC``
+``u_rule_desc``           write        each register write of ``RULE_DESC``
+``u_rule_content[0..3]``  read         each content row of the rule of a candidate
+                                       that passed its window check, rows ``row``
+                                       to ``row + ceil(len / 16) - 1``, once, with
+                                       all four macros enabled at the same row
+``u_rule_content[m]``     read, write  each register access to ``RULE_CONTENT``
+                                       whose address bits ``[1:0]`` are ``m``, with
+                                       that macro alone enabled
+``u_cand_queue``          write        each accepted candidate, at the edge after
+                                       its acceptance, unless no entry waits in the
+                                       macro. The candidate may then go straight to
+                                       the head buffer instead.
+``u_cand_queue``          read         each written entry, once and oldest first,
+                                       after the edge that wrote it and before the
+                                       candidate's result
+========================  ===========  ============================================
 
 A candidate that the checksum drops has made all of its reads too, since
 the comparator issues them before the checksums are known. For example, a
