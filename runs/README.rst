@@ -21,6 +21,7 @@ s05   e63dd05   make signoff, PASS     +41.6  0     +9.9   0         0      6,52
 s06   ed5353a   whole sign-off, PASS   +41.6  0     +9.9   0         0      6,521     `s06 <s06_new_limits.rst>`_
 r04   7fb4a32   GDS                    +29.3  0     +7.3   0         0      6,529     `r04 <r04_clock_limits.rst>`_
 r04   7fb4a32   sign-off, 8 checks     +31.7  0     +8.3   0         0      6,529     `r04 <r04_clock_limits.rst>`_
+r08   9340274   bench and mutants      n/a    n/a   n/a    n/a       n/a    n/a       `r08 <r08_macro_enables.rst>`_
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
 The project's own checks were each seen to fail on a doctored input, as
