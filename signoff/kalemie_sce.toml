@@ -87,3 +87,10 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/reset_sync_plain_stages.patch"
 fails = "bench"
+
+# A VDD strap on M7 moved onto the reserved track beside it: the free-track check finds it in the final DEF.
+[[fault]]
+name = "m7_strap_on_reserved_track"
+build = "python3 tests/faults/m7_strap_on_reserved_track.py build/pnr/kalemie_sce.final.def"
+command = "make m7-check"
+says = "shapes on reserved M7 tracks"
