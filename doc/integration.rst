@@ -170,13 +170,53 @@ before the ``clk`` registers at SS. The scan chains cross between the two
 domains only behind lockup latches, and those paths are timed in
 ``shift``.
 
-``rst_n`` and ``reg_rst_n`` are active low and may be driven asynchronously
-and independently. Each clock must run while its reset is low. The minimum
-low times are given in the interface specification.
-
 The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``.
 ``scan_en`` and ``test_mode`` are held at 1 in ``shift`` and at 0 in normal
 operation.
+
+Resets
+======
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are
+active low and may be driven asynchronously and independently of each
+other and of either clock. Inside the block each goes through a
+synchronizer of four flops, so a domain enters reset two cycles of its own
+clock after the pin falls and leaves it four or five cycles after the pin
+rises. Each clock must run while its reset is low.
+
+=============  ============================  ===================================
+Reset          Minimum low time              Clears
+=============  ============================  ===================================
+``rst_n``      16 ``clk`` cycles (14.2 ns)   candidate queue, pipeline, result
+                                             queue, packet table, write pointer,
+                                             counters, BIST state, error
+                                             injection, drain fence
+``reg_rst_n``  8 ``reg_clk`` cycles (40 ns)  register port, ``SCRATCH``
+=============  ============================  ===================================
+
+The resets may be released in either order, and one may be pulsed while the
+other stays high. At bring-up we release ``rst_n`` first and ``reg_rst_n``
+after it, so that the first register access to a core register is served at
+once. The other order works too, but such an access then waits unanswered
+until the core leaves reset. ``s_axis_tready`` and ``cand_ready`` rise one
+``clk`` cycle after the core leaves reset, and a transfer offered in that
+cycle is taken. Neither reset touches the macro contents, so loaded rules
+survive a core reset, and the first packet after it is head-lost up to its
+TLAST. In ``shift`` the synchronizers are bypassed by ``test_mode`` and the
+reset pins are timed like any other input of the tester.
+
+Register port
+=============
+
+The register port runs on ``reg_clk`` at 200 MHz with 2.0 ns of input and
+output budget. It uses a four-phase handshake. The requester raises
+``reg_req`` with ``reg_addr``, ``reg_write`` and ``reg_wdata`` stable, the
+block raises ``reg_ack`` with ``reg_rdata`` valid, the requester drops
+``reg_req``, and the block drops ``reg_ack``. Addresses 0x000 to 0x00F are
+answered on the register side within a few cycles. Every other address
+crosses to the core and back, so its access time is not fixed. The drain
+fence, and rule accesses during BIST, can hold the acknowledge for a long
+time. The register map is in the interface specification.
 
 What the neighbours must do
 ===========================
