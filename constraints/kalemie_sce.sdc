@@ -30,7 +30,7 @@ set_timing_derate -cell_delay -early 0.90 $sram_masters
 set_timing_derate -cell_delay -late 1.10 $sram_masters
 
 # Port delays count from the mean clock arrival at the registers, so the
-# helper must come after the clocks, case analysis, loads and derates.
+# sign-off SDC procedures are read after the clocks, case analysis, loads and derates.
 source /opt/signoff/sdc.tcl
 
 source $sdc_dir/ports_core.sdc

@@ -69,17 +69,18 @@ The clock transition limit is 70 ps at SS, at every pin of both trees: the
 clock ports, buffers and clock gates, and the register and SRAM clock pins.
 It is the constraints' ``set_max_transition -clock_path``, which applies at
 every corner and binds at SS, where edges are slowest. We derive it from
-the sign-off bar of 60 ps at register clock pins at TT. The Liberty tables
+the sign-off limit of 60 ps at register clock pins at TT. The Liberty tables
 of ``BUFx12_ASAP7_75t_SL`` give 1.41 times the TT transition at SS. On the
 routed trees the ratio is 1.23 to 1.44 at register clock pins, and as low
 as 1.13 on long upper nets, where the wire's own RC, the same at every
-corner, takes a larger share. The bar applies at register clock pins, so we
+corner, takes a larger share. That limit applies at register clock pins, so we
 take 1.2, and a register clock pin at 70 ps at SS is at most 58 ps at TT.
 The limit lies well inside the Liberty tables, which cover clock edges of 5
 to 320 ps for the flops and clock gates and 9 to 227 ps for the SRAMs, so
 no clock pin is timed by extrapolation. The leaves aim at 37.5 ps, the
-libraries' own pace, which leaves room under the limit for the levels above
-them and for the wires to the SRAM buffers.
+default target slew that the tree builder derives from the libraries. This
+leaves room under the limit for the levels above them and for the wires to
+the SRAM buffers.
 
 Each clock has an active-low reset, ``rst_n`` for the core and
 ``reg_rst_n`` for the register side. Both are asynchronous at the pin and

@@ -30,9 +30,8 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off the clock nets"
 
 # Trees
-# Leaves aim at 37.5 ps, the pace that the tree builder takes from the libraries. Without -max_slew it
-# aims at about 80% of the constraints' clock transition limit, which left the leaves at 56 ps at SS and
-# little room under the limit for the levels above them and the wires to the macro buffers.
+# Leaves aim at 37.5 ps. Without -max_slew the tree builder aims at about 80% of the clock transition
+# limit, which left the leaves at 56 ps at SS and little room for the levels above them.
 set clock_buffer BUFx12_ASAP7_75t_SL
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew 20 -max_slew 37.5
 

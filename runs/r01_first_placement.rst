@@ -24,8 +24,8 @@ Worst hold slack (ideal clocks)    +29.9 ps
 Cell area (no fill, taps, macros)  6,217 um2
 =================================  ========
 
-The placed design met the plan's gate of a setup slack within 5% of the
-period without RTL changes, so no path was reworked at this stage. The
+Setup was met at placement (+19.0 ps) without RTL changes, and no path was
+reworked at this stage. The
 floorplan and scan check and the free-M7-track check passed on the placed
 DEF, and each had been seen to fail on a doctored copy (a candidate pin moved
 east, an unmirrored bank, a cut chain link, a power strap moved onto a

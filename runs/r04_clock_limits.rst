@@ -28,7 +28,7 @@ layout was 60.3 ps at SS, at ``clkbuf_7_74__f_clk/A``.
 With a draft limit of 75 ps in the constraints, a trial of the clock tree
 stage showed that the tree builder takes the limit as its aim at the leaves
 (57.8 ps), and the leaves came out at 56.5 ps at SS. The stage now passes
-the libraries' pace of 37.5 ps as ``-max_slew`` (commit 7fb4a32, with the
+the default target slew of 37.5 ps as ``-max_slew`` (commit 7fb4a32, with the
 limit of 70 ps). The layout tool's lines for this are kept in
 ``tools/logs/r04_clock_tree.txt``. We also tried placing each
 SRAM's buffer beside its leaf instead of at the SRAM. That put the SRAM's

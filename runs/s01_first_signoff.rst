@@ -3,7 +3,7 @@ s01: first whole sign-off run
 ==================================
 
 The sign-off command ran whole on the layout of r02 (commit 3134ef2, with
-testbench edits that were committed later in the same session). It took
+testbench changes that were committed afterwards). It took
 8.5 minutes. Most checks passed at the first attempt: design, bench,
 coverage, equivalence, rtl, placement, macros, grid, routing, drc, lvs,
 power, clocks, electrical, sdc, constrained and exceptions.

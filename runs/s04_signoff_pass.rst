@@ -36,7 +36,7 @@ The IR and power figures are estimates, since both macros have only a
 typical Liberty view and the specification's power figures. Timing through
 the macros carries the 10% derate of a typical-only view.
 
-The outline was frozen afterwards (commit after 0780dd1); the flow rebuilt
+The outline was then frozen (commit ba9e2f0). The flow rebuilt
 from the frozen floorplan gives a byte-identical final DEF.
 
 Worst paths

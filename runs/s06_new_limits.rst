@@ -46,12 +46,13 @@ shift  hold   +9.9      the same paths as in ``func``              the shift clo
 =====  =====  ========  =========================================  ==================================
 
 The worst setup paths are spread over three units, so no single stage
-sets the clock. Hold repair aims at 5 ps of slack beyond the 8 ps
-uncertainty, and the worst hold paths end at 9.9 ps.
+sets the clock. Hold repair aims at 5 ps of slack after the clock tree
+and 10 ps after global routing, beyond the 8 ps uncertainty, and the
+worst hold paths end at 9.9 ps after detailed routing.
 
 If the margin had to grow, we would first let timing repair work with a
 larger setup margin (30 ps in place of 5) and a wider SLVT choice on the
 counter and checksum paths, since SLVT is at 3.5% of cells against the
-32% limit. Hold would come from a hold margin of 15 ps, at the cost of
-a few hundred more delay buffers. Splitting the counters' carry or the
+32% limit. Hold would come from a hold margin of 15 ps at global routing,
+at the cost of a few hundred more delay buffers. Splitting the counters' carry or the
 checksum's adder tree would change the frozen RTL and comes last.
