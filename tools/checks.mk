@@ -17,13 +17,15 @@ sim_verdict = status=$$?; \
 	elif [ $$status -eq 124 ]; then echo "FAIL: $(2): no verdict within $(CHECK_TIMEOUT) s, see $(1)"; exit 1; \
 	else echo "FAIL: $(2): no verdict, poppy exited with $$status, see $(1)"; exit 1; fi
 
-# Scan shift through every chain of the placed netlist
+# Scan shift through every chain of the hand-off netlist, in the order of the
+# hand-off chain file. SCAN_NETLIST=build/pnr/8_place.v and
+# SCAN_CHAINS=build/pnr/scan_chains.txt check the placed netlist instead.
 
-SCAN_NETLIST ?= build/pnr/8_place.v
-SCAN_CHAINS ?= build/pnr/scan_chains.txt
+SCAN_NETLIST ?= build/views/kalemie_sce.v
+SCAN_CHAINS ?= build/views/kalemie_sce.chains.txt
 SCAN_DIR := $(CHECK_DIR)/scan
 
-check-scan:
+check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	@rm -rf $(SCAN_DIR)/inputs
 	@$(PYTHON) scripts/scan_sim_inputs.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/inputs
 	@timeout $(CHECK_TIMEOUT) $(POPPY) sim --cache $(SCAN_DIR)/cache --threads $(TOOL_THREADS) --top scan_shift_tb \
