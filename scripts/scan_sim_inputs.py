@@ -25,7 +25,7 @@ def read_chains(path, expected_count):
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.strip()
-            if not line:
+            if not line or line.startswith("#"):
                 continue
             header = HEADER.match(line)
             if header:
@@ -111,7 +111,8 @@ def write_table(path, chains, instances):
                  % ", ".join(str(chain["inverted"]) for chain in chains))
     lines.append("")
 
-    # Positions count flops only, since a lockup latch adds no shift cycle
+    # Positions count flops only, since a lockup latch adds no shift cycle. A latch passes on the
+    # output of the flop before it, so it is peeked as that flop's position.
     lines.append("task automatic peek_flops();")
     for index, chain in enumerate(chains):
         position = 0
@@ -122,6 +123,9 @@ def write_table(path, chains, instances):
             if kind == "latch":
                 if not master.startswith(("DLL", "DHL")):
                     fail("lockup %s of chain %d is a %s" % (name, index, master))
+                if not position:
+                    fail("lockup %s starts chain %d" % (name, index))
+                lines.append("  peek(%d, %d, dut.\\%s .Q);" % (index, position, name))
                 continue
             if not master.startswith("SDF"):
                 fail("%s of chain %d is a %s, not a scan flop" % (name, index, master))

@@ -1,4 +1,4 @@
-// Scan shift through every chain of the placed netlist
+// Scan shift through every chain of a scan-inserted netlist, in the order of its chain file
 `timescale 1ns/1ps
 
 module scan_shift_tb;

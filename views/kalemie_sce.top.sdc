@@ -1,0 +1,19 @@
+# Constraints that a top adds in func for every kalemie_sce instance, beside its own derates
+
+foreach sce [get_cells -hierarchical -filter "ref_name == kalemie_sce" *] {
+  set name [get_full_name $sce]
+
+  # The timing model holds delays without OCV derate
+  set_timing_derate -cell_delay -early 0.95 $sce
+  set_timing_derate -cell_delay -late 1.05 $sce
+
+  # Reset pins reach their synchronizers within one core period, with no hold check
+  set reset_pins [get_pins [list $name/rst_n $name/reg_rst_n]]
+  set_max_delay -ignore_clock_latency 888.9 -to $reset_pins
+  set_false_path -hold -to $reset_pins
+
+  # Scan inputs are idle in func and bounded like a crossing
+  set scan_pins [get_pins $name/scan_in*]
+  set_max_delay -ignore_clock_latency 888.9 -to $scan_pins
+  set_false_path -hold -to $scan_pins
+}
