@@ -6,6 +6,14 @@ synth = "build/synth/kalemie_sce.synth.v"
 def = "build/pnr/kalemie_sce.final.def"
 gds = "build/pnr/kalemie_sce.final.gds"
 
+[[rebuilt]]
+committed = "views/kalemie_sce.lef"
+built = "build/views/kalemie_sce.lef"
+
+[[rebuilt]]
+committed = "views/kalemie_sce_*.lib"
+built = "build/views/kalemie_sce_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kalemie_sce.sdc"]
