@@ -13,68 +13,156 @@ specification.
 Hand-off views
 ==============
 
+``make handoff`` builds every view from a clean checkout into
+``build/views/``. Each view is read back by a tool other than the one that
+wrote it, and a view that is missing or can't be read fails the target.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 15 25 25 35
 
    * - View
-     - Contents
+     - File
+     - Written by
+     - Read back by
    * - GDS
-     - the routed block merged with the standard cells and the SRAM macro
-       layouts
+     - ``kalemie_sce.gds``
+     - KLayout, merging the routed DEF with the kit's cell layouts
+     - the project's GDS reader: one top cell, every placed cell defined,
+       every pin of the abstract labelled
    * - LEF abstract
-     - outline, signal pins, obstructions on M1 to M9 with the reserved M7
-       tracks left open, and the VDD and VSS pins on M9 under each bump pad
-       (the only supply pins)
-   * - Liberty timing model
-     - port timing of the routed block in ``func``, one model each for the
-       SS, TT and FF corners
+     - ``kalemie_sce.lef``
+     - the layout tool
+     - OpenROAD, and the check of the reserved M7 tracks
+   * - Liberty timing models
+     - ``kalemie_sce_ss.lib``, ``kalemie_sce_tt.lib``,
+       ``kalemie_sce_ff.lib``
+     - the layout tool, one session per corner
+     - OpenSTA, port by port against the flat block
    * - netlist
-     - the scan-inserted netlist and the order of the flops on each of the
-       eight chains
+     - ``kalemie_sce.v``
+     - the layout tool
+     - OpenSTA with the SPEF, and the simulator in the scan shift check
+   * - chain order
+     - ``kalemie_sce.chains.txt``
+     - the scan stitching
+     - the scan shift simulation of ``kalemie_sce.v``
    * - SPEF
-     - parasitics extracted from the routed block
+     - ``kalemie_sce.spef``
+     - OpenROAD, as sign-off extracts
+     - OpenSTA, which must find every loaded net annotated
    * - SDC
-     - the block constraints for ``func`` and ``shift``
+     - ``kalemie_sce.func.sdc``, ``kalemie_sce.shift.sdc``
+     - the layout tool
+     - OpenSTA on the netlist and SPEF, with ``check_setup`` clean
+   * - top constraints
+     - ``kalemie_sce.top.sdc``
+     - kept by hand in ``views/``
+     - OpenSTA, in the check of the timing models
    * - IR map
-     - static drop of each rail at 1.25 times peak-workload power
+     - ``ir/``
+     - its own make target
+     -
 
-The Makefile builds all of these views from a clean checkout. The SRAM
-macros come with typical Liberty only. Timing through them, and so part of
-the timing model, carries a 10% derate and is an estimate.
+The LEF abstract contains the outline, the signal pins, obstructions on M1
+to M9 with the reserved M7 tracks left open, and the VDD and VSS pins on M9
+under each bump pad, which are the only supply pins. The abstract and the
+three timing models are also committed in ``views/``, and sign-off holds the
+committed files equal to the ones just built. After a new layout,
+``make update-views`` rebuilds the views and copies them there, and the
+copies are committed with the layout.
+
+The timing models describe ``func`` with ``scan_en`` and ``test_mode`` held
+low, one corner each. Their delays carry no OCV derate, so the top's 5%
+derate must reach the instance. A model has no arc at ``scan_out``, because
+the block's constraints make those paths false in ``func``, and the arcs of
+``rst_n``, ``reg_rst_n`` and ``scan_in`` count no clock latency, because the
+block bounds them by a core period without it. The section on constraints
+below gives what the top adds for them. Timing through the SRAM macros rests
+on their typical Liberty with a 10% derate and is an estimate. Shift is not
+modeled. A top that times shift reads the netlist, the SPEF and the shift
+SDC.
+
+ASAP7 has one set of extraction rules, so sign-off extracts the layout once
+and times the slow, typical and fast corners on the same parasitics. The
+SPEF view is that extraction, with the platform's via resistances, and the
+timing models are written from it.
+
+The SDC files hold the block's constraints of each mode as signed off,
+resolved to the block's own ports and pins. Each port delay counts from the
+clock pin of the register whose latency is nearest the mean (its
+``-reference_pin``). They leave out the input drivers (``BUFx2``) that the
+block's own sign-off assumes, because at the top the real drivers take
+their place.
 
 Outline and pins
 ================
 
 The outline is a rectangle 1.6 times as tall as it is wide. The first
 estimate was about 107 x 171 um. The outline was fixed at RTL freeze at
-114.858 x 183.870 um. The LEF
-abstract gives the exact size and pin positions. The north edge has no
-pins.
+114.858 x 183.870 um. The north edge has no pins.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 86
+Every pin is a rectangle that touches its edge: 0.084 x 0.024 um on M4 on
+the west and east edges, and 0.024 x 0.084 um on M5 on the south edge. The
+tables give the pin centres in um from the block's lower-left corner, taken
+from the LEF abstract (y on the west and east edges, x on the south edge).
+Each bus is placed in bit order, bit 0 first, and each edge's pins follow
+each other at one pitch without gaps.
 
-   * - Edge
-     - Pins in order
-   * - west, north to south
-     - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tkeep``,
-       ``s_axis_tlast``, ``s_axis_tuser``, ``s_axis_tready``,
-       ``cand_valid``, ``cand_data``, ``cand_ready``, ``clk``, ``rst_n``
-   * - east, north to south
-     - ``res_valid``, ``res_ready``, ``res_data``
-   * - south, west to east
-     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``,
-       ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``,
-       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+West edge, north to south, 231 pins on M4 at a pitch of 0.288 um:
 
-Each bus is placed in bit order, bit 0 first. The west and east pins are on
-M4 at a pitch of 0.288 um, centred on the logic band between the macro
-strips. The south pins are on M5 at 0.144 um, centred in the widest gap of
-the south macro strip. The west-edge order is our reading of the
-prefilter's output order and must be confirmed against the prefilter's
-pins.
+=======================  ===========  ==========
+Pins                     Bit 0 or     Highest
+                         single pin   bit
+=======================  ===========  ==========
+``s_axis_tvalid``        125.052
+``s_axis_tdata[127:0]``  124.764      88.188
+``s_axis_tkeep[15:0]``   87.900       83.580
+``s_axis_tlast``         83.292
+``s_axis_tuser[15:0]``   83.004       78.684
+``s_axis_tready``        78.396
+``cand_valid``           78.108
+``cand_data[63:0]``      77.820       59.676
+``cand_ready``           59.388
+``clk``                  59.100
+``rst_n``                58.812
+=======================  ===========  ==========
+
+East edge, north to south, 34 pins on M4 at a pitch of 0.288 um:
+
+=======================  ===========  ==========
+Pins                     Bit 0 or     Highest
+                         single pin   bit
+=======================  ===========  ==========
+``res_valid``            96.684
+``res_ready``            96.396
+``res_data[31:0]``       96.108       87.180
+=======================  ===========  ==========
+
+South edge, west to east, 99 pins on M5 at a pitch of 0.144 um:
+
+=======================  ===========  ==========
+Pins                     Bit 0 or     Highest
+                         single pin   bit
+=======================  ===========  ==========
+``reg_clk``              66.348
+``reg_rst_n``            66.492
+``reg_req``              66.636
+``reg_write``            66.780
+``reg_addr[11:0]``       66.924       68.508
+``reg_wdata[31:0]``      68.652       73.116
+``reg_ack``              73.260
+``reg_rdata[31:0]``      73.404       77.868
+``test_mode``            78.012
+``scan_en``              78.156
+``scan_in[7:0]``         78.300       79.308
+``scan_out[7:0]``        79.452       80.460
+=======================  ===========  ==========
+
+The west and east pins are centred on the logic band between the macro
+strips. The south pins are centred in the widest gap of the south macro
+strip. The west-edge order is our reading of the prefilter's output order
+and must be confirmed against the prefilter's pins.
 
 Power and IR drop
 =================
@@ -138,6 +226,138 @@ low times are given in the interface specification.
 The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``.
 ``scan_en`` and ``test_mode`` are held at 1 in ``shift`` and at 0 in normal
 operation.
+
+Scan
+====
+
+Every flop except those of the two reset synchronizers is on one of eight
+scan chains, from ``scan_in[i]`` to ``scan_out[i]``. The chains are shifted
+at 100 MHz: in ``shift`` the tester drives ``clk`` and ``reg_clk`` in phase
+at 10 ns, and ``scan_in`` and ``scan_out`` have 3.0 ns budgets both ways.
+
+==========  =============  ===========  ================================================
+Mode        ``test_mode``  ``scan_en``  Operation
+==========  =============  ===========  ================================================
+``func``    0              0            normal operation, resets through the
+                                        synchronizers, ``scan_out`` not timed
+``shift``   1              1            one bit per rising edge on every chain, resets
+                                        straight from the pins
+==========  =============  ===========  ================================================
+
+Only these two modes are timed. A capture cycle (``test_mode`` at 1,
+``scan_en`` at 0) is not timed as a mode of its own.
+
+=====  =====  ==============  =================================  ==============
+Chain  Flops  Lockup latches  Clocks in shift order              ``scan_out``
+=====  =====  ==============  =================================  ==============
+0      1,147  1               115 on ``reg_clk``, 1,032 on       inverted
+                              ``clk``
+1      1,147  0               ``clk``                            inverted
+2      1,148  0               ``clk``                            as shifted in
+3      1,147  0               ``clk``                            inverted
+4      1,147  0               ``clk``                            inverted
+5      1,148  0               ``clk``                            as shifted in
+6      1,147  0               ``clk``                            inverted
+7      1,148  0               ``clk``                            as shifted in
+=====  =====  ==============  =================================  ==============
+
+The 9,179 flops are cut into chains of nearly equal length, and every chain ends in
+the ``clk`` domain. Chain 0 passes from ``reg_clk`` to ``clk`` through one
+lockup latch, which adds no shift cycle. The kit's scan flop has only an
+inverting output, so flop ``p`` of a chain holds the bit shifted in ``p``
+edges ago, inverted when ``p`` is odd, and a chain of an odd length delivers
+the complement at ``scan_out``. For example, the first bit shifted into
+chain 1 appears inverted at ``scan_out[1]`` after 1,147 rising edges.
+
+The chain order file gives, for each chain, a header line with its ports,
+flop and latch counts and the polarity at ``scan_out``, and then every flop
+and lockup latch in shift order, position 1 next to ``scan_in``. A latch is
+listed ahead of the flop that it feeds. The scan shift check simulates the
+hand-off netlist through every chain and compares each flop and latch with
+its listed position. The order comes from the scan stitching after the first
+placement, so a new layout brings a new order: always take the chain file
+and the netlist of the same build.
+
+Constraints the top must add
+============================
+
+The timing models carry most of the block's exceptions by what they leave
+out: where the block checks no hold, the model has no hold arc, and the
+false paths to ``scan_out`` leave that pin without arcs. Two bounds can't be
+written in Liberty. The reset pins must reach their synchronizers, and the
+scan inputs in ``func`` their first flops, within one core period without
+clock latency. The top applies these bounds at the pins of every instance,
+with the OCV derate that the models leave out. The lines are those of
+``views/kalemie_sce.top.sdc``, for ``func``:
+
+.. code-block:: tcl
+
+   # Constraints that a top adds in func for every kalemie_sce instance, beside its own derates
+
+   foreach sce [get_cells -hierarchical -filter "ref_name == kalemie_sce" *] {
+     set name [get_full_name $sce]
+
+     # The timing model holds delays without OCV derate
+     set_timing_derate -cell_delay -early 0.95 $sce
+     set_timing_derate -cell_delay -late 1.05 $sce
+
+     # Reset pins reach their synchronizers within one core period, with no hold check
+     set reset_pins [get_pins [list $name/rst_n $name/reg_rst_n]]
+     set_max_delay -ignore_clock_latency 888.9 -to $reset_pins
+     set_false_path -hold -to $reset_pins
+
+     # Scan inputs are idle in func and bounded like a crossing
+     set scan_pins [get_pins $name/scan_in*]
+     set_max_delay -ignore_clock_latency 888.9 -to $scan_pins
+     set_false_path -hold -to $scan_pins
+   }
+
+The check of the timing models (``make check-timing-models``) times the
+block flat on its netlist and SPEF, and each model in a wrapper with the
+same port budgets, first alone and then with these lines, at SS, TT and FF.
+With them no port reads better than the block by more than 2 ps, the limit
+of the interpolation in the model's tables. Port by port at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Port
+     - Block
+     - Model alone
+     - With the lines above
+   * - ``rst_n``, ``reg_rst_n``
+     - bounded at 888.9 ps, no hold (741 and 780 ps of slack)
+     - untimed
+     - 6 to 12 ps tighter than the block
+   * - ``scan_in[7:0]``
+     - bounded at 888.9 ps, no hold (92 to 197 ps of slack)
+     - timed against the first flop's clock, 29 to 34 ps tighter.
+       ``scan_in[0]``, whose first flop is on ``reg_clk``, reads as a
+       crossing with -616 ps of slack
+     - 6 to 11 ps tighter
+   * - ``scan_out[7:0]``
+     - false
+     - no arc
+     - no arc
+   * - ``s_axis_tuser``, ``s_axis_tvalid``
+     - timed
+     - up to 10 ps tighter in setup and 22 ps in hold
+     - the same
+   * - register port inputs, ``res_ready``
+     - timed
+     - 3 to 6 ps tighter
+     - the same
+   * - all other ports
+     - timed
+     - within 2 ps
+     - within 2 ps
+
+Without a derate on the instance, the outputs read about 10 ps better than
+the block in setup and 25 ps better in hold at SS. The ports where the model
+is tighter need nothing, since it errs on the safe side there. The crossings
+between ``clk`` and ``reg_clk`` lie inside the block, so no port arc depends
+on them.
 
 What the neighbours must do
 ===========================
