@@ -18,6 +18,7 @@ s02   dd4cbe7   whole sign-off         +43.8  0     +10.5  0         0      6,50
 s03   9e957e3   whole sign-off         +37.8  0     +9.2   0         0      6,511     `s03 <s03_third_signoff.rst>`_
 s04   0780dd1   whole sign-off, PASS   +41.6  0     +9.9   0         0      6,521     `s04 <s04_signoff_pass.rst>`_
 s05   e63dd05   make signoff, PASS     +41.6  0     +9.9   0         0      6,521     `s05 <s05_clean_signoff.rst>`_
+r06   2648eaf   hand-off views         +41.6  0     +9.9   n/a       n/a    6,521     `r06 <r06_views.rst>`_
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
 The project's own checks were each seen to fail on a doctored input, as

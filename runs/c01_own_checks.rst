@@ -20,6 +20,21 @@ four-state reset            reset of the result queue's fill flags removed  FAIL
 SLVT share                  every third logic cell made SLVT (33.3%)        FAIL
 IR map at 1.25 x peak       synthetic voltages with a 21.8 mV hot spot      FAIL (limit 21.0 mV)
 equivalence                 netlist with one gate swapped                   NOT-EQUIVALENT, exit 1
+scan shift, hand-off        flops 500 and 501 of chain 3 swapped in the     FAIL (4 wrong flop values)
+netlist                     chain file
+scan shift, hand-off        lockup latch of chain 0 listed one place late   FAIL (3 wrong values at position 116)
+netlist
+timing models against the   top's lines without the reset bounds            FAIL (rst_n, reg_rst_n untimed)
+block
+timing models against the   model with the tree's latency in the reset      FAIL (10 pins, 88 to 188 ps optimistic)
+block                       and scan input arcs
+timing models against the   integration notes without the top's lines       FAIL (line not quoted)
+block
+GDS view                    file cut off at 30 MB                           FAIL (broken record)
+GDS view                    every label of scan_out[3] renamed              FAIL (pin without label)
+SPEF view                   one loaded net's parasitics removed             FAIL (unannotated driver with loads)
+SDC view                    input delays of s_axis_tdata[5] removed         FAIL (inputs without delay differ)
+SDC view                    reg_clk lines removed                           FAIL (the SDC can't be read)
 ==========================  ==============================================  ===========================================
 
 Every check also fails when an input file is missing or a line cannot be
