@@ -50,7 +50,8 @@ wrote it, and a view that is missing or can't be read fails the target.
    * - SPEF
      - ``kalemie_sce.spef``
      - OpenROAD, as sign-off extracts
-     - OpenSTA, which must find every loaded net annotated
+     - OpenSTA, which must find every loaded net annotated, and the layout
+       tool, which writes the timing models from it
    * - SDC
      - ``kalemie_sce.func.sdc``, ``kalemie_sce.shift.sdc``
      - the layout tool

@@ -94,6 +94,11 @@ Two builds from one database           not compared              byte for byte e
                                                                  SPEF)
 =====================================  ========================  ======================
 
+From a clean clone of commit 9159cc4, ``make handoff`` rebuilt the same
+final DEF and the same LEF, models, SDC and SPEF byte for byte in about
+10 minutes, and the sign-off command's ``rebuilt`` check passed there on the
+committed copies (4 of 4 items).
+
 Scan. The chain order is now checked on the netlist that is handed off,
 with the clock tree and hold buffers in it, rather than on the placed one.
 The simulation also peeks at the lockup latch. It passed in 4 s::
