@@ -22,6 +22,7 @@ s06   ed5353a   whole sign-off, PASS   +41.6  0     +9.9   0         0      6,52
 r04   7fb4a32   GDS                    +29.3  0     +7.3   0         0      6,529     `r04 <r04_clock_limits.rst>`_
 r04   7fb4a32   sign-off, 8 checks     +31.7  0     +8.3   0         0      6,529     `r04 <r04_clock_limits.rst>`_
 r08   9340274   bench and mutants      n/a    n/a   n/a    n/a       n/a    n/a       `r08 <r08_macro_enables.rst>`_
+r06   2648eaf   hand-off views         +41.6  0     +9.9   n/a       n/a    6,521     `r06 <r06_views.rst>`_
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
 The project's own checks were each seen to fail on a doctored input, as
