@@ -273,7 +273,7 @@ synchronizer of four flops, so a domain enters reset two cycles of its own
 clock after the pin falls and leaves it four or five cycles after the pin
 rises. Each clock must run while its reset is low.
 
-=============  ============================  ============================
+=============  ============================  ===================================
 Reset          Minimum low time              Clears
 =============  ============================  ===================================
 ``rst_n``      16 ``clk`` cycles (14.2 ns)   candidate queue, pipeline, result
