@@ -27,13 +27,25 @@ include tools/tools.mk
 include tools/checks.mk
 include scripts/checks.mk
 
-.PHONY: all ci signoff early floorplan-check m7-check checks clean final handoff
+.PHONY: all ci signoff early floorplan-check m7-check checks clean final handoff macro-libs
 
 all: sim synth pnr
 
+# Macro views for sign-off
+# These typical views leave out the kit's clock-pin energy and leakage of the macros, because the
+# limits already add the specification's figure for each macro (power.macro_mw).
+MACRO_LIB_DIR := build/lib
+MACRO_LIBS_SIGNOFF := $(MACRO_LIB_DIR)/fakeram7_256x34.lib $(MACRO_LIB_DIR)/fakeregfile_32x46.lib
+
+macro-libs: $(MACRO_LIBS_SIGNOFF)
+
+$(MACRO_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_liberty.py
+	mkdir -p $(MACRO_LIB_DIR)
+	$(PYTHON) scripts/macro_liberty.py $< $@
+
 # Continuous integration: the bench, the flow through global placement,
 # equivalence of that netlist, the early sign-off and the floorplan targets
-ci:
+ci: macro-libs
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) equiv
 	$(MAKE) pnr
@@ -42,7 +54,7 @@ ci:
 	$(MAKE) floorplan-check
 	$(MAKE) m7-check PLACED_DEF=$(PNR_DIR)/8_place.def
 
-early: $(PNR_PLACED)
+early: $(PNR_PLACED) macro-libs
 	$(SIGNOFF) run $(CONFIG) --early $(PNR_PLACED:.odb=.def) --out build/signoff-early
 
 floorplan-check: $(PNR_PLACED)
@@ -74,7 +86,7 @@ $(PICTURE): $(FINAL_DEF) flow/picture.py
 checks: check-scan check-reset check-slvt check-ir floorplan-check m7-check
 
 # Whole sign-off from a clean checkout
-signoff: sim handoff
+signoff: sim handoff macro-libs
 	$(SIGNOFF) run $(CONFIG)
 	$(MAKE) checks
 

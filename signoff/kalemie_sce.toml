@@ -14,12 +14,17 @@ sdc = ["constraints/kalemie_sce.sdc"]
 name = "shift"
 sdc = ["constraints/kalemie_sce.sdc"]
 
+# The typical views come from make macro-libs and carry no power, so that each macro draws only the
+# specification's figure in power.macro_mw.
+
 [[macro]]
 name = "fakeram7_256x34"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x34.lib", typical = "build/lib/fakeram7_256x34.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x34.lib" }
 model = ["tb/models/fakeram7_256x34.v"]
 
 [[macro]]
 name = "fakeregfile_32x46"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib", typical = "build/lib/fakeregfile_32x46.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
 model = ["tb/models/fakeregfile_32x46.v"]
 
 [[inserted]]
