@@ -118,6 +118,30 @@ class Canvas:
                          + chunk(b"IEND", b""))
 
 
+def worst_by_bin(nodes, bin_um):
+    worst = {}
+    for _, x, y, drop_mv in nodes:
+        key = (int(x // bin_um), int(y // bin_um))
+        worst[key] = max(worst.get(key, 0.0), drop_mv)
+    return worst
+
+
+def write_data(folder, rails, bin_um):
+    """One CSV per rail: the lower-left corner of each bin that holds a cell supply pin, in um, and the
+    largest scaled drop of a pin in it, in mV."""
+    os.makedirs(folder, exist_ok=True)
+    paths = []
+    for rail in rails:
+        path = os.path.join(folder, rail["net"] + ".csv")
+        with open(path, "w", newline="") as handle:
+            table = csv.writer(handle)
+            table.writerow(["x_um", "y_um", "drop_mv"])
+            for (column, row), drop_mv in sorted(rail["bins"].items(), key=lambda item: (item[0][1], item[0][0])):
+                table.writerow(["%.1f" % (column * bin_um), "%.1f" % (row * bin_um), "%.2f" % drop_mv])
+        paths.append(path)
+    return paths
+
+
 def draw(path, rails, bin_um, limit_mv, pixels_per_bin=4):
     """One panel per rail with the worst scaled drop in each bin, from blue at zero to red at the limit.
     Bins over the limit are magenta, and bins without a cell pin grey. North is up."""
@@ -134,10 +158,7 @@ def draw(path, rails, bin_um, limit_mv, pixels_per_bin=4):
 
     for index, rail in enumerate(rails):
         left = margin + index * (panel_width + margin)
-        worst = {}
-        for _, x, y, drop_mv in rail["nodes"]:
-            key = (int(x // bin_um), int(y // bin_um))
-            worst[key] = max(worst.get(key, 0.0), drop_mv)
+        worst = rail["bins"]
         canvas.text(left, 8, "%s %.1f mV" % (rail["net"], rail["worst_mv"]))
         for column in range(columns):
             for row in range(rows):
@@ -164,12 +185,14 @@ def main():
     parser.add_argument("--limit", type=float, default=3.0, help="largest drop in percent of the supply")
     parser.add_argument("--bin", type=float, default=2.0, help="map bin in um")
     parser.add_argument("--png", default="build/checks/ir/ir_map.png")
+    parser.add_argument("--data", help="folder for a CSV of the binned drop of each rail")
+    parser.add_argument("--no-limit", action="store_true", help="write the map without judging it")
     arguments = parser.parse_args()
 
     folder = os.path.join(arguments.run, "ir")
     files = sorted(glob.glob(os.path.join(folder, "*.voltage.csv")))
     if not files:
-        fail("no IR report in %s (it comes from a whole sign-off run)" % folder)
+        fail("no IR report in %s (the sign-off ir check writes it)" % folder)
 
     rails = []
     supplies = set()
@@ -187,7 +210,7 @@ def main():
         scaled = [(name, x, y, 1000.0 * arguments.scale * abs(volts - nominal)) for name, x, y, volts in nodes]
         worst = max(scaled, key=lambda node: node[3])
         rails.append({"net": net, "ground": nominal == 0.0, "supply": supply, "nodes": scaled,
-                      "worst_mv": worst[3], "worst_at": worst})
+                      "bins": worst_by_bin(scaled, arguments.bin), "worst_mv": worst[3], "worst_at": worst})
 
     if len(supplies) != 1:
         fail("the rails were solved at different supplies: %s V"
@@ -199,6 +222,9 @@ def main():
     limit_mv = 10.0 * arguments.limit * supply
     os.makedirs(os.path.dirname(os.path.abspath(arguments.png)), exist_ok=True)
     draw(arguments.png, rails, arguments.bin, limit_mv)
+    outputs = [arguments.png]
+    if arguments.data:
+        outputs += write_data(arguments.data, rails, arguments.bin)
 
     words = []
     for rail in rails:
@@ -206,7 +232,10 @@ def main():
         words.append("%s %.1f mV (%.2f%%) at %s (%.1f, %.1f)"
                      % (rail["net"], drop_mv, drop_mv / supply / 10.0, name, x, y))
     summary = "worst drop at %g times the run's power: %s; limit %g%% of %g V is %.1f mV; map %s" % (
-        arguments.scale, ", ".join(words), arguments.limit, supply, limit_mv, arguments.png)
+        arguments.scale, ", ".join(words), arguments.limit, supply, limit_mv, " ".join(outputs))
+    if arguments.no_limit:
+        print("IR map: " + summary)
+        return
     if any(rail["worst_mv"] > limit_mv for rail in rails):
         fail(summary)
     print("PASS: IR map: " + summary)
