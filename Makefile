@@ -88,7 +88,7 @@ checks: check-scan check-reset check-slvt check-ir floorplan-check m7-check
 # Whole sign-off from a clean checkout
 signoff: sim handoff macro-libs
 	$(SIGNOFF) run $(CONFIG)
-	$(MAKE) checks
+	$(MAKE) checks ir-map
 
 clean:
 	rm -rf build/*
