@@ -3,7 +3,7 @@
 PYTHON ?= python3
 CHECK_DIR ?= build/checks
 
-.PHONY: check-slvt check-ir ir-map
+.PHONY: check-slvt check-ir ir-map ir-layers
 
 # SLVT share of the final layout, or of any flat netlist or DEF given as SLVT_DESIGN
 SLVT_DESIGN ?= build/pnr/kalemie_sce.final.def
@@ -23,3 +23,15 @@ IR_VIEW_DIR ?= build/views/ir
 ir-map:
 	@$(PYTHON) scripts/ir_map.py $(IR_RUN) --no-limit --png $(IR_VIEW_DIR)/ir_map.png --data $(IR_VIEW_DIR)
 
+# Share of each layer in the worst drop, on a layout and the power of a sign-off run
+OPENROAD ?= openroad
+IR_DEF ?= build/pnr/kalemie_sce.final.def
+IR_LAYER_DIR ?= $(CHECK_DIR)/ir_layers
+IR_MACRO_MW = $(shell $(PYTHON) -c 'import tomllib; figures = tomllib.load(open("signoff/kalemie_sce.limits.toml", "rb"))["power"]["macro_mw"]; print(" ".join("%s %s" % item for item in figures.items()))')
+
+ir-layers:
+	@mkdir -p $(IR_LAYER_DIR)
+	@IR_DEF=$(IR_DEF) IR_POWER=$(IR_RUN)/power/instances.tsv IR_MACRO_MW="$(IR_MACRO_MW)" \
+		IR_REPORT=$(IR_LAYER_DIR)/layers.tsv nice $(OPENROAD) -no_splash -no_init -threads 4 -exit \
+		scripts/ir_layers.tcl > $(IR_LAYER_DIR)/ir_layers.log 2>&1 || { tail -5 $(IR_LAYER_DIR)/ir_layers.log; exit 1; }
+	@cat $(IR_LAYER_DIR)/layers.tsv
