@@ -67,11 +67,10 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 # Queue macro straps
-# The queue's register file draws about 7 mW at peak on 6 x 17 um, over five times the power density
-# of a 256x34. Under the macro straps above, its few V4 to V7 cuts and the two thin M7 straps over it
-# dropped 24 mV. It gets a grid of its own: M5 at half the pitch, M6 straps of its own, and
-# minimum-width M7 straps on the free track pairs over it, placed like the core ones but counted from
-# the macro's edge.
+# The queue gets a grid of its own: M5 at half the pitch, M6 straps of its own, and minimum-width M7
+# straps on the free track pairs over it, placed like the core ones but counted from the macro's edge.
+# It was sized for the 7.2 mW that sign-off once counted for the queue, and it stays at the
+# specification's 1.0 mW because the few tracks it takes over the macro are not short.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
     set queue_box [$inst getBBox]
