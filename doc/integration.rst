@@ -111,6 +111,43 @@ the package, the bumps and the chip's own supply network adds to it and
 belongs to the chip's budget. The IR map in the hand-off shows where the
 drop within the block is largest.
 
+At peak-workload power the block draws 39.7 mW at the typical 0.7 V
+supply (run r07 on commit 2cd5c13). Of this, 20.9 mW are the SRAM macros
+and 18.8 mW the cells. The current is static, so the same current enters
+on VDD and leaves on VSS.
+
+=============================  ===========  ===========
+Rail current                   VDD          VSS
+=============================  ===========  ===========
+at peak power                  56.7 mA      56.7 mA
+at 1.25 times peak power       70.9 mA      70.9 mA
+=============================  ===========  ===========
+
+The IR map at 1.25 times peak power comes from the same run. The worst
+pins of both rails lie near the north edge, which has no bump row above
+it, in the pin channels of the north macro strip.
+
+====  =================  =============  ======================
+Rail  Worst drop         Limit          Where (um)
+====  =================  =============  ======================
+VDD   9.4 mV (1.35%)     21.0 mV (3%)   (97.8, 181.2)
+VSS   9.2 mV (1.31%)     21.0 mV (3%)   (42.7, 181.4)
+====  =================  =============  ======================
+
+``make ir-map`` writes the map from a sign-off run into ``build/views/ir/``
+as ``ir_map.png`` and one CSV for each rail (``VDD.csv``, ``VSS.csv``).
+Each row of a CSV is a 2 x 2 um bin of the block that holds a cell supply
+pin. ``x_um`` and ``y_um`` give the bin's lower-left corner from the
+block's origin, and ``drop_mv`` the largest drop of any pin in the bin at
+1.25 times peak power, in mV from the rail's nominal voltage. Bins without
+a cell pin, such as most of the area over the macros, have no row.
+
+These power and IR figures are estimates. The SRAM macros have only a
+typical Liberty view, and their power is the specification's figure
+(1.5 mW for each ``fakeram7_256x34`` and 1.0 mW for the queue macro, all
+active in every cycle) rather than a characterized one. The cell power is
+at the typical corner and leaves out glitches, and the drop is static.
+
 Reserved M7 tracks
 ==================
 

@@ -452,7 +452,9 @@ IR drop
 
 Static IR drop must stay within 3% per rail at 1.25 times peak-workload
 power. Static drop scales linearly with current, and we hold the drop at
-the peak workload's power to 3% / 1.25 = 2.4%.
+the peak workload's power to 3% / 1.25 = 2.4%. The drop is solved at the
+typical 0.7 V supply, so the budget is 21.0 mV per rail at 1.25 times peak
+power and 16.8 mV at peak.
 
 Peak power is line-rate ingress with both gathers and the comparator busy
 in all cycles on random data. At 16 lanes that is a 32-byte candidate in
@@ -463,6 +465,100 @@ each cycle, 20.5 mW of macro power in total. The saturated phase of the
 workload run gives the activity for the power and IR checks between
 ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns``. Cell power comes from
 that run and is not estimated here.
+
+Macro power in the checks
+-------------------------
+
+The macro figures must enter each check exactly once. The sign-off power
+check adds ``power.macro_mw`` of the limits to the power that the macro's
+typical Liberty view gives, and the ir check draws that sum from the grid
+at each macro. The kit's views give a 256x34 1.345 pJ on each clock edge
+and 0.129 mW of leakage, about 3.2 mW at 1.125 GHz, and the queue macro
+the same clock energy on each of its two clocks, about 6.2 mW. Sign-off
+therefore reads copies of the typical views with their power tables and
+leakage set to zero (``make macro-libs``), and the macros draw the 20.5 mW
+given above. Sign-off also books the switching power of the wires that a
+macro drives to the macro, 0.4 mW in all at peak.
+
+=============================================  ==============================================
+Check                                          Macro power used
+=============================================  ==============================================
+sign-off power                                 ``power.macro_mw`` for each macro, on a typical
+                                               view without power
+sign-off ir                                    the power check's figure for each macro
+IR map (``make check-ir``, ``make ir-map``)    the ir check's voltages, scaled by 1.25
+drop by layer (``make ir-layers``)             the power check's table of instances, with
+                                               ``power.macro_mw`` added for each macro
+=============================================  ==============================================
+
+Before run r07 the kit's power and the specification's figure were added,
+and the macros drew 68.3 mW of the block's 87.1 mW in run s04. The
+sign-off figures since then are in the README.
+
+Grid sizing
+-----------
+
+The drop at a cell's supply pin adds up along the way from the bumps. The
+M8 and M9 mesh spreads each bump's current over the die, M7 and M6 carry it
+down, M5 and the via stacks from M2 to M5 bring it to the rows, and the M1
+and M2 rails feed the cells between the stacks. We give each group of
+layers a share of the 21.0 mV at 1.25 times peak power and size it to stay
+inside that share.
+
+The drop of a strap layer grows with its pitch over its width, because each
+strap carries the current of one pitch. The drop of a rail grows with the
+square of the distance between the stacks that feed it, because its load
+is spread along it. The measured drop of each group then gives the least
+size that its share allows. ``make ir-layers`` measures it (run r08 on
+commit 7ed3df3, with the power of r07). It solves each rail with the kit's
+resistances and changes one layer's resistance at a time. A layer's share
+of the drop is R dV/dR at the rail's worst pin, and these shares add up to
+the whole drop within 1%. The table gives shares and drops in mV at 1.25
+times peak power, the measured ones for VDD and for VSS.
+
+==============  ==========================  =====  ===========  =============================
+Layers          As built                    Share  Measured     Least size for the share
+==============  ==========================  =====  ===========  =============================
+M8, V8, M9      0.48 um every 1.08 um       8.4    4.1 / 3.4    22% of each layer for each net,
+                                                                against 44% as built
+M7, V6, V7      0.032 um every 84 tracks    2.1    0.80 / 0.88  every 198 tracks (12.7 um)
+M6, V5          0.288 um every 5.4 um       2.1    0.45 / 0.46  0.064 um every 5.4 um
+M5, V2 to V4    0.12 um every 5.4 um        4.2    1.76 / 1.88  every 12 um
+M1, V1, M2      0.018 um rails on each row  4.2    2.43 / 2.68  stacks at most 6.8 um apart
+total                                       21.0   9.5 / 9.3
+==============  ==========================  =====  ===========  =============================
+
+The rails come closest to their share. Their width is the kit's, and the
+M2 rails are needed, because M1 alone has 2.5 times the resistance of both,
+which would take the rails to about 6.7 mV. They also set the M5 pitch,
+since a stack from M2 to M5 stands under every M5 strap. At 5.4 um (20
+rows) the rails use 64% of their share, and at 6.8 um they would use all of
+it. The M5 width is set by the stack's top cuts rather than by its sheet
+resistance, and M5 itself drops less than 0.3 mV.
+
+The largest drop in one layer is in M8 (1.7 mV at peak, 22% of the drop),
+then M9. The worst pins of both rails lie near the north edge, above the
+last row of bumps at y = 150 um, and their current crosses up to 57 um of
+the mesh. The worst VDD pin is at (97.8, 181.2) um and the worst VSS pin
+at (42.7, 181.4) um. The M8 and M9 pitch follows from the pad rule above,
+not from IR, and the mesh uses half of its share. Of the via layers, V3 drops the most (0.53 mV at peak, 7%). Each
+stack has three V2 cuts, two V3 cuts and two V4 cuts, and a V2 or V3 cut
+has 17.2 ohm against 11.8 ohm for V4.
+
+M6 and M7 are far denser than their shares need. M6 takes 11% of its layer
+for both nets, and the M7 straps take 2 of every 84 tracks. A leaner M6 or
+M7 would return tracks to the router, but routing finishes without
+violations and with little signal wire on M6 and M7 (27,400 and 30,000 um
+in s04), so the grid stays as built. If routing runs short, M6 can narrow
+to about 0.064 um, or the M7 straps can spread to every 198 tracks, inside
+their shares. The queue macro's own grid was sized when sign-off counted
+7.2 mW for it (run r03) and has room to spare at 1.0 mW.
+
+With this grid the drop at 1.25 times peak power is 9.4 mV on VDD and
+9.2 mV on VSS (1.35% and 1.31%, run r07), 45% of the budget.
+
+Floorplan gate
+--------------
 
 The north strip carries 10.5 mW of macros. At the first estimate of the
 outline and at the current one, only one VDD bump, at (50, 150), lies

@@ -18,6 +18,8 @@ s02   dd4cbe7   whole sign-off         +43.8  0     +10.5  0         0      6,50
 s03   9e957e3   whole sign-off         +37.8  0     +9.2   0         0      6,511     `s03 <s03_third_signoff.rst>`_
 s04   0780dd1   whole sign-off, PASS   +41.6  0     +9.9   0         0      6,521     `s04 <s04_signoff_pass.rst>`_
 s05   e63dd05   make signoff, PASS     +41.6  0     +9.9   0         0      6,521     `s05 <s05_clean_signoff.rst>`_
+r07   2cd5c13   sign-off power and ir  n/a    n/a   n/a    n/a       n/a    6,521     `r07 <r07_macro_power.rst>`_
+r08   7ed3df3   IR drop by layer       n/a    n/a   n/a    n/a       n/a    6,521     `r08 <r08_drop_by_layer.rst>`_
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
 The project's own checks were each seen to fail on a doctored input, as

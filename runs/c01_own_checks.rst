@@ -20,6 +20,11 @@ four-state reset            reset of the result queue's fill flags removed  FAIL
 SLVT share                  every third logic cell made SLVT (33.3%)        FAIL
 IR map at 1.25 x peak       synthetic voltages with a 21.8 mV hot spot      FAIL (limit 21.0 mV)
 equivalence                 netlist with one gate swapped                   NOT-EQUIVALENT, exit 1
+macro views without power   a Liberty file with no power groups             FAIL (no power tables), no copy written
+IR map view                 VSS voltages with a text where x should be      FAIL (line not understood), no view written
+IR map view                 a run folder without IR results                 FAIL (no IR report)
+drop by layer               power table of a run that does not exist        FAIL (table not found)
+drop by layer               power table with an instance the DEF lacks      FAIL (instance not in the DEF)
 ==========================  ==============================================  ===========================================
 
 Every check also fails when an input file is missing or a line cannot be

@@ -6,10 +6,10 @@ Two layout misses of s01 were closed in the flow (commits dd4cbe7 and
 9e957e3).
 
 IR drop. Only the candidate queue macro broke the limit (VDD 3.37%,
-23.6 mV at its supply pins). The ``fakeregfile_32x46`` draws about 7 mW at
-peak on 6 x 17 um, five times the power density of a ``fakeram7_256x34``,
-and the macro grid's straps at 2.16 um reached it through only a few
-V4 to V7 cuts and thin M7 straps. It sat in the die's lower-left corner,
+23.6 mV at its supply pins). Sign-off counted 7.2 mW for the
+``fakeregfile_32x46`` at peak on 6 x 17 um, five times the power density of
+a ``fakeram7_256x34``, and the macro grid's straps at 2.16 um reached it
+through only a few V4 to V7 cuts and thin M7 straps. It sat in the die's lower-left corner,
 where its VSS current came from bumps 45 um away. The queue now gets its own
 macro grid (M5 at 1.08 um, M6 straps of its own, minimum-width M7 straps on
 the free track pairs over it) and sits at the top of the south strip beside
@@ -38,6 +38,14 @@ Worst setup at SS                    +55.9 ps      +43.8 ps
 Placed cells                         40,440        39,840
 ===================================  ============  ============
 
-The IR figures are estimates: the macros have Liberty and power figures only
-(1.5 mW for each 256x34 and 1.0 mW for the queue, as the specification
-gives), and the drop is static.
+The IR figures are estimates, because the macros have typical Liberty
+views only and the drop is static.
+
+Correction (r07). The 7.2 mW was not the queue's power by the
+specification, which is 1.0 mW. Sign-off added that 1.0 mW
+(``power.macro_mw``) to the power of the kit's typical view, whose two
+clock pins take 1.345 pJ on every edge (6.06 mW at 1.125 GHz) and which
+leaks 0.13 mW. Each 256x34 was counted the same way at about 4.7 mW
+instead of 1.5 mW, so the macros drew 68.3 mW instead of 20.5 mW in every
+sign-off run up to s05. The queue's own grid stays, sized for the larger
+figure.
