@@ -427,10 +427,11 @@ strap, with its spacing, covers five tracks and always hits a reserved one,
 and route blockages stop only the signal router. The blockages stay in the
 final DEF, and the LEF abstract leaves the tracks open.
 
-The grid has M1 and M2 rails, M5 and M6 straps sized for IR, minimum-width
-M7 straps and an M8 and M9 mesh. The M7 straps come in VDD and VSS pairs
-on the two free tracks after a reserved one, every 84 tracks. Macro power
-pins are on M4 and are strapped over each macro.
+The grid has M1 and M2 rails, M5 and M6 straps sized for IR (see "Grid
+sizing" below), minimum-width M7 straps and an M8 and M9 mesh. The M7
+straps come in VDD and VSS pairs on the two free tracks after a reserved
+one, every 84 tracks. Macro power pins are on M4 and are strapped over each
+macro.
 
 The package bumps are the only feed points. They alternate between VDD and
 VSS on a 50 um array, and bumps of one net are 70.7 um apart. We take each
@@ -557,8 +558,8 @@ their shares. The queue macro's own grid was sized when sign-off counted
 With this grid the drop at 1.25 times peak power is 9.4 mV on VDD and
 9.2 mV on VSS (1.35% and 1.31%, run r07), 45% of the budget.
 
-Floorplan gate
---------------
+IR run on the floorplan
+-----------------------
 
 The north strip carries 10.5 mW of macros. At the first estimate of the
 outline and at the current one, only one VDD bump, at (50, 150), lies
