@@ -20,6 +20,8 @@ s04   0780dd1   whole sign-off, PASS   +41.6  0     +9.9   0         0      6,52
 s05   e63dd05   make signoff, PASS     +41.6  0     +9.9   0         0      6,521     `s05 <s05_clean_signoff.rst>`_
 r07   2cd5c13   sign-off power and ir  n/a    n/a   n/a    n/a       n/a    6,521     `r07 <r07_macro_power.rst>`_
 r08   7ed3df3   IR drop by layer       n/a    n/a   n/a    n/a       n/a    6,521     `r08 <r08_drop_by_layer.rst>`_
+r09   455d823   whole sign-off, FAIL   +41.6  0     +9.9   0         0      6,521     `r09 <r09_signoff_macro_views.rst>`_
+r10   455d823   whole sign-off, PASS   +41.6  0     +9.9   0         0      6,521     `r10 <r09_signoff_macro_views.rst>`_
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
 The project's own checks were each seen to fail on a doctored input, as

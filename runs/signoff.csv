@@ -13,7 +13,7 @@ kalemie_sce,exceptions,11
 kalemie_sce,hold_slack_ns,0.009872
 kalemie_sce,max_delays_ns,0.8889
 kalemie_sce,period_ns,0.8889
-kalemie_sce,power_mw,87.082
+kalemie_sce,power_mw,39.6784
 kalemie_sce,setup_slack_ns,0.041596
 kalemie_sce,synth_cells,34603
 kalemie_sce,timed_endpoints,38458
