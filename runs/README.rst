@@ -23,6 +23,10 @@ r04   7fb4a32   GDS                    +29.3  0     +7.3   0         0      6,52
 r04   7fb4a32   sign-off, 8 checks     +31.7  0     +8.3   0         0      6,529     `r04 <r04_clock_limits.rst>`_
 r08   9340274   bench and mutants      n/a    n/a   n/a    n/a       n/a    n/a       `r08 <r08_macro_enables.rst>`_
 r06   2648eaf   hand-off views         +41.6  0     +9.9   n/a       n/a    6,521     `r06 <r06_views.rst>`_
+r07   2cd5c13   sign-off power and ir  n/a    n/a   n/a    n/a       n/a    6,521     `r07 <r07_macro_power.rst>`_
+r05   7ed3df3   IR drop by layer       n/a    n/a   n/a    n/a       n/a    6,521     `r05 <r05_drop_by_layer.rst>`_
+r09   455d823   whole sign-off, FAIL   +41.6  0     +9.9   0         0      6,521     `r09 <r09_signoff_macro_views.rst>`_
+r10   455d823   whole sign-off, PASS   +41.6  0     +9.9   0         0      6,521     `r10 <r09_signoff_macro_views.rst>`_
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
 The project's own checks were each seen to fail on a doctored input, as

@@ -35,6 +35,11 @@ GDS view                    every label of scan_out[3] renamed              FAIL
 SPEF view                   one loaded net's parasitics removed             FAIL (unannotated driver with loads)
 SDC view                    input delays of s_axis_tdata[5] removed         FAIL (inputs without delay differ)
 SDC view                    reg_clk lines removed                           FAIL (the SDC can't be read)
+macro views without power   a Liberty file with no power groups             FAIL (no power tables), no copy written
+IR map view                 VSS voltages with a text where x should be      FAIL (line not understood), no view written
+IR map view                 a run folder without IR results                 FAIL (no IR report)
+drop by layer               power table of a run that does not exist        FAIL (table not found)
+drop by layer               power table with an instance the DEF lacks      FAIL (instance not in the DEF)
 ==========================  ==============================================  ===========================================
 
 Every check also fails when an input file is missing or a line cannot be
