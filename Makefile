@@ -83,12 +83,22 @@ $(PICTURE): $(FINAL_DEF) flow/picture.py
 
 # Hand-off views
 # Every view is read back by a tool other than the one that wrote it, and the
-# target fails on a view that is missing or can't be read. The IR map view is
-# built by a target of its own, which takes its place in HANDOFF_IR_MAP.
+# target fails on a view that is missing or can't be read.
 
-HANDOFF_IR_MAP :=
+handoff: final views ir-view
 
-handoff: final views $(HANDOFF_IR_MAP)
+# IR map view at 1.25 times peak power, from a sign-off run of power and IR on
+# the finished layout
+IR_VIEW_RUN := build/signoff-ir
+
+.PHONY: ir-view
+
+ir-view: $(IR_VIEW_RUN)/report.json scripts/check_ir_view.tcl
+	$(MAKE) ir-map IR_RUN=$(IR_VIEW_RUN)
+	$(TCLSH) scripts/check_ir_view.tcl $(IR_VIEW_DIR)
+
+$(IR_VIEW_RUN)/report.json: $(FINAL_DEF) $(MACRO_LIBS_SIGNOFF) $(SIM_FILES) $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) --only power,ir --out $(IR_VIEW_RUN)
 
 OPENROAD ?= openroad
 STA ?= sta
@@ -201,7 +211,7 @@ checks: check-scan check-reset check-slvt check-ir check-clocks floorplan-check 
 # Whole sign-off from a clean checkout
 signoff: sim handoff macro-libs
 	$(SIGNOFF) run $(CONFIG)
-	$(MAKE) checks ir-map
+	$(MAKE) checks
 
 clean:
 	rm -rf build/*

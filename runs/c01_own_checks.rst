@@ -40,6 +40,8 @@ IR map view                 VSS voltages with a text where x should be      FAIL
 IR map view                 a run folder without IR results                 FAIL (no IR report)
 drop by layer               power table of a run that does not exist        FAIL (table not found)
 drop by layer               power table with an instance the DEF lacks      FAIL (instance not in the DEF)
+IR map view read-back       a bin of the VSS table with a text for y        FAIL (line not understood)
+IR map view read-back       picture replaced by the start of a table        FAIL (not a PNG picture)
 ==========================  ==============================================  ===========================================
 
 Every check also fails when an input file is missing or a line cannot be
