@@ -177,5 +177,7 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(PNR_LAST) $(VIEWS_SDC) $(VIEWS_SPEF) $(call content
 		-log $(VIEWS_RUN)/views_$*.log views/views.tcl > /dev/null || { tail -20 $(VIEWS_RUN)/views_$*.log; exit 1; }
 	grep -h 'LPN-0006' $(VIEWS_RUN)/views_$*.log | sort -u
 
-# The slow session writes these as well
-$(VIEWS_LEF) $(VIEWS_FLAT_SDC): $(VIEWS_DIR)/$(TOP)_ss.lib
+# The slow session writes these as well. The flat constraints of shift come from
+# OpenSTA (Makefile), because laypnr's view can name a reference register behind
+# a clock gate that OpenSTA leaves unclocked in shift (logs/shift_sdc_view.txt).
+$(VIEWS_LEF) $(VIEWS_DIR)/$(TOP).func.sdc: $(VIEWS_DIR)/$(TOP)_ss.lib
