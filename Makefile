@@ -127,6 +127,13 @@ $(VIEWS_SPEF): $(FINAL_DEF) $(call content,views_spef)
 	DEF=$(FINAL_DEF) SPEF=$@ $(OPENROAD) -no_init -no_splash -exit -threads $(TOOL_THREADS) views/extract.tcl \
 		> $(VIEWS_RUN)/extract.log 2>&1 || { tail -20 $(VIEWS_RUN)/extract.log; exit 1; }
 
+# Flat constraints of shift, on the netlist and SPEF views
+$(VIEWS_DIR)/$(TOP).shift.sdc: $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SDC) views/shift_sdc.tcl
+	mkdir -p $(VIEWS_RUN)
+	NETLIST=$(VIEWS_NETLIST) SPEF=$(VIEWS_SPEF) SDC=$(VIEWS_SDC) SHIFT_SDC=$@ \
+		$(STA) -no_init -no_splash -exit -threads $(TOOL_THREADS) views/shift_sdc.tcl \
+		> $(VIEWS_RUN)/shift_sdc.log 2>&1 || { tail -20 $(VIEWS_RUN)/shift_sdc.log; exit 1; }
+
 $(VIEWS_GDS): $(FINAL_GDS)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@

@@ -134,7 +134,8 @@ if {$role eq "block"} {
           puts $output $line
         }
       }
-      create_clock - set_clock_uncertainty - set_propagated_clock - set_case_analysis - set_load - set_driving_cell {
+      create_clock - set_clock_uncertainty - set_propagated_clock - set_case_analysis - set_load - set_driving_cell -
+      set_max_transition {
         puts $output $line
       }
       default {

@@ -183,18 +183,8 @@ restamp $model_file "/*" " */" [list $committed_note \
   "Delays carry no OCV derate. Arcs of rst_n, reg_rst_n and scan_in count no clock latency."]
 puts "views: [llength $replaced] pins with arcs without clock latency"
 
-# The abstract and the flat constraints of shift are the same at every corner and come from the slow session
+# The abstract is the same at every corner and comes from the slow session
 if {$corner eq "ss"} {
-  # Flat constraints of shift
-  # The shift mode gets a scene of its own before its constraints are read, because the port delays
-  # look up the clock arrivals in the scenes of their mode.
-  set_mode shift
-  define_scene shift_ss -mode shift -liberty $libraries
-  set ::SIGNOFF_MODE shift
-  read_sdc -mode shift $sdc_file
-  write_sdc -mode shift -no_timestamp $views_dir/kalemie_sce.shift.sdc
-  restamp $views_dir/kalemie_sce.shift.sdc "#" "" {}
-
   # Supply pins at the bumps only
   # pdngen also pins each strap where it meets the die edge. These edge pins are dropped in this
   # session, because the bumps are the only feed points and the abstract must offer the pads alone.
