@@ -1,4 +1,4 @@
-# Kalemie-SCE block build: simulation, synthesis, layout, hand-off views and sign-off
+# Kalemie-SCE block build
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
@@ -43,8 +43,7 @@ $(MACRO_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macr
 	mkdir -p $(MACRO_LIB_DIR)
 	$(PYTHON) scripts/macro_liberty.py $< $@
 
-# Continuous integration: the bench, the flow through global placement,
-# equivalence of that netlist, the early sign-off and the floorplan targets
+# Continuous integration
 ci: macro-libs
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) equiv

@@ -3,8 +3,7 @@
 set core_period 888.9
 set tester_period 10000
 
-# In shift both clock ports carry the tester's clock, and every port gets 30%
-# of its period.
+# In shift both clock ports carry the tester's clock
 if {$sdc_mode eq "func"} {
     create_clock -name clk -period $core_period [get_ports clk]
     create_clock -name reg_clk -period 5000 [get_ports reg_clk]
@@ -12,15 +11,16 @@ if {$sdc_mode eq "func"} {
     create_clock -name clk -period $tester_period [get_ports clk]
     create_clock -name reg_clk -period $tester_period [get_ports reg_clk]
 }
+
+# Every port gets 30% of the tester's period in shift
 set shift_budget [expr {0.3 * $tester_period}]
 
 set_clock_uncertainty -setup 27 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
 
 # Clock transition
-# The limit is set for the slow corner, where it binds. At 70 ps there a register clock pin stays
-# under the sign-off bar of 60 ps at the typical corner, since its slew at SS is at least 1.2 times
-# that at TT.
+# Set for SS, where it binds. 70 ps at SS keeps register clock pins under the sign-off limit of 60 ps
+# at TT.
 set clock_transition_limit 70
 set_max_transition -clock_path $clock_transition_limit [get_clocks {clk reg_clk}]
 

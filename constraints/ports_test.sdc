@@ -11,9 +11,9 @@ if {$sdc_mode eq "shift"} {
     set_output_delay {*}$core_edge -min 0 $scan_outputs
 }
 
-# In func the chains are idle and the specification gives their ports no
-# budget. They keep nominal delays, so that they count as constrained, and
-# once the layout has put in scan flops, their paths are false.
+# In func the chains are idle. Their ports keep nominal delays so that they
+# count as constrained, and their paths are false once the layout has put in
+# scan flops.
 if {$sdc_mode eq "func"} {
     set_input_delay {*}$core_edge -max $payload_budget $scan_inputs
     set_input_delay {*}$core_edge -min 0 $scan_inputs

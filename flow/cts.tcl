@@ -38,8 +38,8 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew 2
 # Macro clock pins back on the tree
 # Each macro gets a buffer of its own, a copy of the leaf buffer nearest to its clock pin and fed
 # from the same net, so that the macro is clocked at the latency of that buffer's flops. A buffer that
-# feeds only clock gates is no leaf: a macro hung on its copy is clocked ahead of the flops, by 65 ps
-# for one payload bank.
+# feeds only clock gates is not a leaf, because a macro hung on its copy is clocked ahead of the flops
+# (65 ps early for payload bank 6 before run r04).
 proc leaf_buffers {root_net} {
   set leaves {}
   set nets [list $root_net]

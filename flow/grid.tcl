@@ -50,6 +50,7 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -extend_to_boundary
 
+# Connections
 # V6 cuts at 0.078 um keep the deck's via spacing, which pdngen's default pitch breaks. V8 arrays
 # at 0.114 um do the same for the M8 to M9 vias.
 add_pdn_connect -grid core -layers {M1 M2}
@@ -60,17 +61,17 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro straps
-# The macros' supply pins are M4 bars across their full width, strapped here by M5 over each macro.
+# The macros' supply pins run across their full width on M4 and are strapped by M5 over each macro.
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid macros -layer M5 -width $macro_m5_width -pitch $macro_m5_pitch -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 # Queue macro straps
-# The queue gets a grid of its own: M5 at half the pitch, M6 straps of its own, and minimum-width M7
-# straps on the free track pairs over it, placed like the core ones but counted from the macro's edge.
-# It was sized for the 7.2 mW that sign-off once counted for the queue, and it stays at the
-# specification's 1.0 mW because the few tracks it takes over the macro are not short.
+# The queue gets a denser grid: M5 at half the pitch, its own M6 straps, and minimum-width M7 straps
+# on the free track pairs over it, counted from the macro's edge. It was sized when sign-off counted
+# 7.2 mW for the queue, and it stays at the specification's 1.0 mW because the tracks it takes over
+# the macro are not short.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
     set queue_box [$inst getBBox]

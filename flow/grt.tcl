@@ -38,8 +38,7 @@ global_route -verbose -congestion_report_file $pnr_dir/10_grt_congestion.rpt
 
 # Repair on the routes' parasitics
 # The constraints are read again on these wires, because the port budgets' reference register is
-# picked while they are read. Picked without wires, it had been an SRAM clock pin 15 ps later than
-# sign-off's reference, so input ports met hold here by 15 ps more than at sign-off.
+# chosen as they are read. Without wires it came out 15 ps late against sign-off's.
 estimate_parasitics -global_routing
 read_constraints
 report_worst_slack -max -digits 1

@@ -1,8 +1,8 @@
 # Reserved M7 tracks for the top's buses
-# One track in m7_reserve_period, counted from the first M7 track of the die, is kept free of every
-# shape of this block. The grid script places its M7 straps from this list, and the router sees it as
-# blockages, so both always agree.
 
+# One track in m7_reserve_period, counted from the first M7 track of the die, is kept free of every
+# shape of this block. The grid script places its M7 straps from this list and the router sees it as
+# blockages, so both agree.
 proc m7_track_positions {} {
   set block [ord::get_db_block]
   set grid [$block findTrackGrid [[$block getTech] findLayer M7]]

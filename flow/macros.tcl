@@ -85,7 +85,7 @@ proc macro_height {inst} {
 }
 
 # North strip
-# Banks 0-3 from the west edge, the descriptor after them, content rows 0 and 1 at the east edge.
+# Banks 0-3 from the west edge, the descriptor after them, content macros 0 and 1 at the east edge.
 # Pairs are mirrored so that their pin edges face one channel and their backs nearly touch.
 set north_y [expr {$core_top - [macro_height $macro(bank0)]}]
 set x $core_left

@@ -122,10 +122,9 @@ while {[llength $queue]} {
 puts "scan: $crossing_count registers capture a crossing"
 
 # Order by location
-# A serpentine over bands of rows, clk domain last, then cut into chains of equal length. Only the
-# chain that takes the domain change needs a lockup latch. Every chain then ends in the clk domain,
-# whose clock the scan outputs are timed against; a chain ending on a reg_clk flop made that port
-# a crossing in func.
+# Serpentine over bands of rows, reg_clk flops first, cut into chains of equal length. Every chain
+# then ends in the clk domain, against which the scan outputs are timed, and only the chain that
+# changes domain needs a lockup latch.
 proc serpentine {insts} {
   set band [ord::microns_to_dbu $::scan_band]
   set keyed {}

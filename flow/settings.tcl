@@ -29,7 +29,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set target_utilization 0.52
 set aspect_ratio 1.6
 set core_margin 2.16
-# Outline frozen with the RTL: the core that the sizing below gave for the frozen netlist
+# Core of the outline frozen with the RTL, as the floorplan stage sizes it for the frozen netlist
 set frozen_core_sites 2047
 set frozen_core_rows 665
 set row_height 0.27
@@ -39,7 +39,7 @@ set site_width 0.054
 set macro_halo 1.08
 set pin_channel 7.56
 # Backs of paired macros stand apart by more than the 0.072 um wide-metal spacing of M4, which their
-# full-size obstructions and supply bars would break if abutted.
+# full-size obstructions and M4 supply pins would break if abutted.
 set macro_back_gap 0.192
 set tap_distance 25.0
 

@@ -150,12 +150,12 @@ def check_macros(report, placed, lef, settings):
         ranked = sorted(strip, key=lambda name: boxes[name][0])
         ends = {roles[name] for name in ranked[-2:]}
         report.check(ends <= {"content0", "content1", "content2", "content3"},
-                     "content rows at the east end of the %s strip" % label)
+                     "content macros at the east end of the %s strip" % label)
     banks = [boxes[by_role["bank%d" % bank]][2] for bank in range(4)]
     contents = [boxes[name][0] for name in north if roles[name].startswith("content")]
     descriptor = boxes[by_role["descriptor"]]
     report.check(max(banks) <= descriptor[0] and descriptor[2] <= min(contents or [0]),
-                 "descriptor between the banks and the content rows")
+                 "descriptor between the banks and the content macros")
     queue = boxes[by_role["queue"]]
     report.check(all(queue[2] <= boxes[by_role["bank%d" % bank]][0] for bank in range(4, 8)),
                  "queue west of banks 4-7, next to the candidate pins")

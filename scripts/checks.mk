@@ -1,4 +1,4 @@
-# The project's own checks in plain Python, included by the top Makefile
+# Project checks in Python and Tcl
 
 PYTHON ?= python3
 CHECK_DIR ?= build/checks

@@ -218,9 +218,9 @@ if {$corner eq "ss"} {
 
   # Reserved M7 tracks open
   # The abstract closes every layer in use over the whole die. Its M7 obstruction is redrawn as strips
-  # between the reserved tracks, each at minimum spacing from a minimum-width wire on the track. The
-  # strips carry the minimum width for spacing, which every M7 wire of the block has, because at
-  # 0.096 um the spacing table would take them as wide metal needing 0.072 um.
+  # that leave each reserved track open at minimum spacing. The strips carry DESIGNRULEWIDTH at the
+  # minimum width, because at their drawn width the spacing table would treat them as wide metal
+  # needing 0.072 um.
   set m7 [[$block getTech] findLayer M7]
   set clearance [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
   set die [$block getDieArea]
