@@ -54,16 +54,23 @@ wrote it, and a view that is missing or can't be read fails the target.
        tool, which writes the timing models from it
    * - SDC
      - ``kalemie_sce.func.sdc``, ``kalemie_sce.shift.sdc``
-     - the layout tool
-     - OpenSTA on the netlist and SPEF, with ``check_setup`` clean
+     - the layout tool for ``func``, OpenSTA on the netlist and SPEF views
+       for ``shift``
+     - OpenSTA on the netlist and SPEF, against the block's own constraints
    * - top constraints
      - ``kalemie_sce.top.sdc``
      - kept by hand in ``views/``
      - OpenSTA, in the check of the timing models
    * - IR map
-     - ``ir/``
-     - its own make target
-     -
+     - ``ir/VDD.csv``, ``ir/VSS.csv``, ``ir/ir_map.png``
+     - the project's IR map script, from the voltages of a sign-off run of
+       power and IR on the finished layout
+     - a Tcl reader that parses every bin of both tables and the picture's
+       header
+
+The GDS holds the 14 SRAM cells empty, because the PDK has only abstract
+views of the ``fakeram7_256x34`` and ``fakeregfile_32x46`` macros. The top
+merges the macro layouts when it streams out the chip.
 
 The LEF abstract contains the outline, the signal pins, obstructions on M1
 to M9 with the reserved M7 tracks left open, and the VDD and VSS pins on M9
@@ -92,7 +99,9 @@ timing models are written from it.
 The SDC files hold the block's constraints of each mode as signed off,
 resolved to the block's own ports and pins. Each port delay counts from the
 clock pin of the register whose latency is nearest the mean (its
-``-reference_pin``). They leave out the input drivers (``BUFx2``) that the
+``-reference_pin``). In ``shift`` that register is one on the ungated part
+of the tree, because OpenSTA does not clock a register through a clock gate
+whose test enable is held high. They leave out the input drivers (``BUFx2``) that the
 block's own sign-off assumes, because at the top the real drivers take
 their place.
 
