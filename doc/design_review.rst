@@ -6,7 +6,7 @@ The plan was reviewed before any design work by reviewers who had no part
 in it and worked only from the requirements and the plan. Each finding came
 with a case that failed, and all were accepted. Rows R1 to R11 are from the
 first review, and rows S1 to S6 from a second review of the revised plan.
-Rows D1 to D5 were found in the implementation and its verification. The
+Rows D1 to D9 were found in the implementation, its verification and its sign-off. The
 specification carries all fixes, and no requirement was eased. Bench
 runs are named by their ``+test`` argument.
 
@@ -240,3 +240,57 @@ runs are named by their ``+test`` argument.
        assertion phase needs a check of the reset crossings on the netlist,
        which no listed fault covers yet.
      - every bench run, sign-off ``faults`` (``reset_sync_plain_stages``)
+   * - D6
+     - medium
+     - Payload bank 6 was clocked 65 ps ahead of the flops. The clock tree
+       stage hung each SRAM on a copy of the nearest buffer that drove a
+       clock pin, and a clock gate's ``CLK`` pin counted as one, so the
+       bank sat on a buffer that feeds only the gates. Skew over register
+       and SRAM clock pins was 77.6 ps at SS against 30 ps, unseen because
+       no check measured the trees themselves.
+     - Only a buffer that drives flops is a leaf for an SRAM. The
+       specification bounds the skew of each clock at 30 ps at every
+       corner and mode, and a check of the project measures it on the
+       finished layout.
+     - ``make check-clocks`` in ``make signoff`` (runs r04 and s07)
+   * - D7
+     - low
+     - The constraints set no transition limit on the clock paths, and
+       sign-off judges clock slew only at register clock pins at TT. At SS
+       the worst pin of the tree reached 60.3 ps, with nothing to hold it.
+     - A clock transition limit of 70 ps, derived in the specification,
+       is set with ``set_max_transition -clock_path``. The tree is built
+       to meet it at SS, and a check of the project reads the slew at
+       every tree pin at each corner and mode.
+     - ``make check-clocks``, sign-off ``electrical`` (runs r04 and s07)
+   * - D8
+     - medium
+     - The timing models lost the block's exceptions at the ports. The
+       reset pins were untimed, ``scan_in[0]`` read as a crossing with
+       -616 ps of slack, ``scan_out`` had arcs for paths that are false,
+       and arcs carried clock latency where the block bounds a path
+       without it (88 to 188 ps optimistic once bounded). The shift
+       constraints view named a reference register behind a clock gate,
+       and eight scan input paths lost their delays in OpenSTA.
+     - The models are written with the scan output buffers disabled and
+       take the reset and scan input arcs from a model with ideal clocks.
+       The integration notes give the SDC lines that the top adds for the
+       bounds that Liberty can't carry. The shift view is written on the
+       netlist and SPEF views with a reference register on the ungated
+       tree.
+     - ``make check-timing-models`` and the view read-back in
+       ``make handoff`` (runs r06 and s07)
+   * - D9
+     - medium
+     - Sign-off's power and IR checks added the specification's macro
+       power to the kit's Liberty power of each macro, so the queue macro
+       drew 7.2 mW against 1.0 mW and each ``fakeram7_256x34`` about
+       4.7 mW against 1.5 mW. The IR figures and the grid decisions made
+       on them (run r03) rested on 68.3 mW of macro power in place of
+       20.5 mW.
+     - Sign-off reads copies of the macros' typical views with their power
+       tables and leakage set to zero, so each macro draws exactly the
+       specification's figure. The grid was kept, since the drop of every
+       layer lies within its share of the budget.
+     - sign-off ``power`` and ``ir``, ``make check-ir`` (runs r07, r10
+       and s07)
