@@ -27,6 +27,8 @@ r07   2cd5c13   sign-off power and ir  n/a    n/a   n/a    n/a       n/a    6,52
 r05   7ed3df3   IR drop by layer       n/a    n/a   n/a    n/a       n/a    6,521     `r05 <r05_drop_by_layer.rst>`_
 r09   455d823   whole sign-off, FAIL   +41.6  0     +9.9   0         0      6,521     `r09 <r09_signoff_macro_views.rst>`_
 r10   455d823   whole sign-off, PASS   +41.6  0     +9.9   0         0      6,521     `r10 <r09_signoff_macro_views.rst>`_
+s07   cd0d1f7   whole sign-off, PASS   +31.7  0     +8.3   0         0      6,529     `s07 <s07_clock_and_views.rst>`_
+r11   cd0d1f7   power and ir, trial    n/a    n/a   n/a    n/a       n/a    n/a       `r11 <r11_queue_grid_trial.rst>`_
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
 The project's own checks were each seen to fail on a doctored input, as
