@@ -209,16 +209,16 @@ the package, the bumps and the chip's own supply network adds to it and
 belongs to the chip's budget. The IR map in the hand-off shows where the
 drop within the block is largest.
 
-At peak-workload power the block draws 39.7 mW at the typical 0.7 V
-supply (run r07 on commit 2cd5c13). Of this, 20.9 mW are the SRAM macros
-and 18.8 mW the cells. The current is static, so the same current enters
+At peak-workload power the block draws 38.5 mW at the typical 0.7 V
+supply (run s07 on commit cd0d1f7). Of this, 20.9 mW are the SRAM macros
+and 17.6 mW the cells. The current is static, so the same current enters
 on VDD and leaves on VSS.
 
 =============================  ===========  ===========
 Rail current                   VDD          VSS
 =============================  ===========  ===========
-at peak power                  56.7 mA      56.7 mA
-at 1.25 times peak power       70.9 mA      70.9 mA
+at peak power                  55.0 mA      55.0 mA
+at 1.25 times peak power       68.8 mA      68.8 mA
 =============================  ===========  ===========
 
 The IR map at 1.25 times peak power comes from the same run. The worst
@@ -228,8 +228,8 @@ it, in the pin channels of the north macro strip.
 ====  =================  =============  ======================
 Rail  Worst drop         Limit          Where (um)
 ====  =================  =============  ======================
-VDD   9.4 mV (1.35%)     21.0 mV (3%)   (97.8, 181.2)
-VSS   9.2 mV (1.31%)     21.0 mV (3%)   (42.7, 181.4)
+VDD   10.7 mV (1.53%)    21.0 mV (3%)   (17.0, 181.2)
+VSS   9.6 mV (1.37%)     21.0 mV (3%)   (17.0, 181.4)
 ====  =================  =============  ======================
 
 ``make ir-map`` writes the map from a sign-off run into ``build/views/ir/``
@@ -267,7 +267,8 @@ arrival at the block's registers. The Liberty model gives the clock latency
 inside the block, and the top balances its tree to the ``clk`` pin with it.
 
 The tables below give the insertion delay of each tree, measured on the
-finished layout of run r04 (commit 7fb4a32) with its extracted parasitics,
+finished layout of run r04 (commit 7fb4a32), which run s07 signed off
+unchanged, with its extracted parasitics,
 one corner at a time. It runs from the clock pin, driven as the constraints
 drive every input, to each register and SRAM clock pin, without the OCV
 derates. The skew is the spread over all of these pins, and the slew is the

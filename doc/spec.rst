@@ -650,7 +650,9 @@ their shares. The queue macro's own grid was sized when sign-off counted
 7.2 mW for it (run r03) and has room to spare at 1.0 mW.
 
 With this grid the drop at 1.25 times peak power is 9.4 mV on VDD and
-9.2 mV on VSS (1.35% and 1.31%, run r07), 45% of the budget.
+9.2 mV on VSS (1.35% and 1.31%, run r07), 45% of the budget. On the
+layout of the clock tree change it is 10.7 mV and 9.6 mV (1.53% and 1.37%,
+run s07), 51% of the budget.
 
 IR run on the floorplan
 -----------------------
@@ -710,18 +712,18 @@ register). The specification's limits allow twice that, 70,000 cells.
 
 The placed design is larger than the synthesized netlist by the clock
 tree, the scan ports' buffers and the timing repair. The table counts the
-instances of the final DEF of run s06.
+instances of the final DEF of run s07.
 
 ================================  ========
 Placed instances                  Count
 ================================  ========
-standard cells, without fill      39,806
+standard cells, without fill      39,881
 SRAM macros                       14
 tap cells, counted apart          4,344
-fill cells, not counted           253,554
+fill cells, not counted           253,391
 ================================  ========
 
-So 39,820 instances stand against the first estimate of 50,000.
+So 39,895 instances stand against the first estimate of 50,000.
 
 Limits checked by the project
 =============================
