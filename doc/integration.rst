@@ -275,9 +275,11 @@ derates. The skew is the spread over all of these pins, and the slew is the
 worst at any pin of the tree. Both stay within the specification's bounds.
 The figures are the same in ``func`` and ``shift``, because the mode
 changes no cell of the trees. The last column gives the minimum and maximum
-clock tree path of the Liberty model of the same corner at a 20 ps edge on
-the clock pin. They lie inside the measured range widened by the 5%
-derates. All times are in ps.
+clock tree path of the committed Liberty model of the same corner at a
+20 ps edge on the clock pin. They lie up to 15 ps below the measured
+figures, because the model starts from that edge at the pin, while the
+measurement drives the pin through the input driver of the constraints.
+All times are in ps.
 
 ``clk``, 9,068 registers and 15 SRAM clock pins:
 
@@ -285,9 +287,9 @@ derates. All times are in ps.
 Corner  Registers              SRAM clock pins        Skew  Slew   Liberty model
         min / mean / max       min / mean / max                    min / max
 ======  =====================  =====================  ====  =====  =============
-SS      207.9 / 216.5 / 227.2  222.1 / 226.9 / 230.6  22.6  46.0   194.7 / 225.6
-TT      158.4 / 165.2 / 175.3  169.7 / 174.8 / 177.7  19.3  39.1   149.0 / 175.7
-FF      128.3 / 136.8 / 146.7  140.8 / 146.1 / 148.9  20.6  36.8   122.1 / 148.2
+SS      207.9 / 216.5 / 227.2  222.1 / 226.9 / 230.6  22.6  46.0   193.4 / 224.6
+TT      158.4 / 165.2 / 175.3  169.7 / 174.8 / 177.7  19.3  39.1   147.8 / 176.3
+FF      128.3 / 136.8 / 146.7  140.8 / 146.1 / 148.9  20.6  36.8   121.5 / 149.7
 ======  =====================  =====================  ====  =====  =============
 
 ``reg_clk``, 120 registers:
@@ -296,9 +298,9 @@ FF      128.3 / 136.8 / 146.7  140.8 / 146.1 / 148.9  20.6  36.8   122.1 / 148.2
 Corner  Registers              Skew  Slew   Liberty model
         min / mean / max                    min / max
 ======  =====================  ====  =====  =============
-SS      120.4 / 125.8 / 126.8   6.3  44.5   112.8 / 122.0
-TT       94.1 /  98.0 /  99.0   4.9  39.2    90.0 /  97.0
-FF       79.8 /  82.9 /  84.0   4.2  37.8    77.4 /  83.3
+SS      120.4 / 125.8 / 126.8   6.3  44.5   111.9 / 120.9
+TT       94.1 /  98.0 /  99.0   4.9  39.2    89.4 /  96.3
+FF       79.8 /  82.9 /  84.0   4.2  37.8    77.0 /  82.8
 ======  =====================  ====  =====  =============
 
 In ``shift`` the ``reg_clk`` registers see the tester's edge about 90 ps
