@@ -276,9 +276,10 @@ worst at any pin of the tree. Both stay within the specification's bounds.
 The figures are the same in ``func`` and ``shift``, because the mode
 changes no cell of the trees. The last column gives the minimum and maximum
 clock tree path of the committed Liberty model of the same corner at a
-20 ps edge on the clock pin. They lie up to 15 ps below the measured
-figures, because the model starts from that edge at the pin, while the
-measurement drives the pin through the input driver of the constraints.
+20 ps edge on the clock pin. They lie between 15 ps below and 3 ps above
+the measured figures, mostly below, because the model starts from that
+edge at the pin, while the measurement drives the pin through the input
+driver of the constraints.
 All times are in ps.
 
 ``clk``, 9,068 registers and 15 SRAM clock pins:
