@@ -282,7 +282,8 @@ edge at the pin, while the measurement drives the pin through the input
 driver of the constraints.
 All times are in ps.
 
-``clk``, 9,068 registers and 15 SRAM clock pins:
+``clk``, 9,068 registers and 15 SRAM clock pins (the queue macro has
+separate read and write clocks):
 
 ======  =====================  =====================  ====  =====  =============
 Corner  Registers              SRAM clock pins        Skew  Slew   Liberty model

@@ -15,9 +15,9 @@ Ports
 Input budgets are the external delay before the port, output budgets the
 external delay after it, both counted from the mean clock arrival at the
 registers. Inputs are driven by a ``BUFx2_ASAP7_75t_R``, and outputs see a
-load of 5 fF. The requirements give an output budget only for results and
-an input budget only for payload and candidates. We apply 350 ps to all
-core-clock outputs and the larger input budget, 440 ps, to ``res_ready``.
+load of 5 fF. Budgets are set for the payload and candidate inputs and for
+the result outputs. We apply 350 ps to all other core-clock outputs and the
+larger input budget, 440 ps, to ``res_ready``.
 Scan ports are timed in ``shift`` only. In ``shift``, ``clk`` and
 ``reg_clk`` are timed as one 10 ns tester clock in phase, and every port
 gets 30% of that period. The reset pins, which ``test_mode`` passes

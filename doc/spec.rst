@@ -701,14 +701,15 @@ sustained 32-byte candidates  one in four cycles  one in five cycles
 ============================  ==================  ==================
 
 At 8 lanes a chunk still reads one content row, and its two beats share
-it. The requirements expected the lanes to move the size most, but trial
-synthesis counted 32,900 cells at 16 lanes and 33,200 at 8. Here they
+it. We expected the lanes to move the size most, but trial syntheses
+counted 32,900 cells at 16 lanes and 33,200 at 8 (run r01). Here they
 barely move it. We keep 16. It comes nearest the first estimate of 50,000
 cells, and at 8 lanes the block would miss the target of 250 candidates
 per 1,000 cycles. Nothing was padded to reach the estimate. Instead the
 planned size was corrected to the count of the first synthesis at 16
 lanes, about 35,000 cells (34,603 in the frozen netlist, which keeps every
-register). The specification's limits allow twice that, 70,000 cells.
+register). The specification's limits plan twice that, 70,000 cells, and
+sign-off's size check allows up to 1.5 times the plan.
 
 The placed design is larger than the synthesized netlist by the clock
 tree, the scan ports' buffers and the timing repair. The table counts the
