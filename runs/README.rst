@@ -29,6 +29,7 @@ r09   455d823   whole sign-off, FAIL   +41.6  0     +9.9   0         0      6,52
 r10   455d823   whole sign-off, PASS   +41.6  0     +9.9   0         0      6,521     `r10 <r09_signoff_macro_views.rst>`_
 s07   cd0d1f7   whole sign-off, PASS   +31.7  0     +8.3   0         0      6,529     `s07 <s07_clock_and_views.rst>`_
 r11   cd0d1f7   power and ir, trial    n/a    n/a   n/a    n/a       n/a    n/a       `r11 <r11_queue_grid_trial.rst>`_
+s08   7e6e45f   make signoff, release  +31.7  0     +8.3   0         0      6,529     `s08 <s08_release.rst>`_
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
 The project's own checks were each seen to fail on a doctored input, as

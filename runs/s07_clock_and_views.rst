@@ -96,7 +96,12 @@ and filter paths (4.1% of cells now against the 32% limit), and move the
 ``res_ready`` flops next to their pin. Hold would come from a hold margin of
 15 ps at global routing, at the cost of a few hundred delay buffers.
 
-What was not checked: the DRC deck of sign-off samples part of the die as
-in the earlier runs, the IR and power figures rest on the specification's
-macro power and typical-only macro views, and the scan shift check runs
-without delays.
+The DRC deck of sign-off samples 46 of the die's 228 windows. Four more
+draws on this layout (``signoff run ... --only drc --seed N`` for N from 2
+to 5) also passed, each with no violation outside the rules that stock
+blocks break too. How many windows the five draws cover together was not
+counted.
+
+What was not checked: the DRC deck never ran on the whole die, the IR and
+power figures rest on the specification's macro power and typical-only
+macro views, and the scan shift check runs without delays.
