@@ -5,7 +5,7 @@ PYTHON ?= python3
 TOOL_THREADS ?= 4
 CHECK_DIR ?= build/checks
 CHECK_TIMEOUT ?= 600
-CHECK_MACRO_MODELS := tb/models/fakeram7_256x34.v tb/models/fakeregfile_32x46.v
+CHECK_MACRO_MODELS := $(ECO_SRC)/tb/models/fakeram7_256x34.v $(ECO_SRC)/tb/models/fakeregfile_32x46.v
 
 .PHONY: check-scan check-reset
 
@@ -37,16 +37,13 @@ check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS)
 # The macros start from random contents, as an SRAM does at power-up, so that
 # an unknown output can only come from a flop that the reset missed.
 
-RESET_RTL_DIR ?= rtl
 RESET_DIR := $(CHECK_DIR)/reset
-RESET_RTL := $(RESET_RTL_DIR)/kalemie_pkg.sv $(filter-out %/kalemie_pkg.sv,$(sort $(wildcard $(RESET_RTL_DIR)/*.sv)))
 
-check-reset:
+check-reset: $(ECO_SRC)/applied
 	@mkdir -p $(RESET_DIR)
 	@timeout $(CHECK_TIMEOUT) $(POPPY) sim --cache $(RESET_DIR)/cache --threads $(TOOL_THREADS) --seed 1 --top xcheck_tb \
 		--two-state=random:1 --two-state-module fakeram7_256x34 --two-state-module fakeregfile_32x46 \
-		$(RESET_RTL) tb/models/ICGx1_ASAP7_75t_R.v tb/models/AND2x2_ASAP7_75t_R.v $(CHECK_MACRO_MODELS) tests/xcheck/xcheck_tb.sv \
-		> $(RESET_DIR)/xcheck.log 2>&1; \
+		$(ECO_RTL_FILES) $(ECO_MODELS) tests/xcheck/xcheck_tb.sv > $(RESET_DIR)/xcheck.log 2>&1; \
 	$(call sim_verdict,$(RESET_DIR)/xcheck.log,four-state reset)
 
 # Clock trees of the finished layout, one laypnr session for each corner and mode
@@ -56,9 +53,9 @@ CLOCK_CORNERS := ss tt ff
 CLOCK_MODES := func shift
 CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(CLOCK_DIR)/$(corner)_$(mode).txt))
 
-$(CLOCK_DIR)/%.txt: $(PNR_DIR)/12_finish.odb scripts/clock_tree.tcl flow/settings.tcl $(SDC_FILES)
+$(CLOCK_DIR)/%.txt: $(FINAL_DB) $(FINAL_SPEF) scripts/clock_tree.tcl flow/settings.tcl $(SDC_FILES)
 	@mkdir -p $(CLOCK_DIR)
 	@CLOCK_CORNER=$(firstword $(subst _, ,$*)) SIGNOFF_MODE=$(lastword $(subst _, ,$*)) CLOCK_REPORT=$@ \
-		PNR_DIR=$(PNR_DIR) PNR_THREADS=$(TOOL_THREADS) \
+		FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(FINAL_SPEF) PNR_THREADS=$(TOOL_THREADS) \
 		$(LAYPNR) -no_init -no_splash -exit -threads $(TOOL_THREADS) -log $(CLOCK_DIR)/$*.log \
 		scripts/clock_tree.tcl > /dev/null || { tail -20 $(CLOCK_DIR)/$*.log; exit 1; }

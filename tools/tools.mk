@@ -28,15 +28,32 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 
 synth: $(SYNTH_NETLIST)
 
+# Synthesis of one release: $(1) is the folder, $(2) the sources
+define synthesize
+	rm -rf $(1)/stages $(1)/constraints
+	mkdir -p $(1)/constraints
+	cp $(SDC_FILES) $(1)/constraints/
+	$(GATESYN) --run-record $(1)/run.json tools/synth.tcl $(1) $(2) \
+		> $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|FLOW-042' $(1)/synth.log || true
+	cat $(1)/vt_share.txt
+endef
+
 $(eval $(call content_rule,synth,tools/synth.tcl $(RTL_FILES) $(SDC_FILES)))
 $(SYNTH_NETLIST): $(call content,synth)
-	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/constraints
-	mkdir -p $(SYNTH_DIR)/constraints
-	cp $(SDC_FILES) $(SYNTH_DIR)/constraints/
-	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) \
-		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -h 'FLOW-040\|FLOW-042' $(SYNTH_DIR)/synth.log || true
-	cat $(SYNTH_DIR)/vt_share.txt
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
+
+# Release 1.1, synthesized from its own sources. Its netlist is the reference
+# that the ECO's netlist is proved against.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).synth.v
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(eval $(call content_rule,eco_synth,tools/synth.tcl $(ECO_SRC_INPUTS) $(SDC_FILES)))
+$(ECO_SYNTH_NETLIST): $(call content,eco_synth) $(ECO_SRC)/applied
+	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
 
 # Place and route: each stage is one script of flow/ on the database of the one before
 
@@ -86,19 +103,28 @@ $(PNR_DIR)/%.odb:
 		flow/$(patsubst $(firstword $(subst _, ,$*))_%,%,$*).tcl > /dev/null \
 		|| { tail -20 $(PNR_DIR)/$*.log; exit 1; }
 
-# Simulation: one log for each run of the testbench, named TEST or TEST-SEED
+# ECO of release 1.1 on the finished database of release 1.0
+$(eval $(call content_rule,13_eco,$(PNR_COMMON) flow/eco.tcl flow/corners.tcl $(ECO_NETLIST_PATCH) $(SDC_FILES)))
+$(FINAL_DB): $(PNR_LAST) $(call content,13_eco)
+	mkdir -p $(ECO_PNR)
+	PNR_DIR=$(PNR_DIR) ECO_DIR=$(ECO_PNR) ECO_PATCH=$(ECO_NETLIST_PATCH) PNR_THREADS=$(TOOL_THREADS) \
+		$(LAYPNR) -no_init -no_splash -exit -threads $(TOOL_THREADS) -log $(ECO_PNR)/13_eco.log flow/eco.tcl \
+		> /dev/null || { tail -20 $(ECO_PNR)/13_eco.log; exit 1; }
+	grep -h '^eco:' $(ECO_PNR)/13_eco.log
+
+# Simulation of release 1.1: one log for each run of the testbench, named TEST or TEST-SEED
 
 SIM_DIR := build/sim
-SIM_FILES := $(RTL_FILES) $(sort $(wildcard tb/models/*.v)) $(sort $(wildcard model/*.sv)) \
-	$(sort $(wildcard tb/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard tb/*.sv)))
+SIM_FILES := $(ECO_RTL_FILES) $(ECO_MODELS) $(call eco_files,model/*.sv) \
+	$(call eco_files,tb/*_pkg.sv) $(filter-out %_pkg.sv,$(call eco_files,tb/*.sv))
 SIM_RUNS := workload latency random-1 random-2 backpressure rules parity bist resets bankload directed
 sim_plusargs = $(if $(findstring -,$(1)),+test=$(firstword $(subst -, ,$(1))) +seed=$(lastword $(subst -, ,$(1))),+test=$(1))
 
 sim: $(foreach run,$(SIM_RUNS),$(SIM_DIR)/$(run).log)
 
 # A run passes when the simulator exits 0 and the bench's last line is BENCH PASS
-$(eval $(call content_rule,sim,$(SIM_FILES)))
-$(SIM_DIR)/%.log: $(call content,sim)
+$(eval $(call content_rule,sim,$(ECO_SRC_INPUTS)))
+$(SIM_DIR)/%.log: $(call content,sim) $(ECO_SRC)/applied
 	mkdir -p $(SIM_DIR)
 	$(POPPY) sim --cache $(SIM_DIR)/cache --threads $(TOOL_THREADS) --top tb_$(TOP) $(SIM_FILES) \
 		$(call sim_plusargs,$*) > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
@@ -115,20 +141,32 @@ space := $(subst x,,x x)
 EQ_LIBERTY := $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SLOW_LIBS) $(MACRO_LIBS))))
 eq_ref = $(GATESYN) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) $(RTL_FILES)
 
+.PHONY: equiv-eco
 equiv: $(EQ_DIR)/synth/passed
+equiv-eco: $(EQ_DIR)/eco_synth/passed
+
+# Proof of a synthesized netlist: $(1) is the folder, $(2) the synthesis folder, $(3) the sources
+define prove_synthesis
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(GATESYN) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) $(3) \
+		-o $(1)/in/ref.v --findings $(1)/in/ref.findings > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+	cp $(2)/$(TOP).synth.v $(1)/in/net.v
+	cp -r $(2)/stages $(1)/in/stages
+	sed "s|@LIBERTY@|$(EQ_LIBERTY)|" tools/eqcheck/synth.yaml > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 \
+		|| { tail -20 eqcheck.out; exit 1; }
+	grep -h Verdict $(1)/eqcheck.out
+endef
 
 $(eval $(call content_rule,eqcheck_synth,tools/eqcheck/synth.yaml $(RTL_FILES)))
 $(EQ_DIR)/synth/passed: $(SYNTH_NETLIST) $(call content,eqcheck_synth)
-	rm -rf $(EQ_DIR)/synth
-	mkdir -p $(EQ_DIR)/synth/in
-	$(eq_ref) -o $(EQ_DIR)/synth/in/ref.v --findings $(EQ_DIR)/synth/in/ref.findings \
-		> $(EQ_DIR)/synth/ref.log 2>&1 || { tail -20 $(EQ_DIR)/synth/ref.log; exit 1; }
-	cp $(SYNTH_NETLIST) $(EQ_DIR)/synth/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/synth/in/stages
-	sed "s|@LIBERTY@|$(EQ_LIBERTY)|" tools/eqcheck/synth.yaml > $(EQ_DIR)/synth/job.yaml
-	cd $$(realpath $(EQ_DIR)/synth) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 \
-		|| { tail -20 eqcheck.out; exit 1; }
-	grep -h Verdict $(EQ_DIR)/synth/eqcheck.out
+	$(call prove_synthesis,$(EQ_DIR)/synth,$(SYNTH_DIR),$(RTL_FILES))
+	touch $@
+
+$(eval $(call content_rule,eqcheck_eco_synth,tools/eqcheck/synth.yaml $(ECO_SRC_INPUTS)))
+$(EQ_DIR)/eco_synth/passed: $(ECO_SYNTH_NETLIST) $(call content,eqcheck_eco_synth)
+	$(call prove_synthesis,$(EQ_DIR)/eco_synth,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
 	touch $@
 
 # Equivalence of a layout's netlist, scan included: scan_en is held low and the
@@ -155,7 +193,7 @@ $(EQ_DIR)/layout/passed: $(PNR_PLACED) $(SYNTH_NETLIST) $(call content,eqcheck_l
 
 # Hand-off views
 # Each corner's timing model is written in a laypnr session of its own, and
-# the slow session also writes the LEF abstract and the flat constraints. The
+# the slow session also writes the LEF abstract and the constraints of func. The
 # sessions read the SPEF view, which OpenROAD extracts as sign-off does,
 # because laypnr's own extraction gives other figures (logs/extraction.txt).
 # The Makefile reads the views back with the open tools.
@@ -170,9 +208,9 @@ VIEWS_SPEF := $(VIEWS_DIR)/$(TOP).spef
 VIEWS_SDC := $(VIEWS_RUN)/constraints/$(TOP).sdc
 
 $(eval $(call content_rule,views,views/views.tcl flow/settings.tcl flow/m7_tracks.tcl))
-$(VIEWS_DIR)/$(TOP)_%.lib: $(PNR_LAST) $(VIEWS_SDC) $(VIEWS_SPEF) $(call content,views)
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DB) $(VIEWS_SDC) $(VIEWS_SPEF) $(call content,views)
 	mkdir -p $(VIEWS_RUN)
-	PNR_DIR=$(PNR_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$* SDC=$(VIEWS_SDC) SPEF=$(VIEWS_SPEF) \
+	FINAL_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$* SDC=$(VIEWS_SDC) SPEF=$(VIEWS_SPEF) \
 		PNR_THREADS=$(TOOL_THREADS) $(LAYPNR) -no_init -no_splash -exit -threads $(TOOL_THREADS) \
 		-log $(VIEWS_RUN)/views_$*.log views/views.tcl > /dev/null || { tail -20 $(VIEWS_RUN)/views_$*.log; exit 1; }
 	grep -h 'LPN-0006' $(VIEWS_RUN)/views_$*.log | sort -u
