@@ -23,13 +23,56 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# Releases
+# Release 1.0 is built from rtl/, model/ and tb/, and laid out by the stages of flow/. Release 1.1 is a
+# functional ECO on its finished layout. Its sources are that tree with the patch of eco/ applied, in a
+# copy under build/eco/src, and the ECO stage edits the 1.0 database with the netlist patch of eco/.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PNR := $(ECO_DIR)/pnr
+ECO_PATCH := eco/release_1_1.patch
+ECO_NETLIST_PATCH := eco/release_1_1_netlist.tcl
+ECO_ADDED := $(shell sed -n 's|^+++ b/||p' $(ECO_PATCH))
+eco_files = $(addprefix $(ECO_SRC)/,$(sort $(wildcard $(1)) $(filter $(subst *,%,$(1)),$(ECO_ADDED))))
+ECO_RTL_FILES := $(ECO_SRC)/rtl/kalemie_pkg.sv $(filter-out %/kalemie_pkg.sv,$(call eco_files,rtl/*.sv))
+ECO_MODELS := $(call eco_files,tb/models/*.v)
+ECO_SRC_INPUTS := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/models/*.v)) $(ECO_PATCH)
+
+# Finished layout of the release, with the layout of release 1.0 as its start
+FINAL_DB := $(ECO_PNR)/13_eco.odb
+FINAL_DEF := $(ECO_PNR)/kalemie_sce.final.def
+FINAL_NETLIST := $(ECO_PNR)/kalemie_sce.final.v
+FINAL_SPEF := $(ECO_PNR)/kalemie_sce.final.spef
+FINAL_GDS := $(ECO_PNR)/kalemie_sce.final.gds
+PICTURE := $(ECO_PNR)/kalemie_sce.png
+
 include tools/tools.mk
 include tools/checks.mk
 include scripts/checks.mk
 
-.PHONY: all ci signoff early floorplan-check m7-check checks clean final handoff macro-libs
+.PHONY: all ci signoff early floorplan-check m7-check checks clean final handoff macro-libs eco-src \
+	release-1.0 release-1.1
 
 all: sim synth pnr
+
+# Sources of release 1.1
+eco-src: $(ECO_SRC)/applied
+
+$(eval $(call content_rule,eco_src,$(ECO_SRC_INPUTS)))
+$(ECO_SRC)/applied: $(call content,eco_src)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+	touch $@
+
+# Finished layouts of both releases, with their GDS
+BASE_DEF := $(PNR_DIR)/kalemie_sce.final.def
+BASE_GDS := $(PNR_DIR)/kalemie_sce.final.gds
+
+release-1.0: $(BASE_GDS)
+
+release-1.1: final
 
 # Macro views for sign-off
 # These typical views leave out the kit's clock-pin energy and leakage of the macros, because the
@@ -44,9 +87,10 @@ $(MACRO_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macr
 	$(PYTHON) scripts/macro_liberty.py $< $@
 
 # Continuous integration
-ci: macro-libs
+ci: macro-libs eco-src
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) equiv
+	$(MAKE) equiv-eco
 	$(MAKE) pnr
 	$(MAKE) equiv-layout
 	$(MAKE) early
@@ -60,22 +104,19 @@ floorplan-check: $(PNR_PLACED)
 	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/1_floorplan.def $(PNR_PLACED:.odb=.def) \
 		--chains $(PNR_DIR)/scan_chains.txt
 
-PLACED_DEF ?= $(PNR_DIR)/kalemie_sce.final.def
+PLACED_DEF ?= $(FINAL_DEF)
 m7-check:
 	$(PYTHON) scripts/check_m7_tracks.py $(PLACED_DEF)
 
 # Finished layout: GDS and picture
-FINAL_DEF := $(PNR_DIR)/kalemie_sce.final.def
-FINAL_GDS := $(PNR_DIR)/kalemie_sce.final.gds
-PICTURE := $(PNR_DIR)/kalemie_sce.png
-
 final: $(FINAL_GDS) $(PICTURE)
 
-$(FINAL_DEF) $(PNR_DIR)/kalemie_sce.final.v: $(PNR_LAST)
+$(BASE_DEF) $(PNR_DIR)/kalemie_sce.final.v: $(PNR_LAST)
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_DB)
 $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/7_scan_stitch.odb
 
-$(FINAL_GDS): $(FINAL_DEF) flow/stream_gds.py
-	klayout -zz -r flow/stream_gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@
+%.final.gds: %.final.def flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd def_file=$< -rd gds_file=$@
 
 $(PICTURE): $(FINAL_DEF) flow/picture.py
 	klayout -zz -r flow/picture.py -rd def_file=$(FINAL_DEF) -rd png_file=$@
@@ -137,7 +178,7 @@ $(VIEWS_GDS): $(FINAL_GDS)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_NETLIST): $(PNR_DIR)/$(TOP).final.v
+$(VIEWS_NETLIST): $(FINAL_NETLIST)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 

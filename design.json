@@ -1,28 +1,29 @@
 {
   "top": "kalemie_sce",
   "files": [
-    "rtl/kalemie_pkg.sv",
-    "rtl/bank_arbiter.sv",
-    "rtl/cand_queue.sv",
-    "rtl/checksum.sv",
-    "rtl/clock_gate.sv",
-    "rtl/comparator.sv",
-    "rtl/filter.sv",
-    "rtl/gather.sv",
-    "rtl/ingress.sv",
-    "rtl/kalemie_sce.sv",
-    "rtl/mbist.sv",
-    "rtl/packet_table.sv",
-    "rtl/reg_core.sv",
-    "rtl/reg_fifo.sv",
-    "rtl/reg_port.sv",
-    "rtl/regfile_32x46_wrap.sv",
-    "rtl/regs.sv",
-    "rtl/reset_sync.sv",
-    "rtl/result.sv",
-    "rtl/rule_port.sv",
-    "rtl/sram_256x34_wrap.sv",
-    "rtl/sync_bit.sv"
+    "build/eco/src/rtl/kalemie_pkg.sv",
+    "build/eco/src/rtl/bank_arbiter.sv",
+    "build/eco/src/rtl/cand_queue.sv",
+    "build/eco/src/rtl/checksum.sv",
+    "build/eco/src/rtl/clock_gate.sv",
+    "build/eco/src/rtl/comparator.sv",
+    "build/eco/src/rtl/filter.sv",
+    "build/eco/src/rtl/gather.sv",
+    "build/eco/src/rtl/ingress.sv",
+    "build/eco/src/rtl/kalemie_sce.sv",
+    "build/eco/src/rtl/mbist.sv",
+    "build/eco/src/rtl/packet_table.sv",
+    "build/eco/src/rtl/reg_core.sv",
+    "build/eco/src/rtl/reg_fifo.sv",
+    "build/eco/src/rtl/reg_port.sv",
+    "build/eco/src/rtl/regfile_32x46_wrap.sv",
+    "build/eco/src/rtl/regs.sv",
+    "build/eco/src/rtl/reset_sync.sv",
+    "build/eco/src/rtl/result.sv",
+    "build/eco/src/rtl/rule_port.sv",
+    "build/eco/src/rtl/sram_256x34_wrap.sv",
+    "build/eco/src/rtl/sync_bit.sv",
+    "build/eco/src/rtl/tie_cell.sv"
   ],
   "inc": [],
   "clocks": [
@@ -52,10 +53,10 @@
   "bench": {
     "top": "tb_kalemie_sce",
     "files": [
-      "model/sce_model_pkg.sv",
-      "tb/sce_macro_check_pkg.sv",
-      "tb/sce_stimulus_pkg.sv",
-      "tb/tb_kalemie_sce.sv"
+      "build/eco/src/model/sce_model_pkg.sv",
+      "build/eco/src/tb/sce_macro_check_pkg.sv",
+      "build/eco/src/tb/sce_stimulus_pkg.sv",
+      "build/eco/src/tb/tb_kalemie_sce.sv"
     ],
     "inc": [],
     "data": [],
@@ -75,7 +76,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/sce_model_pkg.sv",
+  "model": "build/eco/src/model/sce_model_pkg.sv",
   "macros": [
     "fakeram7_256x34",
     "fakeregfile_32x46"

@@ -6,7 +6,7 @@ CHECK_DIR ?= build/checks
 .PHONY: check-slvt check-ir ir-map ir-layers
 
 # SLVT share of the final layout, or of any flat netlist or DEF given as SLVT_DESIGN
-SLVT_DESIGN ?= build/pnr/kalemie_sce.final.def
+SLVT_DESIGN ?= $(FINAL_DEF)
 
 check-slvt:
 	@$(PYTHON) scripts/check_slvt.py $(SLVT_DESIGN)
@@ -34,7 +34,7 @@ ir-map:
 
 # Share of each layer in the worst drop, on a layout and the power of a sign-off run
 OPENROAD ?= openroad
-IR_DEF ?= build/pnr/kalemie_sce.final.def
+IR_DEF ?= $(FINAL_DEF)
 IR_LAYER_DIR ?= $(CHECK_DIR)/ir_layers
 IR_MACRO_MW = $(shell $(PYTHON) -c 'import tomllib; figures = tomllib.load(open("signoff/kalemie_sce.limits.toml", "rb"))["power"]["macro_mw"]; print(" ".join("%s %s" % item for item in figures.items()))')
 

@@ -27,8 +27,8 @@ read_liberty $lib_dir/fakeram7_256x34.lib
 read_liberty $lib_dir/fakeregfile_32x46.lib
 
 # Finished layout
-read_db $pnr_dir/12_finish.odb
-read_spef $pnr_dir/kalemie_sce.final.spef
+read_db [setting_from_env FINAL_DB $pnr_dir/12_finish.odb]
+read_spef [setting_from_env FINAL_SPEF $pnr_dir/kalemie_sce.final.spef]
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
 read_sdc $sdc_file

@@ -57,7 +57,7 @@ foreach file $libraries {
 }
 
 # Finished layout with the parasitics of the SPEF view
-read_db $pnr_dir/12_finish.odb
+read_db [setting_from_env FINAL_DB $pnr_dir/12_finish.odb]
 read_spef $spef_file
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
