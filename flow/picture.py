@@ -25,6 +25,12 @@ COLOURS = {
     (70, 0): 0xf0b000,
 }
 
+# With marked cells the routing is left out, and each cell is a square at its origin, big enough to
+# show at this scale, because the standard cells have no drawn view here
+ROUTING_LAYERS = (40, 50, 60, 70)
+MARK_LAYER = 1100
+MARK_SIZE = 1.2
+
 
 def macro_sizes():
     sizes = {}
@@ -35,7 +41,7 @@ def macro_sizes():
     return sizes
 
 
-def main(def_file, png_file):
+def main(def_file, png_file, marks):
     technology = pya.Technology()
     technology.load(os.path.join(PLATFORM, "KLayout", "asap7.lyt"))
     options = technology.load_layout_options
@@ -45,6 +51,7 @@ def main(def_file, png_file):
         [os.path.join(LEF_DIR, name + ".lef") for name in MACROS]
     lefdef.read_lef_with_def = False
     lefdef.produce_special_routing = False
+    lefdef.instance_property_name = "name"
 
     view = pya.LayoutView()
     cellview = view.cellview(view.load_layout(def_file, options, True))
@@ -62,6 +69,26 @@ def main(def_file, png_file):
             macro_shapes.insert(sizes[inst.cell.name].transformed(inst.dcplx_trans))
     die = top.bbox()
     top.shapes(layout.layer(*OUTLINE_LAYER)).insert(die)
+
+    # Marked cells, drawn over the layout as filled boxes of their colour
+    colours = dict(COLOURS)
+    marked = 0
+    if marks:
+        shown = {}
+        for index, mark in enumerate(marks.split(",")):
+            prefix, colour = mark.split("=")
+            key = (MARK_LAYER + index, 0)
+            shown[prefix] = top.shapes(layout.layer(*key))
+            colours[key] = int(colour, 16)
+        for inst in top.each_inst():
+            name = inst.property("name") or ""
+            for prefix, shapes in shown.items():
+                if name.startswith(prefix):
+                    shapes.insert(pya.DBox(0, 0, MARK_SIZE, MARK_SIZE).moved(inst.dcplx_trans.disp))
+                    marked += 1
+        for key in list(colours):
+            if key[0] in ROUTING_LAYERS:
+                del colours[key]
     view.add_missing_layers()
 
     view.max_hier()
@@ -69,19 +96,19 @@ def main(def_file, png_file):
     while not layers.at_end():
         properties = layers.current()
         key = (properties.source_layer, properties.source_datatype)
-        properties.visible = key in COLOURS
-        if key in COLOURS:
-            properties.frame_color = COLOURS[key]
-            properties.fill_color = COLOURS[key]
+        properties.visible = key in colours
+        if key in colours:
+            properties.frame_color = colours[key]
+            properties.fill_color = colours[key]
             properties.dither_pattern = 1 if key == OUTLINE_LAYER else 0
         view.set_layer_properties(layers, properties)
         layers.next()
 
     width = int(round(HEIGHT * die.width() / die.height()))
     view.save_image_with_options(png_file, width, HEIGHT, 0, 1, 0, die.to_dtype(layout.dbu), False)
-    print("picture: wrote %s, %d x %d pixels" % (png_file, width, HEIGHT))
+    print("picture: wrote %s, %d x %d pixels, %d cells marked" % (png_file, width, HEIGHT, marked))
     return 0
 
 
-# def_file and png_file are set by klayout -rd
-sys.exit(main(def_file, png_file))  # noqa: F821
+# def_file, png_file and marks (PREFIX=RRGGBB,...) are set by klayout -rd
+sys.exit(main(def_file, png_file, globals().get("marks", "")))  # noqa: F821
