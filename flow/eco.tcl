@@ -209,8 +209,7 @@ for {set round 0} {$round < 4} {incr round} {
 # fix most often needs. Every input is tied low by the group's own TIELO, outputs stay open, and the
 # group's TIEHI is there for inputs that a fix must tie high. The flop's clock is tied too, so the
 # spares stay off the clock tree and the scan chains.
-set spare_pitch 12.96
-set spare_margin 3.0
+set spare_pitch 15.12
 set spare_cells {
   tie_low TIELOx1_ASAP7_75t_R
   tie_high TIEHIx1_ASAP7_75t_R
@@ -228,30 +227,55 @@ set spare_cells {
 
 set core [$block getCoreArea]
 set pitch [ord::microns_to_dbu $spare_pitch]
-set margin [ord::microns_to_dbu $spare_margin]
+set halo [ord::microns_to_dbu $macro_halo]
+set site [ord::microns_to_dbu $site_width]
+set row [ord::microns_to_dbu $row_height]
+set group_width 0
+foreach {kind master} $spare_cells {
+  incr group_width [[$db findMaster $master] getWidth]
+}
 set keepouts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
 
+proc group_fits {x y} {
+  if {$x < [$::core xMin] || $x + $::group_width > [$::core xMax] || $y + $::row > [$::core yMax]} {
+    return 0
+  }
+  foreach box $::keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x1 && $x + $::group_width > $x0 && $y < $y1 && $y + $::row > $y0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A grid point over a macro moves sideways, by up to half a pitch, into the pin channel beside it,
+# because the channels hold the buffers of the macro pins and need spares of their own.
 set group 0
-for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax] - $margin} {incr y $pitch} {
-  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax] - $margin} {incr x $pitch} {
-    set blocked 0
-    foreach box $keepouts {
-      lassign $box x0 y0 x1 y1
-      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-        set blocked 1
+for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+  set y [expr {[$core yMin] + ($y - [$core yMin]) / $row * $row}]
+  set last_x {}
+  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+    set group_x {}
+    for {set shift 0} {$shift <= $pitch / 2 && $group_x eq {}} {incr shift $site} {
+      foreach candidate [list [expr {$x - $shift}] [expr {$x + $shift}]] {
+        if {$group_x eq {} && [group_fits $candidate $y]} {
+          set group_x $candidate
+        }
       }
     }
-    if {$blocked} continue
+    if {$group_x eq {} || ($last_x ne {} && $group_x - $last_x < $pitch / 2)} continue
+    set last_x $group_x
 
     set prefix spare_$group
-    set cell_x $x
+    set cell_x $group_x
     foreach {kind master} $spare_cells {
       eco_add_cell ${prefix}_$kind $master
       place_at ${prefix}_$kind $cell_x $y
