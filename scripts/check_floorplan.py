@@ -286,7 +286,17 @@ def check_scan(report, placed, lef, settings, chains_file):
     def master(component):
         return placed.components[component]["master"]
 
-    flops = [name for name in placed.components if re.match(r"^(DFF|SDF)", master(name))]
+    # Spare flops stand apart: off the clock tree and off the chains, with the clock pin tied low
+    every_flop = [name for name in placed.components if re.match(r"^(DFF|SDF)", master(name))]
+    spare_flops = [name for name in every_flop if re.match(r"^spare_\d+_flop$", name)]
+
+    def clock_driver(name):
+        return drivers.get(placed.pin_net.get((name, "CLK")), ("PIN", ""))[0]
+
+    tied = [name for name in spare_flops if clock_driver(name) != "PIN" and master(clock_driver(name)).startswith("TIELO")]
+    report.check(len(tied) == len(spare_flops), "every spare flop has its clock tied low (%d of %d)" % (
+        len(tied), len(spare_flops)))
+    flops = [name for name in every_flop if name not in spare_flops]
     scan_flops = {name for name in flops if master(name).startswith("SDF")}
     patterns = settings["reset_sync_patterns"].split()
     plain_flops = [name for name in flops if name not in scan_flops]

@@ -29,13 +29,26 @@ if {$clocks ne {clk reg_clk}} {
   exit 1
 }
 with_output_to_variable findings {
-  check_setup -verbose -no_output_delay -multiple_clock -no_clock -loops -generated_clocks
+  check_setup -verbose -no_output_delay -multiple_clock -loops -generated_clocks
 }
 if {[string trim $findings] ne ""} {
   puts $findings
   puts "FAIL: sdc view: check_setup objects to $sdc_file"
   exit 1
 }
+
+# Spare flops have their clock pins tied low, so they are the only registers allowed without a clock
+with_output_to_variable findings { check_setup -verbose -no_clock }
+set unclocked [lmap pin [regexp -all -inline -line {^  \S+$} $findings] { string trim $pin }]
+set spare_pins [lsearch -all -inline -regexp $unclocked {^spare_[0-9]+_flop/CLK$}]
+set other_pins [lsearch -all -inline -not -regexp $unclocked {^spare_[0-9]+_flop/CLK$}]
+if {[llength $other_pins] > 0 || ([llength $unclocked] == 0 && [string trim $findings] ne "")} {
+  puts $findings
+  puts "FAIL: sdc view: registers without a clock under $sdc_file"
+  exit 1
+}
+puts "sdc view: [llength $spare_pins] spare flop clock pins tied low, without a clock"
+
 with_output_to_variable findings { check_setup -verbose -unconstrained_endpoints }
 set unconstrained [llength [regexp -all -inline -line {^  \S+$} $findings]]
 with_output_to_variable findings { check_setup -verbose -no_input_delay }

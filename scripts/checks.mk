@@ -44,3 +44,9 @@ ir-layers:
 		IR_REPORT=$(IR_LAYER_DIR)/layers.tsv nice $(OPENROAD) -no_splash -no_init -threads 4 -exit \
 		scripts/ir_layers.tcl > $(IR_LAYER_DIR)/ir_layers.log 2>&1 || { tail -5 $(IR_LAYER_DIR)/ir_layers.log; exit 1; }
 	@cat $(IR_LAYER_DIR)/layers.tsv
+
+# Count, area and spread of the spare cells in the finished layout
+.PHONY: spare-report
+
+spare-report: $(FINAL_DEF)
+	@$(PYTHON) scripts/spare_report.py $(FINAL_DEF)
