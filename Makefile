@@ -45,6 +45,7 @@ FINAL_NETLIST := $(ECO_PNR)/kalemie_sce.final.v
 FINAL_SPEF := $(ECO_PNR)/kalemie_sce.final.spef
 FINAL_GDS := $(ECO_PNR)/kalemie_sce.final.gds
 PICTURE := $(ECO_PNR)/kalemie_sce.png
+SPARES_PICTURE := $(ECO_PNR)/kalemie_sce.spares.png
 
 include tools/tools.mk
 include tools/checks.mk
@@ -100,8 +101,10 @@ ci: macro-libs eco-src
 early: $(PNR_PLACED) macro-libs
 	$(SIGNOFF) run $(CONFIG) --early $(PNR_PLACED:.odb=.def) --out build/signoff-early
 
+# On the placed layout of release 1.0, or on any later DEF given as FLOORPLAN_PLACED
+FLOORPLAN_PLACED ?= $(PNR_PLACED:.odb=.def)
 floorplan-check: $(PNR_PLACED)
-	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/1_floorplan.def $(PNR_PLACED:.odb=.def) \
+	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/1_floorplan.def $(FLOORPLAN_PLACED) \
 		--chains $(PNR_DIR)/scan_chains.txt
 
 PLACED_DEF ?= $(FINAL_DEF)
@@ -109,17 +112,26 @@ m7-check:
 	$(PYTHON) scripts/check_m7_tracks.py $(PLACED_DEF)
 
 # Finished layout: GDS and picture
-final: $(FINAL_GDS) $(PICTURE)
+final: $(FINAL_GDS) $(PICTURE) $(SPARES_PICTURE)
 
-$(BASE_DEF) $(PNR_DIR)/kalemie_sce.final.v: $(PNR_LAST)
-$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_DB)
-$(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/7_scan_stitch.odb
+# The stages write these beside their database. The empty recipes make make look at their dates again.
+$(BASE_DEF) $(PNR_DIR)/kalemie_sce.final.v: $(PNR_LAST) ;
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_DB) ;
+$(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/7_scan_stitch.odb ;
 
-%.final.gds: %.final.def flow/stream_gds.py
+$(BASE_GDS): $(BASE_DEF) flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd def_file=$< -rd gds_file=$@
+
+$(FINAL_GDS): $(FINAL_DEF) flow/stream_gds.py
 	klayout -zz -r flow/stream_gds.py -rd def_file=$< -rd gds_file=$@
 
 $(PICTURE): $(FINAL_DEF) flow/picture.py
 	klayout -zz -r flow/picture.py -rd def_file=$(FINAL_DEF) -rd png_file=$@
+
+# Spare cells in green and the ECO's own cells in red
+$(SPARES_PICTURE): $(FINAL_DEF) flow/picture.py
+	klayout -zz -r flow/picture.py -rd def_file=$(FINAL_DEF) -rd png_file=$@ \
+		-rd marks=spare_=20a020,u_regs.u_port.eco_=e02020,u_regs.u_port.g_revision=e02020
 
 # Hand-off views
 # Every view is read back by a tool other than the one that wrote it, and the
@@ -254,6 +266,7 @@ update-views: views
 
 # The project's own checks beside the sign-off command
 checks: check-scan check-reset check-slvt check-ir check-clocks floorplan-check m7-check
+	$(MAKE) floorplan-check FLOORPLAN_PLACED=$(FINAL_DEF)
 
 # Whole sign-off from a clean checkout
 signoff: sim handoff macro-libs

@@ -106,7 +106,7 @@ def main(def_file, png_file, marks):
 
     width = int(round(HEIGHT * die.width() / die.height()))
     view.save_image_with_options(png_file, width, HEIGHT, 0, 1, 0, die.to_dtype(layout.dbu), False)
-    print("picture: wrote %s, %d x %d pixels, %d cells marked" % (png_file, width, HEIGHT, marked))
+    print("picture: wrote %s, %d x %d pixels%s" % (png_file, width, HEIGHT, ", %d cells marked" % marked if marks else ""))
     return 0
 
 
