@@ -151,10 +151,12 @@ def main():
             fail("no file " + path)
     chains = read_chains(arguments.chains, arguments.chain_count)
     instances = read_instances(arguments.netlist)
-    scan_flops = sum(1 for master in instances.values() if master.startswith("SDF"))
+    # Spare flops are scan flops too, but stay off the chains with their inputs tied
+    spares = sum(1 for name, master in instances.items() if master.startswith("SDF") and re.match(r"spare_\d+_flop$", name))
+    scan_flops = sum(1 for master in instances.values() if master.startswith("SDF")) - spares
     listed = sum(chain["flops"] for chain in chains)
     if scan_flops != listed:
-        fail("the netlist has %d scan flops and the chains list %d" % (scan_flops, listed))
+        fail("the netlist has %d scan flops besides %d spares and the chains list %d" % (scan_flops, spares, listed))
 
     os.makedirs(arguments.out_dir, exist_ok=True)
     write_table(os.path.join(arguments.out_dir, "scan_chains.svh"), chains, instances)
