@@ -6,8 +6,9 @@ The plan was reviewed before any design work by reviewers who had no part
 in it and worked only from the requirements and the plan. Each finding came
 with a case that failed, and all were accepted. Rows R1 to R11 are from the
 first review, and rows S1 to S6 from a second review of the revised plan.
-Rows D1 to D9 were found in the implementation, its verification and its sign-off. The
-specification carries all fixes, and no requirement was eased. Bench
+Rows D1 to D9 were found in the implementation, its verification and its sign-off, and rows
+D10 to D12 in a review of release 1.0 read as chip integration reads a block before it accepts
+late changes. The specification carries all fixes, and no requirement was eased. Bench
 runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -294,3 +295,39 @@ runs are named by their ``+test`` argument.
        layer lies within its share of the budget.
      - sign-off ``power`` and ``ir``, ``make check-ir`` (runs r07, r10
        and s07)
+   * - D10
+     - medium
+     - The specification makes every change after RTL freeze an ECO on the
+       frozen database, but the flow had no ECO stage and no run had ever
+       changed a routed database in place. The first late fix would have
+       had to invent the method under schedule pressure.
+     - The ECO stage (``flow/eco.tcl``) starts from the finished database
+       of release 1.0, applies a netlist patch kept in ``eco/``, places the
+       new cells in the free sites nearest their connections with every
+       1.0 cell locked, reroutes only the nets whose pins changed, repairs
+       timing with every other cell and net held, fills and extracts.
+       Release 1.1 is made this way, and its sign-off holds the start's
+       ports, pins, outline, clock tree and placement.
+     - sign-off ``frozen``, ``equiv`` and ``rtl`` on release 1.1 (runs
+       e02 and s09)
+   * - D11
+     - medium
+     - The layout held no spare cells. Once the base layers of the chip
+       are fixed, no fix can be made in metal alone.
+     - 78 groups of 12 spare cells on a 15.12 um grid over the standard
+       cell area and its pin channels, 1.5% of the cell area, every cell
+       within 17.4 um of a group, with inputs tied low and outputs
+       open, the flops off the clock tree and the scan chains. A tie cell
+       of the other value stands beside each ``REVISION`` bit.
+     - sign-off ``structure``, ``frozen`` and ``placement`` on release 1.1,
+       ``make spare-report`` and the spare picture of run e03
+   * - D12
+     - low
+     - Software could not tell which layout of the block it runs on,
+       because ``ID`` reads the same in every release.
+     - ``REVISION`` at 0x002 gives the layout release, 0x0000_0101 in
+       release 1.1, each bit from a tie cell of its own so that metal
+       alone can change it. Release 1.0 reads zero there.
+     - ``rules`` and ``resets`` (``REVISION`` after each reset, during a
+       core reset, writes ignored, 0x003 to 0x00F zero), the four planted
+       faults of ``tests/cases/``, sign-off ``faults``

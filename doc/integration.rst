@@ -357,6 +357,29 @@ answered on the register side within a few cycles. Every other address
 crosses to the core and back, so its access time is not fixed. The drain
 fence, and rule accesses during BIST, can hold the acknowledge for a long
 time. The register map is in the interface specification.
+
+``REVISION`` (0x002) gives the layout release in its low 16 bits, major
+number above minor, and reads 0x0000_0101 in release 1.1. Release 1.0 reads
+zero there, so driver software can tell the two apart with one register
+read, also during a core reset.
+
+Releases and late changes
+=========================
+
+Release 1.1 is release 1.0 with one functional ECO on its routed database.
+Ports, pins, pin order, outline, clock tree and the place of every 1.0 cell
+are unchanged, and sign-off checks that against the 1.0 database. The
+change adds ``REVISION`` and the spare cells below. Its figures are in the
+README.
+
+The layout holds 78 groups of spare cells on a 15.12 um grid over the
+standard-cell area and the macros' pin channels. Each group has two NAND2, two NOR2, two inverters, an
+AOI22, an OAI22, a buffer, a scan flop and a tie cell of each value, all of
+the kit's x1 or x2 drive, with every input tied low and every output open.
+A later release can therefore fix logic in metal alone, within 17.4 um of
+Manhattan wire of any standard cell. Beside each of the 16 tie cells of ``REVISION`` stands
+one of the other value, so the revision number itself can also change in
+metal alone.
 =======
 Scan
 ====

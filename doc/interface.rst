@@ -208,6 +208,7 @@ Address      Name                Access  Domain  Reset        Contents
 ===========  ==================  ======  ======  ===========  ==============================
 0x000        ``ID``              RO      reg     0x4B53_4345  block identifier ("KSCE")
 0x001        ``SCRATCH``         RW      reg     0            free for software
+0x002        ``REVISION``        RO      reg     0x0000_0101  layout release, fields below
 0x010        ``STATUS``          RO      core    0x0000_000C  fields below
 0x011        ``BIST_CONTROL``    RW      core    0            fields below
 0x012        ``BIST_FAIL``       RO      core    0            fields below
@@ -224,6 +225,13 @@ Address      Name                Access  Domain  Reset        Contents
 ===========  ==================  ======  ======  ===========  ==============================
 
 
+``REVISION`` tells software which layout of the block it runs on. Release
+1.1 reads 0x0000_0101. Release 1.0 has no such register and reads zero at
+0x002, as at any unmapped address, so software can tell the two apart.
+Each bit comes from a tie cell of its own, so a later release can change
+the value in metal alone. Writes to ``REVISION`` are acknowledged and
+ignored. The addresses 0x003 to 0x00F stay unmapped.
+
 The status counters at 0x023 to 0x028 are ``CNT_MATCH``, ``CNT_NO_MATCH``,
 ``CNT_CHECKSUM_DROP``, ``CNT_NOT_IN_BUFFER``, ``CNT_INVALID_RULE`` and
 ``CNT_PARITY_ERROR``.
@@ -231,6 +239,8 @@ The status counters at 0x023 to 0x028 are ``CNT_MATCH``, ``CNT_NO_MATCH``,
 ================  ==========  ==================================================
 Register          Bits        Field
 ================  ==========  ==================================================
+``REVISION``      7:0         minor number of the layout release
+                  15:8        major number of the layout release
 ``STATUS``        0           BIST busy (waiting for the drain, or testing)
                   1           drain fence busy
                   2           candidate queue empty

@@ -685,6 +685,51 @@ like a core reset. Traffic stops, the engine drains, and only then does
 BIST take the macros. March C- leaves all words zero, and the rules must be
 reloaded afterwards. BIST is also run on the final netlist.
 
+Spare cells
+===========
+
+Once the base layers of the chip are fixed, a fix can only rewire gates
+that are already there. The layout therefore holds groups of spare cells,
+spread over the standard-cell area, so that a metal-only change finds the
+gates it needs within a short wire of any point of the logic. Each group
+has the cells below, 12 in all, 4.644 um wide in one row and 1.254 um² in
+area.
+
+=====================  =====  =============================================
+Cell                   Count  Used for
+=====================  =====  =============================================
+``NAND2x1``            2      any logic function, with the NOR2s
+``NOR2x1``             2
+``INVx1``              2      polarity, and a 2:1 multiplexer with an AOI22
+``AOI22x1``            1      multiplexers and and-or terms
+``OAI22x1``            1
+``BUFx2``              1      a heavy net split, or a hold fix
+``SDFHx1``             1      a missing register stage, the design's own flop
+``TIELOx1``            1      ties every input of the group
+``TIEHIx1``            1      for an input that a fix must tie high
+=====================  =====  =============================================
+
+The groups stand on a square grid at a pitch of 15.12 um (56 rows), each
+kept clear of the macros' halos. A grid point that falls on a macro moves
+sideways by up to half a pitch into the pin channel beside it, because the
+channels hold the buffers of the macro pins and may need a fix as well.
+The 78 groups make 936 cells and 97.8 um², 1.5% of the 6,531 um² of the
+other standard cells, taps and fill aside. Half of the standard cells lie
+within 7.4 um of Manhattan wire of the nearest group, 95% within 12.8 um
+and all within 17.4 um (``make spare-report``, run e03). Such a wire adds a
+few picoseconds at SS, which a fix near a path with some slack can afford.
+A pitch of 12.96 um gave 108 groups and 2.1% of the area for a largest
+distance of 14.6 um, and we kept the coarser grid, because a metal fix uses
+a few cells at a time and the rest of the area would never be used.
+
+Every input of a group is tied low by the group's ``TIELOx1``, and every
+output is left open. The flop's clock is tied as well, so the spares stay
+off the clock tree and off the scan chains, and no spare switches. The
+release 1.1 ECO places the groups in the filler gaps of the routed layout
+(see RTL freeze). In the same step it puts a tie cell of the other value
+beside each of the 16 tie cells of ``REVISION``, so that any bit can be
+changed in metal alone.
+
 Sizing parameter
 ================
 
@@ -713,18 +758,20 @@ sign-off's size check allows up to 1.5 times the plan.
 
 The placed design is larger than the synthesized netlist by the clock
 tree, the scan ports' buffers and the timing repair. The table counts the
-instances of the final DEF of run s07.
+instances of the final DEF of release 1.0 (run s07) and of release 1.1
+(run e03), which adds 37 cells of the ECO and 952 spare cells.
 
-================================  ========
-Placed instances                  Count
-================================  ========
-standard cells, without fill      39,881
-SRAM macros                       14
-tap cells, counted apart          4,344
-fill cells, not counted           253,391
-================================  ========
+================================  ===========  ===========
+Placed instances                  Release 1.0  Release 1.1
+================================  ===========  ===========
+standard cells, without fill      39,881       40,870
+SRAM macros                       14           14
+tap cells, counted apart          4,344        4,344
+fill cells, not counted           253,391      249,965
+================================  ===========  ===========
 
-So 39,895 instances stand against the first estimate of 50,000.
+So 39,895 instances of release 1.0 stand against the first estimate of
+50,000.
 
 Limits checked by the project
 =============================
@@ -740,8 +787,41 @@ at each corner and mode.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 2c073de, the last change to ``rtl/``. The
-whole sign-off run s04 and the outline above rest on it, and coverage
-stands at 99.7% of lines and 99.5% of branches over all testbench runs.
-A later change to the RTL needs a reason from a report, a review or a
-failing test, and is made as an ECO on the frozen database.
+The RTL of release 1.0 is frozen at commit 2c073de, the last change to
+``rtl/`` before that release. The whole sign-off run s04 and the outline
+above rest on it, and coverage stands at 99.7% of lines and 99.5% of
+branches over all testbench runs. A later change to the RTL needs a reason
+from a report, a review or a failing test, and is made as an ECO on the
+frozen database. ``rtl/``, ``model/``, ``tb/`` and the layout stages then
+stay as they are, so that the frozen database can always be rebuilt. The
+change to the RTL and the tests is a patch in ``eco/``, applied to a copy,
+and the layout change is a netlist patch that the ECO stage applies to the
+finished database.
+
+Release 1.1
+-----------
+
+A review of release 1.0 found that software could not tell which layout of
+the block it runs on, because ``ID`` reads the same in every release. It
+also found no spare cells in the layout, so no fix could be made in metal
+alone, and no ECO stage in the flow. Release 1.1 closes all three as the
+first functional ECO on the routed database of release 1.0.
+
+The change adds the read-only ``REVISION`` register at 0x002 in the
+register domain, with 0x0101 for release 1.1 (see the interface
+specification, register map). Each of its 16 bits is a tie cell of its
+own, behind the ``tie_cell`` wrapper, which synthesis and the ECO keep as
+a cell. The patch of the RTL adds the wrapper, the register and the read
+case. The netlist patch adds the 16 tie cells, an address decode of five
+gates and one ``AO21x1`` in front of each of the 16 low ``reg_rdata``
+flops. The AO21 takes the old next state of the flop and ORs in the
+revision bit when the access is a local read of 0x002. Release 1.0 loads
+zero on such a read, so this equals the new RTL, which the equivalence
+checks prove against the resynthesized RTL of release 1.1.
+
+The ECO stage starts from the finished database of release 1.0. It removes
+the fill, applies the netlist patch, adds the spare cells, and places every
+new cell on the free site nearest its connections with all cells of
+release 1.0 locked. It then reroutes only the nets whose pins changed,
+repairs timing with every other cell and net held, routes, fills the gaps
+again, extracts and streams the GDS.
