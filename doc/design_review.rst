@@ -309,7 +309,7 @@ runs are named by their ``+test`` argument.
        Release 1.1 is made this way, and its sign-off holds the start's
        ports, pins, outline, clock tree and placement.
      - sign-off ``frozen``, ``equiv`` and ``rtl`` on release 1.1 (runs
-       e02 and s09)
+       e03 and s09)
    * - D11
      - medium
      - The layout held no spare cells. Once the base layers of the chip

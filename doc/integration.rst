@@ -210,7 +210,8 @@ belongs to the chip's budget. The IR map in the hand-off shows where the
 drop within the block is largest.
 
 At peak-workload power the block draws 38.5 mW at the typical 0.7 V
-supply (run s07 on commit cd0d1f7). Of this, 20.9 mW are the SRAM macros
+supply (run s07 on commit cd0d1f7, and run e03 on release 1.1, whose
+spare cells never switch). Of this, 20.9 mW are the SRAM macros
 and 17.6 mW the cells. The current is static, so the same current enters
 on VDD and leaves on VSS.
 
@@ -268,8 +269,9 @@ inside the block, and the top balances its tree to the ``clk`` pin with it.
 
 The tables below give the insertion delay of each tree, measured on the
 finished layout of run r04 (commit 7fb4a32), which run s07 signed off
-unchanged, with its extracted parasitics,
-one corner at a time. It runs from the clock pin, driven as the constraints
+unchanged, with its extracted parasitics, one corner at a time. The ECO of
+release 1.1 left the trees as they were, and run e03 measured the same
+figures. The delay runs from the clock pin, driven as the constraints
 drive every input, to each register and SRAM clock pin, without the OCV
 derates. The skew is the spread over all of these pins, and the slew is the
 worst at any pin of the tree. Both stay within the specification's bounds.

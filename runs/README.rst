@@ -30,7 +30,18 @@ r10   455d823   whole sign-off, PASS   +41.6  0     +9.9   0         0      6,52
 s07   cd0d1f7   whole sign-off, PASS   +31.7  0     +8.3   0         0      6,529     `s07 <s07_clock_and_views.rst>`_
 r11   cd0d1f7   power and ir, trial    n/a    n/a   n/a    n/a       n/a    n/a       `r11 <r11_queue_grid_trial.rst>`_
 s08   7e6e45f   make signoff, release  +31.7  0     +8.3   0         0      6,529     `s08 <s08_release.rst>`_
+e01   0427042*  ECO, whole sign-off,   n/a    n/a   n/a    0         0      n/a       `e01 <e01_first_eco_signoff.rst>`_
+                FAIL
+e02   0427042*  ECO, whole sign-off,   n/a    n/a   n/a    0         0      n/a       `e02 <e01_first_eco_signoff.rst>`_
+                FAIL
+e03   30e9376   ECO, whole sign-off,   +31.6  0     +8.0   0         0      6,630     `e03 <e03_eco_signoff.rst>`_
+                PASS
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
+
+Runs e01 to e03 are release 1.1, the ECO on the finished layout of
+release 1.0. An asterisk marks a run on changes not yet committed on top of
+that commit, which its record describes. Runs e01 and e02 were stopped
+before their last checks, so their slacks were not kept.
 
 The project's own checks were each seen to fail on a doctored input, as
 recorded in `c01 <c01_own_checks.rst>`_, and the clock tree check in

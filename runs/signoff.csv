@@ -5,16 +5,16 @@ kalemie_sce,bench_idle_latency_cycles,17
 kalemie_sce,bench_payload_gbps,100.6
 kalemie_sce,bench_peak_end_ns,19462
 kalemie_sce,bench_peak_start_ns,17150.9
-kalemie_sce,cell_area_um2,6528.57
+kalemie_sce,cell_area_um2,6629.67
 kalemie_sce,core_area_um2,19847.1
 kalemie_sce,die_area_um2,21118.9
 kalemie_sce,excepted_endpoints,1060
 kalemie_sce,exceptions,11
-kalemie_sce,hold_slack_ns,0.008283
+kalemie_sce,hold_slack_ns,0.007952
 kalemie_sce,max_delays_ns,0.8889
 kalemie_sce,period_ns,0.8889
-kalemie_sce,power_mw,38.5057
-kalemie_sce,setup_slack_ns,0.031654
-kalemie_sce,synth_cells,34603
+kalemie_sce,power_mw,38.507
+kalemie_sce,setup_slack_ns,0.031614
+kalemie_sce,synth_cells,34675
 kalemie_sce,timed_endpoints,38458
-kalemie_sce,wire_length_um,293860
+kalemie_sce,wire_length_um,294657
