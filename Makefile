@@ -67,6 +67,8 @@ $(ECO_SRC)/applied: $(call content,eco_src)
 	patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
 	touch $@
 
+$(filter $(ECO_SRC)/%,$(SIM_FILES)): $(ECO_SRC)/applied ;
+
 # Finished layouts of both releases, with their GDS
 BASE_DEF := $(PNR_DIR)/kalemie_sce.final.def
 BASE_GDS := $(PNR_DIR)/kalemie_sce.final.gds
@@ -269,7 +271,7 @@ checks: check-scan check-reset check-slvt check-ir check-clocks floorplan-check 
 	$(MAKE) floorplan-check FLOORPLAN_PLACED=$(FINAL_DEF)
 
 # Whole sign-off from a clean checkout
-signoff: sim handoff macro-libs
+signoff: sim handoff macro-libs eco-synth
 	$(SIGNOFF) run $(CONFIG)
 	$(MAKE) checks
 
