@@ -36,9 +36,11 @@ e02   0427042*  ECO, whole sign-off,   n/a    n/a   n/a    0         0      n/a 
                 FAIL
 e03   30e9376   ECO, whole sign-off,   +31.6  0     +8.0   0         0      6,630     `e03 <e03_eco_signoff.rst>`_
                 PASS
+s09   8323577   make signoff, release  +31.6  0     +8.0   0         0      6,630     `s09 <s09_release.rst>`_
+                1.1
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
-Runs e01 to e03 are release 1.1, the ECO on the finished layout of
+Runs e01 to e03 and s09 are release 1.1, the ECO on the finished layout of
 release 1.0. An asterisk marks a run on changes not yet committed on top of
 that commit, which its record describes. Runs e01 and e02 were stopped
 before their last checks, so their slacks were not kept.

@@ -23,7 +23,9 @@ The ECO
 
 The netlist patch added 37 cells and touched 69 nets, and the stage added
 78 spare groups and 16 revision ties of the other value, 989 cells in all.
-Every new cell moved at most 3.24 um from its target while legalized.
+Every new cell moved at most 3.24 um from its target while legalized, and
+each of the 16 revision ties of the other value stands 0.16 to 0.83 um
+from the tie cell of its bit.
 Repair found nothing to do (``No setup violations found``, ``No hold
 violations found``), and the router finished with no violation.
 
