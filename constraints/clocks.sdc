@@ -1,6 +1,18 @@
 # Clocks
 
-set core_period 888.9
+# Speed grade: 1125 is release 1.1 at 1.125 GHz, 1200 the grade at 1.2 GHz
+if {[info exists ::GRADE]} {
+    set grade $::GRADE
+} elseif {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    set grade $::env(GRADE)
+} else {
+    set grade 1125
+}
+set grade_periods {1125 888.9 1200 833.3}
+if {![dict exists $grade_periods $grade]} {
+    error "GRADE is '$grade', expected one of [dict keys $grade_periods]"
+}
+set core_period [dict get $grade_periods $grade]
 set tester_period 10000
 
 # In shift both clock ports carry the tester's clock
