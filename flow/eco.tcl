@@ -205,105 +205,37 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # Spare cells
-# Groups stand on a square grid over the standard-cell area, each with the gates that a metal-only
-# fix most often needs. Every input is tied low by the group's own TIELO, outputs stay open, and the
-# group's TIEHI is there for inputs that a fix must tie high. The flop's clock is tied too, so the
-# spares stay off the clock tree and the scan chains.
-set spare_pitch 15.12
-set spare_cells {
-  tie_low TIELOx1_ASAP7_75t_R
-  tie_high TIEHIx1_ASAP7_75t_R
-  nand2_0 NAND2x1_ASAP7_75t_R
-  nand2_1 NAND2x1_ASAP7_75t_R
-  nor2_0 NOR2x1_ASAP7_75t_R
-  nor2_1 NOR2x1_ASAP7_75t_R
-  inv_0 INVx1_ASAP7_75t_R
-  inv_1 INVx1_ASAP7_75t_R
-  aoi22 AOI22x1_ASAP7_75t_R
-  oai22 OAI22x1_ASAP7_75t_R
-  buf BUFx2_ASAP7_75t_R
-  flop SDFHx1_ASAP7_75t_R
-}
-
-set core [$block getCoreArea]
-set pitch [ord::microns_to_dbu $spare_pitch]
-set halo [ord::microns_to_dbu $macro_halo]
-set site [ord::microns_to_dbu $site_width]
-set row [ord::microns_to_dbu $row_height]
-set group_width 0
-foreach {kind master} $spare_cells {
-  incr group_width [[$db findMaster $master] getWidth]
-}
-set keepouts {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  }
-}
-
-proc group_fits {x y} {
-  if {$x < [$::core xMin] || $x + $::group_width > [$::core xMax] || $y + $::row > [$::core yMax]} {
-    return 0
-  }
-  foreach box $::keepouts {
-    lassign $box x0 y0 x1 y1
-    if {$x < $x1 && $x + $::group_width > $x0 && $y < $y1 && $y + $::row > $y0} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# A grid point over a macro moves sideways, by up to half a pitch, into the pin channel beside it,
-# because the channels hold the buffers of the macro pins and need spares of their own.
+source $flow_dir/spares.tcl
 set group 0
-for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-  set y [expr {[$core yMin] + ($y - [$core yMin]) / $row * $row}]
-  set last_x {}
-  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-    set group_x {}
-    for {set shift 0} {$shift <= $pitch / 2 && $group_x eq {}} {incr shift $site} {
-      foreach candidate [list [expr {$x - $shift}] [expr {$x + $shift}]] {
-        if {$group_x eq {} && [group_fits $candidate $y]} {
-          set group_x $candidate
-        }
-      }
-    }
-    if {$group_x eq {} || ($last_x ne {} && $group_x - $last_x < $pitch / 2)} continue
-    set last_x $group_x
-
-    set prefix spare_$group
-    set cell_x $group_x
-    foreach {kind master} $spare_cells {
-      eco_add_cell ${prefix}_$kind $master
-      place_at ${prefix}_$kind $cell_x $y
-      incr cell_x [[$db findMaster $master] getWidth]
-    }
-    eco_add_net ${prefix}_low
-    eco_connect ${prefix}_low ${prefix}_tie_low/L
-    foreach {kind master} $spare_cells {
-      if {[string match tie_* $kind]} continue
-      foreach iterm [[$block findInst ${prefix}_$kind] getITerms] {
-        set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
-          eco_connect ${prefix}_low ${prefix}_$kind/[$mterm getName]
-        }
-      }
-    }
-    incr group
+foreach site [spare_group_sites $block] {
+  lassign $site group_x y
+  set prefix spare_$group
+  set cell_x $group_x
+  foreach {kind master} $spare_cells {
+    eco_add_cell ${prefix}_$kind $master
+    place_at ${prefix}_$kind $cell_x $y
+    incr cell_x [[$db findMaster $master] getWidth]
   }
+  eco_add_net ${prefix}_low
+  eco_connect ${prefix}_low ${prefix}_tie_low/L
+  foreach {kind master} $spare_cells {
+    if {[string match tie_* $kind]} continue
+    foreach iterm [[$block findInst ${prefix}_$kind] getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
+        eco_connect ${prefix}_low ${prefix}_$kind/[$mterm getName]
+      }
+    }
+  }
+  incr group
 }
 puts "eco: $group spare groups at a pitch of $spare_pitch um"
 
 # Revision ties of the other value
-# One stands beside each revision tie, so that a later release changes a bit in metal alone.
 foreach name $patch_cells {
-  if {![regexp {g_revision\\?\[([0-9]+)\\?\]\.u_bit\.g_(high|low)\.u_tie$} $name -> bit value]} continue
-  set other [expr {$value eq "high" ? "low" : "high"}]
-  set master [expr {$other eq "high" ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
-  set spare_name spare_revision_${bit}_$other
+  set spare [revision_spare $name]
+  if {$spare eq {}} continue
+  lassign $spare spare_name master
   eco_add_cell $spare_name $master
   lassign [dict get $eco_targets $name] x y
   place_at $spare_name [expr {$x + [[$db findMaster $master] getWidth]}] $y

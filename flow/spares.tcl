@@ -1,0 +1,89 @@
+# Spare cell groups and the revision ties of the other value
+
+# Groups stand on a square grid over the standard-cell area, each with the gates that a metal-only fix
+# most often needs. Every input is tied low by the group's own TIELO, outputs stay open, and the
+# group's TIEHI is there for inputs that a fix must tie high. The flop's clock is tied too, so the
+# spares stay off the clock tree and the scan chains.
+set spare_pitch 15.12
+set spare_cells {
+  tie_low TIELOx1_ASAP7_75t_R
+  tie_high TIEHIx1_ASAP7_75t_R
+  nand2_0 NAND2x1_ASAP7_75t_R
+  nand2_1 NAND2x1_ASAP7_75t_R
+  nor2_0 NOR2x1_ASAP7_75t_R
+  nor2_1 NOR2x1_ASAP7_75t_R
+  inv_0 INVx1_ASAP7_75t_R
+  inv_1 INVx1_ASAP7_75t_R
+  aoi22 AOI22x1_ASAP7_75t_R
+  oai22 OAI22x1_ASAP7_75t_R
+  buf BUFx2_ASAP7_75t_R
+  flop SDFHx1_ASAP7_75t_R
+}
+
+# Lower-left corners of the groups, in database units
+# A grid point over a macro moves sideways, by up to half a pitch, into the pin channel beside it,
+# because the channels hold the buffers of the macro pins and need spares of their own.
+proc spare_group_sites {block} {
+  set db [ord::get_db]
+  set core [$block getCoreArea]
+  set pitch [ord::microns_to_dbu $::spare_pitch]
+  set halo [ord::microns_to_dbu $::macro_halo]
+  set site [ord::microns_to_dbu $::site_width]
+  set row [ord::microns_to_dbu $::row_height]
+  set group_width 0
+  foreach {kind master} $::spare_cells {
+    incr group_width [[$db findMaster $master] getWidth]
+  }
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+
+  set sites {}
+  for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+    set y [expr {[$core yMin] + ($y - [$core yMin]) / $row * $row}]
+    set last_x {}
+    for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+      set group_x {}
+      for {set shift 0} {$shift <= $pitch / 2 && $group_x eq {}} {incr shift $site} {
+        foreach candidate [list [expr {$x - $shift}] [expr {$x + $shift}]] {
+          if {$group_x eq {} && [spare_group_fits $core $keepouts $group_width $row $candidate $y]} {
+            set group_x $candidate
+          }
+        }
+      }
+      if {$group_x eq {} || ($last_x ne {} && $group_x - $last_x < $pitch / 2)} continue
+      set last_x $group_x
+      lappend sites [list $group_x $y]
+    }
+  }
+  return $sites
+}
+
+proc spare_group_fits {core keepouts width height x y} {
+  if {$x < [$core xMin] || $x + $width > [$core xMax] || $y + $height > [$core yMax]} {
+    return 0
+  }
+  foreach box $keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Tie of the other value for a revision bit's tie cell, as {name master}, or nothing for another cell
+# One stands beside each revision tie, so that a later release changes a bit in metal alone.
+proc revision_spare {name} {
+  if {![regexp {g_revision\\?\[([0-9]+)\\?\]\.u_bit\.g_(high|low)\.u_tie$} $name -> bit value]} {
+    return {}
+  }
+  set other [expr {$value eq "high" ? "low" : "high"}]
+  set master [expr {$other eq "high" ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
+  return [list spare_revision_${bit}_$other $master]
+}
