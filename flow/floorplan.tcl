@@ -37,8 +37,9 @@ set die_width [expr {(2 * $m * (1 + $a) + sqrt(4 * $m * $m * (1 + $a) * (1 + $a)
 set core_sites [expr {int(round(($die_width - 2 * $m) / $site_width))}]
 set core_rows [expr {int(round(($a * ($core_sites * $site_width + 2 * $m) - 2 * $m) / $row_height))}]
 
-# The outline is frozen with the RTL, so a netlist that sizes to another one stops here
-if {$core_sites != $frozen_core_sites || $core_rows != $frozen_core_rows} {
+# The outline is frozen with the RTL, so a netlist of release 1.0 that sizes to another one stops here.
+# The 1.2 GHz grade keeps the outline whatever its netlist sizes to, so that it fits the same slot.
+if {$grade eq "1125" && ($core_sites != $frozen_core_sites || $core_rows != $frozen_core_rows)} {
   error "floorplan: the netlist sizes the core to $core_rows rows of $core_sites sites, not the frozen $frozen_core_rows of $frozen_core_sites"
 }
 set core_width [expr {$frozen_core_sites * $site_width}]
@@ -53,7 +54,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um (%d rows of %d sites)" \
-  $die_width $die_height $core_width $core_height $core_rows $core_sites]
+  $die_width $die_height $core_width $core_height $frozen_core_rows $frozen_core_sites]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, utilization %.2f%%, aspect %.4f" \
   $cell_area $macro_area [expr {100 * $utilization}] [expr {$die_height / $die_width}]]
 

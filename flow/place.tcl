@@ -13,6 +13,57 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 
+# Spare groups and revision tie pairs
+# They go on their grid before the first legal placement, so that the cells around them settle once.
+# Their cells and tie nets are held from here on, apart from the flops, which the tree builder must
+# be free to read.
+set block [ord::get_db_block]
+if {$place_spares} {
+  source $flow_dir/spares.tcl
+  set db [ord::get_db]
+  set spare_insts {}
+  set group 0
+  foreach site [spare_group_sites $block] {
+    lassign $site x y
+    set low [odb::dbNet_create $block spare_${group}_low]
+    foreach {kind master} $spare_cells {
+      set inst [odb::dbInst_create $block [$db findMaster $master] spare_${group}_$kind]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr x [[$inst getMaster] getWidth]
+      lappend spare_insts $inst
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        if {($kind eq "tie_low" && [$mterm getIoType] eq "OUTPUT")
+            || ($kind ni {tie_low tie_high} && [$mterm getIoType] eq "INPUT")} {
+          $iterm connect $low
+        }
+      }
+    }
+    $low setDoNotTouch 1
+    incr group
+  }
+  set revision_spares 0
+  foreach inst [$block getInsts] {
+    set spare [revision_spare [$inst getName]]
+    if {$spare eq {}} continue
+    lassign $spare spare_name master
+    lassign [$inst getLocation] x y
+    set tie [odb::dbInst_create $block [$db findMaster $master] $spare_name]
+    $tie setLocation [expr {$x + [[$tie getMaster] getWidth]}] $y
+    $tie setPlacementStatus PLACED
+    lappend spare_insts $tie
+    incr revision_spares
+  }
+  foreach inst $spare_insts {
+    if {![string match *_flop [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  puts "place: $group spare groups at a pitch of $spare_pitch um, $revision_spares revision ties of the other value"
+}
+
 detailed_placement
 check_placement -verbose
 global_connect

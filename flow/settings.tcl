@@ -16,6 +16,13 @@ set netlist_file [setting_from_env NETLIST $root_dir/build/synth/kalemie_sce.syn
 set sdc_file [setting_from_env SDC $root_dir/constraints/kalemie_sce.sdc]
 set top_module kalemie_sce
 
+# Speed grade, read from the same variable as the constraints: 1125 for releases 1.0 and 1.1, 1200
+# for the 1.2 GHz grade
+set grade [setting_from_env GRADE 1125]
+if {$grade ni {1125 1200}} {
+  error "GRADE is '$grade', expected 1125 or 1200"
+}
+
 # Runs repeat exactly only at a fixed thread count
 set thread_count [setting_from_env PNR_THREADS 4]
 
@@ -99,6 +106,8 @@ set scan_band 2.16
 # Placement
 set place_density 0.60
 set place_seed 1
+# Release 1.1 added its spare groups and revision tie pairs by ECO, and the grade places them itself
+set place_spares [expr {$grade eq "1200"}]
 
 # Timing mode of the constraints
 if {![info exists ::env(SIGNOFF_MODE)]} {
