@@ -6,12 +6,28 @@ SHELL := /bin/bash
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
+
+# Speed grade
+# GRADE=1125 builds releases 1.0 and 1.1 at 1.125 GHz. GRADE=1200 builds the 1.2 GHz grade of release
+# 1.1 from the same sources and scripts, in a build folder of its own. The constraints and the layout
+# scripts read the grade from the environment.
+GRADE ?= 1125
+export GRADE
+ifeq ($(GRADE),1125)
+BUILD := build
 CONFIG := signoff/kalemie_sce.toml
+else ifeq ($(GRADE),1200)
+BUILD := build/grade_1200
+CONFIG := signoff/kalemie_sce_1200.toml
+else
+$(error GRADE is '$(GRADE)', expected 1125 or 1200)
+endif
+CONFIG_NAME := $(basename $(notdir $(CONFIG)))
 
 # A stage is redone when the content of its inputs changes, not their dates.
 # Each stage depends on a digest file, which is rewritten only when the digest
 # of its inputs differs, so a fresh checkout keeps a build that is still valid.
-STAMP_DIR := build/stamps
+STAMP_DIR := $(BUILD)/stamps
 content = $(STAMP_DIR)/$(1).sha256
 define content_rule
 $(STAMP_DIR)/$(1).sha256: FORCE
@@ -38,21 +54,28 @@ ECO_RTL_FILES := $(ECO_SRC)/rtl/kalemie_pkg.sv $(filter-out %/kalemie_pkg.sv,$(c
 ECO_MODELS := $(call eco_files,tb/models/*.v)
 ECO_SRC_INPUTS := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/models/*.v)) $(ECO_PATCH)
 
-# Finished layout of the release, with the layout of release 1.0 as its start
+# Finished layout: release 1.1 is the ECO on the layout of release 1.0, and the 1.2 GHz grade is the
+# last stage of its own layout
+ifeq ($(GRADE),1125)
+FINAL_DIR := $(ECO_PNR)
 FINAL_DB := $(ECO_PNR)/13_eco.odb
-FINAL_DEF := $(ECO_PNR)/kalemie_sce.final.def
-FINAL_NETLIST := $(ECO_PNR)/kalemie_sce.final.v
-FINAL_SPEF := $(ECO_PNR)/kalemie_sce.final.spef
-FINAL_GDS := $(ECO_PNR)/kalemie_sce.final.gds
-PICTURE := $(ECO_PNR)/kalemie_sce.png
-SPARES_PICTURE := $(ECO_PNR)/kalemie_sce.spares.png
+else
+FINAL_DIR := $(BUILD)/pnr
+FINAL_DB := $(FINAL_DIR)/12_finish.odb
+endif
+FINAL_DEF := $(FINAL_DIR)/kalemie_sce.final.def
+FINAL_NETLIST := $(FINAL_DIR)/kalemie_sce.final.v
+FINAL_SPEF := $(FINAL_DIR)/kalemie_sce.final.spef
+FINAL_GDS := $(FINAL_DIR)/kalemie_sce.final.gds
+PICTURE := $(FINAL_DIR)/kalemie_sce.png
+SPARES_PICTURE := $(FINAL_DIR)/kalemie_sce.spares.png
 
 include tools/tools.mk
 include tools/checks.mk
 include scripts/checks.mk
 
 .PHONY: all ci signoff early floorplan-check m7-check checks clean final handoff macro-libs eco-src \
-	release-1.0 release-1.1
+	release-1.0 release-1.1 grade-1200
 
 all: sim synth pnr
 
@@ -77,6 +100,10 @@ release-1.0: $(BASE_GDS)
 
 release-1.1: final
 
+# Finished layout and GDS of the 1.2 GHz grade
+grade-1200:
+	$(MAKE) GRADE=1200 final
+
 # Macro views for sign-off
 # These typical views leave out the kit's clock-pin energy and leakage of the macros, because the
 # limits already add the specification's figure for each macro (power.macro_mw).
@@ -91,7 +118,7 @@ $(MACRO_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macr
 
 # Continuous integration
 ci: macro-libs eco-src
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	$(MAKE) equiv
 	$(MAKE) equiv-eco
 	$(MAKE) pnr
@@ -101,7 +128,7 @@ ci: macro-libs eco-src
 	$(MAKE) m7-check PLACED_DEF=$(PNR_DIR)/8_place.def
 
 early: $(PNR_PLACED) macro-libs
-	$(SIGNOFF) run $(CONFIG) --early $(PNR_PLACED:.odb=.def) --out build/signoff-early
+	$(SIGNOFF) run $(CONFIG) --early $(PNR_PLACED:.odb=.def) --out $(BUILD)/signoff-early
 
 # On the placed layout of release 1.0, or on any later DEF given as FLOORPLAN_PLACED
 FLOORPLAN_PLACED ?= $(PNR_PLACED:.odb=.def)
@@ -117,12 +144,16 @@ m7-check:
 final: $(FINAL_GDS) $(PICTURE) $(SPARES_PICTURE)
 
 # The stages write these beside their database. The empty recipes make make look at their dates again.
+ifeq ($(GRADE),1125)
 $(BASE_DEF) $(PNR_DIR)/kalemie_sce.final.v: $(PNR_LAST) ;
+endif
 $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_DB) ;
 $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/7_scan_stitch.odb ;
 
+ifeq ($(GRADE),1125)
 $(BASE_GDS): $(BASE_DEF) flow/stream_gds.py
 	klayout -zz -r flow/stream_gds.py -rd def_file=$< -rd gds_file=$@
+endif
 
 $(FINAL_GDS): $(FINAL_DEF) flow/stream_gds.py
 	klayout -zz -r flow/stream_gds.py -rd def_file=$< -rd gds_file=$@
@@ -139,11 +170,16 @@ $(SPARES_PICTURE): $(FINAL_DEF) flow/picture.py
 # Every view is read back by a tool other than the one that wrote it, and the
 # target fails on a view that is missing or can't be read.
 
-handoff: final views ir-view
+handoff-grade: final views ir-view
+
+# Hand-off views of release 1.1 and of the 1.2 GHz grade
+handoff:
+	$(MAKE) GRADE=1125 handoff-grade
+	$(MAKE) GRADE=1200 handoff-grade
 
 # IR map view at 1.25 times peak power, from a sign-off run of power and IR on
 # the finished layout
-IR_VIEW_RUN := build/signoff-ir
+IR_VIEW_RUN := $(BUILD)/signoff-ir
 
 .PHONY: ir-view
 
@@ -262,18 +298,29 @@ $(VIEWS_PORTS)/passed: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PORTS)/top_$(co
 
 # The committed LEF abstract and timing models, which the sign-off command
 # holds equal to the ones just built
+COMMITTED_VIEWS := $(if $(filter 1200,$(GRADE)),views/grade_1200,views)
+
 update-views: views
-	cp $(VIEWS_LEF) $(VIEWS_MODELS) views/
-	git status --short views/
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $(VIEWS_LEF) $(VIEWS_MODELS) $(COMMITTED_VIEWS)/
+	git status --short $(COMMITTED_VIEWS)/
 
 # The project's own checks beside the sign-off command
 checks: check-scan check-reset check-slvt check-ir check-clocks floorplan-check m7-check
 	$(MAKE) floorplan-check FLOORPLAN_PLACED=$(FINAL_DEF)
 
-# Whole sign-off from a clean checkout
-signoff: sim handoff macro-libs eco-synth
+# Whole sign-off of one grade
+.PHONY: signoff-grade handoff-grade
+signoff-grade: sim handoff-grade macro-libs $(if $(filter 1125,$(GRADE)),eco-synth)
 	$(SIGNOFF) run $(CONFIG)
 	$(MAKE) checks
+
+# Whole sign-off of release 1.1 and the 1.2 GHz grade from a clean checkout. Both run, and the target
+# fails if either one does.
+signoff:
+	status=0; \
+	for grade in 1125 1200; do $(MAKE) GRADE=$$grade signoff-grade || status=1; done; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -1,7 +1,7 @@
 # Project checks in Python and Tcl
 
 PYTHON ?= python3
-CHECK_DIR ?= build/checks
+CHECK_DIR ?= $(BUILD)/checks
 
 .PHONY: check-slvt check-ir ir-map ir-layers
 
@@ -12,7 +12,7 @@ check-slvt:
 	@$(PYTHON) scripts/check_slvt.py $(SLVT_DESIGN)
 
 # IR drop at 1.25 times peak power, from the voltages of a whole sign-off run
-IR_RUN ?= build/signoff/kalemie_sce
+IR_RUN ?= build/signoff/$(CONFIG_NAME)
 
 check-ir:
 	@$(PYTHON) scripts/ir_map.py $(IR_RUN) --png $(CHECK_DIR)/ir/ir_map.png
@@ -27,7 +27,7 @@ check-clocks: $(CLOCK_REPORTS)
 	@$(PYTHON) scripts/check_clock_tree.py --skew-limit $(CLOCK_SKEW_LIMIT) $(CLOCK_REPORTS)
 
 # IR map for the hand-off: the drop of each rail at 1.25 times peak power, as CSV and picture
-IR_VIEW_DIR ?= build/views/ir
+IR_VIEW_DIR ?= $(BUILD)/views/ir
 
 ir-map:
 	@$(PYTHON) scripts/ir_map.py $(IR_RUN) --no-limit --png $(IR_VIEW_DIR)/ir_map.png --data $(IR_VIEW_DIR)
