@@ -3,7 +3,7 @@
 POPPY ?= poppy
 PYTHON ?= python3
 TOOL_THREADS ?= 4
-CHECK_DIR ?= build/checks
+CHECK_DIR ?= $(BUILD)/checks
 CHECK_TIMEOUT ?= 600
 CHECK_MACRO_MODELS := $(ECO_SRC)/tb/models/fakeram7_256x34.v $(ECO_SRC)/tb/models/fakeregfile_32x46.v
 
@@ -21,8 +21,8 @@ sim_verdict = status=$$?; \
 # hand-off chain file. SCAN_NETLIST=build/pnr/8_place.v and
 # SCAN_CHAINS=build/pnr/scan_chains.txt check the placed netlist instead.
 
-SCAN_NETLIST ?= build/views/kalemie_sce.v
-SCAN_CHAINS ?= build/views/kalemie_sce.chains.txt
+SCAN_NETLIST ?= $(BUILD)/views/kalemie_sce.v
+SCAN_CHAINS ?= $(BUILD)/views/kalemie_sce.chains.txt
 SCAN_DIR := $(CHECK_DIR)/scan
 
 check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS)

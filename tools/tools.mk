@@ -23,7 +23,18 @@ MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram7_256x34.lib $(ASAP7_LIB_DIR)/fakeregfile_
 
 # Synthesis
 
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(BUILD)/synth
+
+# Release 1.0 is synthesized from rtl/, the 1.2 GHz grade from the sources of release 1.1
+ifeq ($(GRADE),1125)
+SYNTH_SOURCES := $(RTL_FILES)
+SYNTH_INPUTS := $(RTL_FILES)
+SYNTH_PREREQUISITES :=
+else
+SYNTH_SOURCES = $(ECO_RTL_FILES)
+SYNTH_INPUTS = $(ECO_SRC_INPUTS)
+SYNTH_PREREQUISITES = $(ECO_SRC)/applied
+endif
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 
 synth: $(SYNTH_NETLIST)
@@ -39,9 +50,9 @@ define synthesize
 	cat $(1)/vt_share.txt
 endef
 
-$(eval $(call content_rule,synth,tools/synth.tcl $(RTL_FILES) $(SDC_FILES)))
-$(SYNTH_NETLIST): $(call content,synth)
-	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
+$(eval $(call content_rule,synth,tools/synth.tcl $(SYNTH_INPUTS) $(SDC_FILES)))
+$(SYNTH_NETLIST): $(call content,synth) $(SYNTH_PREREQUISITES)
+	$(call synthesize,$(SYNTH_DIR),$(SYNTH_SOURCES))
 
 # Release 1.1, synthesized from its own sources. Its netlist is the reference
 # that the ECO's netlist is proved against.
@@ -57,7 +68,7 @@ $(ECO_SYNTH_NETLIST): $(call content,eco_synth) $(ECO_SRC)/applied
 
 # Place and route: each stage is one script of flow/ on the database of the one before
 
-PNR_DIR := build/pnr
+PNR_DIR := $(BUILD)/pnr
 PNR_PLACED := $(PNR_DIR)/8_place.odb
 PNR_LAST := $(PNR_DIR)/12_finish.odb
 
@@ -74,7 +85,7 @@ PNR_INPUTS_4_scan_swap := flow/scan_swap.tcl
 PNR_INPUTS_5_grid := flow/grid.tcl flow/m7_tracks.tcl
 PNR_INPUTS_6_gplace := flow/gplace.tcl flow/timing.tcl $(SDC_FILES)
 PNR_INPUTS_7_scan_stitch := flow/scan_stitch.tcl
-PNR_INPUTS_8_place := flow/place.tcl flow/timing.tcl $(SDC_FILES)
+PNR_INPUTS_8_place := flow/place.tcl flow/spares.tcl flow/timing.tcl $(SDC_FILES)
 PNR_INPUTS_9_cts := flow/cts.tcl flow/corners.tcl $(SDC_FILES)
 PNR_INPUTS_10_grt := flow/grt.tcl flow/corners.tcl flow/m7_tracks.tcl $(SDC_FILES)
 PNR_INPUTS_11_drt := flow/drt.tcl flow/corners.tcl $(SDC_FILES)
@@ -104,21 +115,24 @@ $(PNR_DIR)/%.odb:
 		|| { tail -20 $(PNR_DIR)/$*.log; exit 1; }
 
 # ECO of release 1.1 on the finished database of release 1.0
-$(eval $(call content_rule,13_eco,$(PNR_COMMON) flow/eco.tcl flow/corners.tcl $(ECO_NETLIST_PATCH) $(SDC_FILES)))
+ifeq ($(GRADE),1125)
+$(eval $(call content_rule,13_eco,$(PNR_COMMON) flow/eco.tcl flow/spares.tcl flow/corners.tcl $(ECO_NETLIST_PATCH) $(SDC_FILES)))
 $(FINAL_DB): $(PNR_LAST) $(call content,13_eco)
 	mkdir -p $(ECO_PNR)
 	PNR_DIR=$(PNR_DIR) ECO_DIR=$(ECO_PNR) ECO_PATCH=$(ECO_NETLIST_PATCH) PNR_THREADS=$(TOOL_THREADS) \
 		$(LAYPNR) -no_init -no_splash -exit -threads $(TOOL_THREADS) -log $(ECO_PNR)/13_eco.log flow/eco.tcl \
 		> /dev/null || { tail -20 $(ECO_PNR)/13_eco.log; exit 1; }
 	grep -h '^eco:' $(ECO_PNR)/13_eco.log
+endif
 
 # Simulation of release 1.1: one log for each run of the testbench, named TEST or TEST-SEED
 
-SIM_DIR := build/sim
+SIM_DIR := $(BUILD)/sim
 SIM_FILES := $(ECO_RTL_FILES) $(ECO_MODELS) $(call eco_files,model/*.sv) \
 	$(call eco_files,tb/*_pkg.sv) $(filter-out %_pkg.sv,$(call eco_files,tb/*.sv))
 SIM_RUNS := workload latency random-1 random-2 backpressure rules parity bist resets bankload directed
-sim_plusargs = $(if $(findstring -,$(1)),+test=$(firstword $(subst -, ,$(1))) +seed=$(lastword $(subst -, ,$(1))),+test=$(1))
+sim_period = $(if $(filter 1200,$(GRADE)), +period_ns=0.8333)
+sim_plusargs = $(if $(findstring -,$(1)),+test=$(firstword $(subst -, ,$(1))) +seed=$(lastword $(subst -, ,$(1))),+test=$(1))$(sim_period)
 
 sim: $(foreach run,$(SIM_RUNS),$(SIM_DIR)/$(run).log)
 
@@ -135,11 +149,11 @@ $(SIM_DIR)/%.log: $(call content,sim) $(ECO_SRC)/applied
 # and inputs in its own folder, so it runs in the real folder with the inputs
 # one below. Only exit 0 passes.
 
-EQ_DIR := build/eqcheck
+EQ_DIR := $(BUILD)/eqcheck
 comma := ,
 space := $(subst x,,x x)
 EQ_LIBERTY := $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SLOW_LIBS) $(MACRO_LIBS))))
-eq_ref = $(GATESYN) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) $(RTL_FILES)
+eq_ref = $(GATESYN) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) $(SYNTH_SOURCES)
 
 .PHONY: equiv-eco
 equiv: $(EQ_DIR)/synth/passed
@@ -159,9 +173,9 @@ define prove_synthesis
 	grep -h Verdict $(1)/eqcheck.out
 endef
 
-$(eval $(call content_rule,eqcheck_synth,tools/eqcheck/synth.yaml $(RTL_FILES)))
+$(eval $(call content_rule,eqcheck_synth,tools/eqcheck/synth.yaml $(SYNTH_INPUTS)))
 $(EQ_DIR)/synth/passed: $(SYNTH_NETLIST) $(call content,eqcheck_synth)
-	$(call prove_synthesis,$(EQ_DIR)/synth,$(SYNTH_DIR),$(RTL_FILES))
+	$(call prove_synthesis,$(EQ_DIR)/synth,$(SYNTH_DIR),$(SYNTH_SOURCES))
 	touch $@
 
 $(eval $(call content_rule,eqcheck_eco_synth,tools/eqcheck/synth.yaml $(ECO_SRC_INPUTS)))
@@ -174,7 +188,7 @@ $(EQ_DIR)/eco_synth/passed: $(ECO_SYNTH_NETLIST) $(call content,eqcheck_eco_synt
 
 equiv-layout: $(EQ_DIR)/layout/passed
 
-$(eval $(call content_rule,eqcheck_layout,tools/eqcheck/layout.yaml tools/eqcheck/write_netlist.tcl tools/eqcheck/drop_port.tcl $(RTL_FILES)))
+$(eval $(call content_rule,eqcheck_layout,tools/eqcheck/layout.yaml tools/eqcheck/write_netlist.tcl tools/eqcheck/drop_port.tcl $(SYNTH_INPUTS)))
 $(EQ_DIR)/layout/passed: $(PNR_PLACED) $(SYNTH_NETLIST) $(call content,eqcheck_layout)
 	rm -rf $(EQ_DIR)/layout
 	mkdir -p $(EQ_DIR)/layout/in
@@ -198,7 +212,7 @@ $(EQ_DIR)/layout/passed: $(PNR_PLACED) $(SYNTH_NETLIST) $(call content,eqcheck_l
 # because laypnr's own extraction gives other figures (logs/extraction.txt).
 # The Makefile reads the views back with the open tools.
 
-VIEWS_DIR := build/views
+VIEWS_DIR := $(BUILD)/views
 VIEWS_RUN := $(VIEWS_DIR)/run
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
