@@ -8,7 +8,8 @@ with a case that failed, and all were accepted. Rows R1 to R11 are from the
 first review, and rows S1 to S6 from a second review of the revised plan.
 Rows D1 to D9 were found in the implementation, its verification and its sign-off, and rows
 D10 to D12 in a review of release 1.0 read as chip integration reads a block before it accepts
-late changes. The specification carries all fixes, and no requirement was eased. Bench
+late changes. Row D13 comes from a reading of the release 1.1 RTL against the interface
+specification. The specification carries all fixes, and no requirement was eased. Bench
 runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -331,3 +332,19 @@ runs are named by their ``+test`` argument.
      - ``rules`` and ``resets`` (``REVISION`` after each reset, during a
        core reset, writes ignored, 0x003 to 0x00F zero), the four planted
        faults of ``tests/cases/``, sign-off ``faults``
+   * - D13
+     - low
+     - The interface specification listed ``STATUS`` bit 1 as drain fence
+       busy, but the bit never reads 1. The core serves one register
+       access at a time and holds a ``DRAIN_FENCE`` write until the fence
+       ends. A ``STATUS`` read issued while a fence waits, for example
+       after a register reset that dropped the fence write, is served only
+       after the fence ends and returns bit 1 as 0.
+     - None in the RTL, because the fence's own acknowledge already tells
+       software when it ends, and a change would reopen the frozen RTL of
+       release 1.1. The interface specification states that the bit always
+       reads 0 and why.
+     - None. No bench run reads ``STATUS`` while a fence waits, so the row
+       rests on a reading of the RTL. ``rules`` checks only that a fence
+       is acknowledged after the result of a candidate that waited for its
+       window, and reads ``STATUS`` while the block is idle.

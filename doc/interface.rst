@@ -242,7 +242,8 @@ Register          Bits        Field
 ``REVISION``      7:0         minor number of the layout release
                   15:8        major number of the layout release
 ``STATUS``        0           BIST busy (waiting for the drain, or testing)
-                  1           drain fence busy
+                  1           drain fence busy, always 0 when read (a read
+                              waits for the fence to end)
                   2           candidate queue empty
                   3           engine idle: no candidate between acceptance
                               and delivery, and no payload beat waiting to
@@ -391,6 +392,11 @@ their window. New candidates are not stalled. The acknowledge waits as long
 as the result link is stalled or a covered candidate waits for its window.
 A fence pending during a core reset is acknowledged soon after the core
 leaves reset, because the candidates it covered are gone.
+
+The core serves one register access at a time and holds the fence write
+until the fence ends. Any later access to the core waits for it, also after
+a register reset that dropped the fence write, so ``STATUS`` bit 1 always
+reads 0. Software sees the end of a fence by its acknowledge.
 
 Candidates and their windows
 ----------------------------
