@@ -8,7 +8,7 @@ with a case that failed, and all were accepted. Rows R1 to R11 are from the
 first review, and rows S1 to S6 from a second review of the revised plan.
 Rows D1 to D9 were found in the implementation, its verification and its sign-off, and rows
 D10 to D12 in a review of release 1.0 read as chip integration reads a block before it accepts
-late changes. Row D13 comes from a reading of the release 1.1 RTL against the interface
+late changes. Rows D13 and D14 come from a reading of the release 1.1 RTL against the interface
 specification. The specification carries all fixes, and no requirement was eased. Bench
 runs are named by their ``+test`` argument.
 
@@ -348,3 +348,25 @@ runs are named by their ``+test`` argument.
        rests on a reading of the RTL. ``rules`` checks only that a fence
        is acknowledged after the result of a candidate that waited for its
        window, and reads ``STATUS`` while the block is idle.
+   * - D14
+     - low
+     - The interface specification said that a candidate waiting ahead of
+       its window check reports ``ST_NOT_IN_BUFFER`` once more than seven
+       laps of payload are written. The filter's lap count starts three
+       cycles after the lookup, skips a crossing in the cycle in which the
+       candidate enters the hold, and reports at seven. A candidate that
+       waits in the filter's buffer while a lap boundary falls three cycles
+       after its lookup counts seven after 3,073 beats at line rate
+       (12,292 words, just over six laps). If a crossing is skipped at
+       each of the two points, it needs 16,396 words. Within the length
+       limit the write pointer is by then more than 1,920 words past the
+       window's first word, so no result differs.
+     - None in the RTL, because no outcome within the length limit
+       depends on the count and a change would reopen the frozen RTL of
+       release 1.1. The interface specification and the specification
+       state what is counted, from when, and the range of payload.
+     - ``backpressure`` (candidates stalled over 32 laps, where only the
+       count stops a compare once the 16-bit age has wrapped), and every
+       bench run through the reference model's bounds. No run places the
+       seventh count between six and eight laps, so the range rests on a
+       reading of the RTL.

@@ -413,11 +413,9 @@ been pushed out of the 64-entry packet table by newer packets, expired one
 to two laps after its end, or had its bytes overwritten by the ring while
 the candidate waited behind a stalled result link. Payload is never held
 back, so 1,000 cycles of ``res_ready`` low at line rate overwrite more than
-the whole ring. A candidate that waits ahead of its window check while
-more than seven ring laps of payload (7 x 2,048 words) are written reports
-``ST_NOT_IN_BUFFER``, or a status that takes precedence over it. A
-candidate that has passed its check keeps its result however long the
-result link stalls. The outcome is bounded as follows:
+the whole ring. A candidate that has passed its window check keeps its
+result however long the result link stalls. The outcome is bounded as
+follows:
 
 * A status other than ``ST_NOT_IN_BUFFER``, ``ST_INVALID_RULE`` and
   ``ST_PARITY_ERROR`` is always the one computed from the packet's
@@ -431,6 +429,17 @@ result link stalls. The outcome is bounded as follows:
   delivered, 64 newer packets have started or the write pointer has moved
   more than 1,920 words past the window's first word. That is one lap
   (2,048 words) less a 128-word margin.
+
+While a candidate waits ahead of its window check, the filter counts the
+lap boundaries (multiples of 2,048 words) that the write pointer crosses.
+A candidate whose count has reached seven at its check reports
+``ST_NOT_IN_BUFFER``, or a status that takes precedence over it. The count
+starts three cycles after the candidate's lookup, and a crossing in the
+cycle in which the candidate enters the filter's hold is not counted.
+Seven counts therefore take between 12,292 and 16,396 words of payload from
+the lookup on, which is just over six to just over eight laps. For a packet
+within the length limit the write pointer is then already more than 1,920
+words past the window's first word, and the count changes no outcome.
 
 Tags and packet length
 ----------------------

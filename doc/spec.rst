@@ -324,9 +324,13 @@ behind the write pointer by then also gives "window not in the buffer".
 Because the result slot is taken at the check, a stalled result link can
 only make a candidate wait ahead of its check. The age there is a 16-bit
 difference, which a long enough stall could wrap. The filter therefore
-counts the ring laps that each candidate waits after its lookup and
-reports its window lost after seven. By then the window of any legal
-packet has been overwritten, and before then the age cannot wrap.
+counts the lap boundaries that the write pointer crosses while each
+candidate waits, in a three-bit count that stops at seven, and reports the
+window lost once the count reaches seven. The count starts three cycles
+after the lookup and skips a crossing in the cycle in which the candidate
+enters the hold of step 2, so seven counts take just over six to just over
+eight laps of payload. By then the window of any legal packet has been
+overwritten, and before then the age cannot wrap.
 
 Checksum
 --------
