@@ -242,7 +242,8 @@ Register          Bits        Field
 ``REVISION``      7:0         minor number of the layout release
                   15:8        major number of the layout release
 ``STATUS``        0           BIST busy (waiting for the drain, or testing)
-                  1           drain fence busy
+                  1           drain fence busy, always 0 when read (a read
+                              waits for the fence to end)
                   2           candidate queue empty
                   3           engine idle: no candidate between acceptance
                               and delivery, and no payload beat waiting to
@@ -392,6 +393,11 @@ as the result link is stalled or a covered candidate waits for its window.
 A fence pending during a core reset is acknowledged soon after the core
 leaves reset, because the candidates it covered are gone.
 
+The core serves one register access at a time and holds the fence write
+until the fence ends. Any later access to the core waits for it, also after
+a register reset that dropped the fence write, so ``STATUS`` bit 1 always
+reads 0. Software sees the end of a fence by its acknowledge.
+
 Candidates and their windows
 ----------------------------
 
@@ -407,11 +413,9 @@ been pushed out of the 64-entry packet table by newer packets, expired one
 to two laps after its end, or had its bytes overwritten by the ring while
 the candidate waited behind a stalled result link. Payload is never held
 back, so 1,000 cycles of ``res_ready`` low at line rate overwrite more than
-the whole ring. A candidate that waits ahead of its window check while
-more than seven ring laps of payload (7 x 2,048 words) are written reports
-``ST_NOT_IN_BUFFER``, or a status that takes precedence over it. A
-candidate that has passed its check keeps its result however long the
-result link stalls. The outcome is bounded as follows:
+the whole ring. A candidate that has passed its window check keeps its
+result however long the result link stalls. The outcome is bounded as
+follows:
 
 * A status other than ``ST_NOT_IN_BUFFER``, ``ST_INVALID_RULE`` and
   ``ST_PARITY_ERROR`` is always the one computed from the packet's
@@ -425,6 +429,17 @@ result link stalls. The outcome is bounded as follows:
   delivered, 64 newer packets have started or the write pointer has moved
   more than 1,920 words past the window's first word. That is one lap
   (2,048 words) less a 128-word margin.
+
+While a candidate waits ahead of its window check, the filter counts the
+lap boundaries (multiples of 2,048 words) that the write pointer crosses.
+A candidate whose count has reached seven at its check reports
+``ST_NOT_IN_BUFFER``, or a status that takes precedence over it. The count
+starts three cycles after the candidate's lookup, and a crossing in the
+cycle in which the candidate enters the filter's hold is not counted.
+Seven counts therefore take between 12,292 and 16,396 words of payload from
+the lookup on, which is just over six to just over eight laps. For a packet
+within the length limit the write pointer is then already more than 1,920
+words past the window's first word, and the count changes no outcome.
 
 Tags and packet length
 ----------------------
