@@ -186,6 +186,8 @@ if {$role eq "block"} {
 
   read_sdc $::env(WRAPPER_SDC)
   if {[info exists ::env(TOP_SDC)] && $::env(TOP_SDC) ne ""} {
+    # The top's lines take the core period of the grade that the wrapper's constraints give
+    set ::kalemie_sce_period [get_property [get_clocks clk] period]
     read_sdc $::env(TOP_SDC)
   }
   write_table $table_file check_slacks

@@ -1,5 +1,10 @@
 # Constraints that a top adds in func for every kalemie_sce instance, beside its own derates
 
+# One core period of the grade in the slot. A top that takes the 1.2 GHz grade sets it to 833.3 first.
+if {![info exists ::kalemie_sce_period]} {
+  set ::kalemie_sce_period 888.9
+}
+
 foreach sce [get_cells -hierarchical -filter "ref_name == kalemie_sce" *] {
   set name [get_full_name $sce]
 
@@ -9,11 +14,11 @@ foreach sce [get_cells -hierarchical -filter "ref_name == kalemie_sce" *] {
 
   # Reset pins reach their synchronizers within one core period, with no hold check
   set reset_pins [get_pins [list $name/rst_n $name/reg_rst_n]]
-  set_max_delay -ignore_clock_latency 888.9 -to $reset_pins
+  set_max_delay -ignore_clock_latency $::kalemie_sce_period -to $reset_pins
   set_false_path -hold -to $reset_pins
 
   # Scan inputs are idle in func and bounded like a crossing
   set scan_pins [get_pins $name/scan_in*]
-  set_max_delay -ignore_clock_latency 888.9 -to $scan_pins
+  set_max_delay -ignore_clock_latency $::kalemie_sce_period -to $scan_pins
   set_false_path -hold -to $scan_pins
 }
