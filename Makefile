@@ -104,6 +104,9 @@ release-1.1: final
 grade-1200:
 	$(MAKE) GRADE=1200 final
 
+release-1.1-layout:
+	$(MAKE) GRADE=1125 final
+
 # Macro views for sign-off
 # These typical views leave out the kit's clock-pin energy and leakage of the macros, because the
 # limits already add the specification's figure for each macro (power.macro_mw).
@@ -121,6 +124,19 @@ ci: macro-libs eco-src
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	$(MAKE) equiv
 	$(MAKE) equiv-eco
+	$(MAKE) pnr
+	$(MAKE) equiv-layout
+	$(MAKE) early
+	$(MAKE) floorplan-check
+	$(MAKE) m7-check PLACED_DEF=$(PNR_DIR)/8_place.def
+	$(MAKE) GRADE=1200 ci-grade
+
+# The 1.2 GHz grade in CI: its bench at the grade's period, its synthesis and layout through placement
+# with both netlists proved equal to the RTL, its early sign-off and the floorplan checks
+.PHONY: ci-grade
+ci-grade: macro-libs eco-src
+	$(SIGNOFF) run $(CONFIG) --only design,bench --out $(BUILD)/signoff-ci
+	$(MAKE) equiv
 	$(MAKE) pnr
 	$(MAKE) equiv-layout
 	$(MAKE) early
@@ -217,12 +233,12 @@ $(VIEWS_SPEF): $(FINAL_DEF) $(call content,views_spef)
 	DEF=$(FINAL_DEF) SPEF=$@ $(OPENROAD) -no_init -no_splash -exit -threads $(TOOL_THREADS) views/extract.tcl \
 		> $(VIEWS_RUN)/extract.log 2>&1 || { tail -20 $(VIEWS_RUN)/extract.log; exit 1; }
 
-# Flat constraints of shift, on the netlist and SPEF views
-$(VIEWS_DIR)/$(TOP).shift.sdc: $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SDC) views/shift_sdc.tcl
+# Flat constraints of each mode, on the netlist and SPEF views
+$(VIEWS_FLAT_SDC): $(VIEWS_DIR)/$(TOP).%.sdc: $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SDC) views/mode_sdc.tcl
 	mkdir -p $(VIEWS_RUN)
-	NETLIST=$(VIEWS_NETLIST) SPEF=$(VIEWS_SPEF) SDC=$(VIEWS_SDC) SHIFT_SDC=$@ \
-		$(STA) -no_init -no_splash -exit -threads $(TOOL_THREADS) views/shift_sdc.tcl \
-		> $(VIEWS_RUN)/shift_sdc.log 2>&1 || { tail -20 $(VIEWS_RUN)/shift_sdc.log; exit 1; }
+	NETLIST=$(VIEWS_NETLIST) SPEF=$(VIEWS_SPEF) SDC=$(VIEWS_SDC) VIEW_MODE=$* MODE_SDC=$@ \
+		$(STA) -no_init -no_splash -exit -threads $(TOOL_THREADS) views/mode_sdc.tcl \
+		> $(VIEWS_RUN)/$*_sdc.log 2>&1 || { tail -20 $(VIEWS_RUN)/$*_sdc.log; exit 1; }
 
 $(VIEWS_GDS): $(FINAL_GDS)
 	mkdir -p $(VIEWS_DIR)
@@ -309,9 +325,9 @@ update-views: views
 checks: check-scan check-reset check-slvt check-ir check-clocks floorplan-check m7-check
 	$(MAKE) floorplan-check FLOORPLAN_PLACED=$(FINAL_DEF)
 
-# Whole sign-off of one grade
-.PHONY: signoff-grade handoff-grade
-signoff-grade: sim handoff-grade macro-libs $(if $(filter 1125,$(GRADE)),eco-synth)
+# Whole sign-off of one grade. The grade's frozen check starts from the final layout of release 1.1.
+.PHONY: signoff-grade handoff-grade release-1.1-layout
+signoff-grade: sim handoff-grade macro-libs $(if $(filter 1125,$(GRADE)),eco-synth,release-1.1-layout)
 	$(SIGNOFF) run $(CONFIG)
 	$(MAKE) checks
 

@@ -33,7 +33,11 @@ proc restamp {file comment_start comment_end extra_lines} {
   close $output
 }
 
-set committed_note "'make update-views' refreshes the copy committed in views/."
+if {$grade eq "1125"} {
+  set committed_note "'make update-views' refreshes the copy committed in views/."
+} else {
+  set committed_note "'make GRADE=$grade update-views' refreshes the copy committed in views/grade_$grade/."
+}
 
 # Libraries of this corner alone
 # With two corners loaded, the fast model gets the slow corner's clock-to-output, which hides hold
@@ -65,12 +69,6 @@ read_sdc $sdc_file
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-
-# Flat constraints of func, from the slow session
-if {$corner eq "ss"} {
-  write_sdc -no_timestamp $views_dir/kalemie_sce.func.sdc
-  restamp $views_dir/kalemie_sce.func.sdc "#" "" {}
-}
 
 # Scan outputs cut
 # The constraints make every path to scan_out false in func, but the writer drops exceptions given
