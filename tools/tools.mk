@@ -207,7 +207,7 @@ $(EQ_DIR)/layout/passed: $(PNR_PLACED) $(SYNTH_NETLIST) $(call content,eqcheck_l
 
 # Hand-off views
 # Each corner's timing model is written in a laypnr session of its own, and
-# the slow session also writes the LEF abstract and the constraints of func. The
+# the slow session also writes the LEF abstract. The
 # sessions read the SPEF view, which OpenROAD extracts as sign-off does,
 # because laypnr's own extraction gives other figures (logs/extraction.txt).
 # The Makefile reads the views back with the open tools.
@@ -229,7 +229,8 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DB) $(VIEWS_SDC) $(VIEWS_SPEF) $(call content
 		-log $(VIEWS_RUN)/views_$*.log views/views.tcl > /dev/null || { tail -20 $(VIEWS_RUN)/views_$*.log; exit 1; }
 	grep -h 'LPN-0006' $(VIEWS_RUN)/views_$*.log | sort -u
 
-# The slow session writes these as well. The flat constraints of shift come from
-# OpenSTA (Makefile), because laypnr's view can name a reference register behind
-# a clock gate that OpenSTA leaves unclocked in shift (logs/shift_sdc_view.txt).
-$(VIEWS_LEF) $(VIEWS_DIR)/$(TOP).func.sdc: $(VIEWS_DIR)/$(TOP)_ss.lib
+# The slow session writes the LEF abstract as well. The flat constraints come from
+# OpenSTA (Makefile), because laypnr's views count the port delays from another
+# reference register than OpenSTA finds on read-back (logs/shift_sdc_view.txt,
+# logs/func_sdc_view.txt).
+$(VIEWS_LEF): $(VIEWS_DIR)/$(TOP)_ss.lib
