@@ -1,4 +1,4 @@
-include = "signoff/kalemie_sce_1200.limits.toml"
+include = ["signoff/kalemie_sce_1200.limits.toml", "signoff/kalemie_sce.design.toml"]
 design = "design_1200.json"
 
 # The 1.2 GHz grade: the RTL of release 1.1, laid out afresh in the same outline with the same pins
@@ -26,12 +26,16 @@ name = "shift"
 sdc = ["constraints/kalemie_sce.sdc"]
 vars = { GRADE = "1200" }
 
-[[macro]]
-name = "fakeram7_256x34"
-lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x34.lib", typical = "build/lib/fakeram7_256x34.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x34.lib" }
-model = ["tb/models/fakeram7_256x34.v"]
+[[rebuilt]]
+committed = "views/grade_1200/kalemie_sce.lef"
+built = "build/grade_1200/views/kalemie_sce.lef"
 
-[[macro]]
-name = "fakeregfile_32x46"
-lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib", typical = "build/lib/fakeregfile_32x46.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
-model = ["tb/models/fakeregfile_32x46.v"]
+[[rebuilt]]
+committed = "views/grade_1200/kalemie_sce_*.lib"
+built = "build/grade_1200/views/kalemie_sce_*.lib"
+
+# A pin of the grade one track off its place in release 1.1: the frozen check finds it.
+[[fault]]
+name = "res_valid_pin_moved"
+build = "python3 tests/faults/res_valid_pin_moved.py build/grade_1200/pnr/kalemie_sce.final.def"
+fails = "frozen"
