@@ -13,8 +13,9 @@ specification.
 Hand-off views
 ==============
 
-``make handoff`` builds every view from a clean checkout into
-``build/views/``. Each view is read back by a tool other than the one that
+``make handoff`` builds every view from a clean checkout, those of the
+1.125 GHz block into ``build/views/`` and those of the 1.2 GHz grade into
+``build/grade_1200/views/``. Each view is read back by a tool other than the one that
 wrote it, and a view that is missing or can't be read fails the target.
 
 .. list-table::
@@ -54,8 +55,7 @@ wrote it, and a view that is missing or can't be read fails the target.
        tool, which writes the timing models from it
    * - SDC
      - ``kalemie_sce.func.sdc``, ``kalemie_sce.shift.sdc``
-     - the layout tool for ``func``, OpenSTA on the netlist and SPEF views
-       for ``shift``
+     - OpenSTA on the netlist and SPEF views
      - OpenSTA on the netlist and SPEF, against the block's own constraints
    * - top constraints
      - ``kalemie_sce.top.sdc``
@@ -382,7 +382,32 @@ A later release can therefore fix logic in metal alone, within 17.4 um of
 Manhattan wire of any standard cell. Beside each of the 16 tie cells of ``REVISION`` stands
 one of the other value, so the revision number itself can also change in
 metal alone.
-=======
+
+Speed grades
+============
+
+The block comes in two speed grades of the same release 1.1 logic: the
+1.125 GHz block and a 1.2 GHz grade, which is laid out again for a core
+period of 833.3 ps. The two are pin-compatible. They have the same outline,
+the same pins with the same shapes, sides and order, the same reserved M7
+tracks, the same M8 and M9 grid and the same bumps, and the port budgets are
+the same in ps. Sign-off of the grade holds its ports, pin shapes, pin order
+and outline to the final layout of release 1.1. The cell name is
+``kalemie_sce`` in both.
+
+The chip chooses a grade when it is built, by taking one grade's views for
+every instance: GDS, LEF abstract, timing models, netlist with its chain
+order, SPEF and IR map. Those of the 1.125 GHz block are in
+``build/views/`` (the LEF abstract and timing models also in ``views/``),
+those of the grade in ``build/grade_1200/views/`` (and
+``views/grade_1200/``). The netlist, placement and clock tree of the grade
+are its own, so its chain order, timing figures and power differ. Never mix
+views of the two grades. A top that takes the 1.2 GHz grade sets
+``kalemie_sce_period`` to 833.3 before it reads
+``views/kalemie_sce.top.sdc``. ``REVISION`` reads 0x0000_0101 in both
+grades, so the chip must tell software which grade it carries by its own
+means.
+
 Scan
 ====
 
@@ -450,6 +475,11 @@ with the OCV derate that the models leave out. The lines are those of
 
    # Constraints that a top adds in func for every kalemie_sce instance, beside its own derates
 
+   # One core period of the grade in the slot. A top that takes the 1.2 GHz grade sets it to 833.3 first.
+   if {![info exists ::kalemie_sce_period]} {
+     set ::kalemie_sce_period 888.9
+   }
+
    foreach sce [get_cells -hierarchical -filter "ref_name == kalemie_sce" *] {
      set name [get_full_name $sce]
 
@@ -459,12 +489,12 @@ with the OCV derate that the models leave out. The lines are those of
 
      # Reset pins reach their synchronizers within one core period, with no hold check
      set reset_pins [get_pins [list $name/rst_n $name/reg_rst_n]]
-     set_max_delay -ignore_clock_latency 888.9 -to $reset_pins
+     set_max_delay -ignore_clock_latency $::kalemie_sce_period -to $reset_pins
      set_false_path -hold -to $reset_pins
 
      # Scan inputs are idle in func and bounded like a crossing
      set scan_pins [get_pins $name/scan_in*]
-     set_max_delay -ignore_clock_latency 888.9 -to $scan_pins
+     set_max_delay -ignore_clock_latency $::kalemie_sce_period -to $scan_pins
      set_false_path -hold -to $scan_pins
    }
 

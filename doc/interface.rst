@@ -225,12 +225,17 @@ Address      Name                Access  Domain  Reset        Contents
 ===========  ==================  ======  ======  ===========  ==============================
 
 
-``REVISION`` tells software which layout of the block it runs on. Release
+``REVISION`` gives the release of the block's logic and metal. Release
 1.1 reads 0x0000_0101. Release 1.0 has no such register and reads zero at
 0x002, as at any unmapped address, so software can tell the two apart.
 Each bit comes from a tie cell of its own, so a later release can change
 the value in metal alone. Writes to ``REVISION`` are acknowledged and
 ignored. The addresses 0x003 to 0x00F stay unmapped.
+
+The 1.2 GHz speed grade is release 1.1 laid out again for the faster
+clock, so it also reads 0x0000_0101. ``REVISION`` does not tell the grades
+apart. The chip knows which grade it carries and must say so by its own
+means, for example in a chip-level identification register.
 
 The status counters at 0x023 to 0x028 are ``CNT_MATCH``, ``CNT_NO_MATCH``,
 ``CNT_CHECKSUM_DROP``, ``CNT_NOT_IN_BUFFER``, ``CNT_INVALID_RULE`` and
@@ -239,8 +244,8 @@ The status counters at 0x023 to 0x028 are ``CNT_MATCH``, ``CNT_NO_MATCH``,
 ================  ==========  ==================================================
 Register          Bits        Field
 ================  ==========  ==================================================
-``REVISION``      7:0         minor number of the layout release
-                  15:8        major number of the layout release
+``REVISION``      7:0         minor number of the release
+                  15:8        major number of the release
 ``STATUS``        0           BIST busy (waiting for the drain, or testing)
                   1           drain fence busy, always 0 when read (a read
                               waits for the fence to end)

@@ -99,6 +99,27 @@ rules survive it. A register-side reset clears the register port and
 ``SCRATCH``. Minimum reset lengths and the port behaviour around a reset
 are given in the interface specification.
 
+Speed grades
+============
+
+Two speed grades are built from the RTL of release 1.1. The 1.125 GHz block
+is release 1.1 itself. The 1.2 GHz grade runs ``clk`` at 833.3 ps and is
+laid out afresh by the same scripts with ``GRADE=1200``, in the same outline
+and with the same pins, grid, bumps and reserved M7 tracks, so that the chip
+can take either grade in the same slot. Its spare groups and revision tie
+pairs are placed with the rest of its cells rather than by ECO.
+
+Every other limit holds for both grades. The port budgets stay in ps (400,
+440, 350 and 2,000), because they stand for the top's wires, which are no
+faster at the faster clock. The whole 55.6 ps of the shorter period therefore
+comes out of the paths behind the ports. ``res_ready``, for example, leaves
+393.3 ps of the period inside the block, against 448.9 ps at 1.125 GHz,
+before uncertainty and setup. The crossings and asynchronous
+inputs are bounded by one core period of the grade. ``reg_clk``, the
+tester's clock, the uncertainties, the clock skew bound and the clock
+transition limit are unchanged. Peak power rises with the clock, and the
+grade's IR limit applies at its own peak.
+
 Data flow
 =========
 
