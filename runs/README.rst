@@ -38,10 +38,17 @@ e03   30e9376   ECO, whole sign-off,   +31.6  0     +8.0   0         0      6,63
                 PASS
 s09   8323577   make signoff, release  +31.6  0     +8.0   0         0      6,630     `s09 <s09_release.rst>`_
                 1.1
+g01   2c6cbc4*  1.1 layout at 833.3    -24.0  -130  +8.0   n/a       n/a    6,630     `g01 <g01_diagnosis.rst>`_
+                ps, sign-off slack
+g02   c6e75f5   grade 1.2 GHz, GDS,    +33.3  0     +9.6   0         0      6,678     `g02 <g02_first_layout.rst>`_
+                sign-off 9 checks
+g03   37973fe   grade 1.2 GHz, whole   +33.3  0     +9.6   0         0      6,678     `g03 <g03_grade_signoff.rst>`_
+                sign-off, PASS
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
 Runs e01 to e03 and s09 are release 1.1, the ECO on the finished layout of
-release 1.0. An asterisk marks a run on changes not yet committed on top of
+release 1.0. Runs g01 to g03 are the 1.2 GHz grade, g01 being release
+1.1's layout timed at the grade's period. An asterisk marks a run on changes not yet committed on top of
 that commit, which its record describes. Runs e01 and e02 were stopped
 before their last checks, so their slacks were not kept.
 

@@ -18,3 +18,22 @@ kalemie_sce,setup_slack_ns,0.031614
 kalemie_sce,synth_cells,34675
 kalemie_sce,timed_endpoints,38458
 kalemie_sce,wire_length_um,294657
+kalemie_sce_1200,bench_backpressure_cycles,0
+kalemie_sce_1200,bench_candidates_per_kcycle,250
+kalemie_sce_1200,bench_idle_latency_cycles,17
+kalemie_sce_1200,bench_payload_gbps,100.6
+kalemie_sce_1200,bench_peak_end_ns,18822.2
+kalemie_sce_1200,bench_peak_start_ns,16655.6
+kalemie_sce_1200,cell_area_um2,6677.77
+kalemie_sce_1200,core_area_um2,19847.1
+kalemie_sce_1200,die_area_um2,21118.9
+kalemie_sce_1200,excepted_endpoints,1060
+kalemie_sce_1200,exceptions,11
+kalemie_sce_1200,hold_slack_ns,0.009593
+kalemie_sce_1200,max_delays_ns,0.8333
+kalemie_sce_1200,period_ns,0.8333
+kalemie_sce_1200,power_mw,39.6394
+kalemie_sce_1200,setup_slack_ns,0.033298
+kalemie_sce_1200,synth_cells,34730
+kalemie_sce_1200,timed_endpoints,38458
+kalemie_sce_1200,wire_length_um,293418
