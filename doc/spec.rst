@@ -275,9 +275,10 @@ Beat ``n`` of the ring is written as words ``4n`` to ``4n+3``. Even beats
 land in banks 0-3 and odd beats in banks 4-7. Bytes past TKEEP in the last
 beat of a packet are written as zero. The ring holds 2,048 words, one lap.
 The write pointer and all packet starts are 16-bit extended word counts
-(``PTR_W``), and an old position cannot alias a new one. The longest packet
-(8,192 words) plus one lap is 10,240 words, well inside the 65,536 that 16
-bits count.
+(``PTR_W``), and an old position cannot alias a new one. A packet start
+stays in the table for at most the longest packet (8,192 words) and two
+laps after its end, 12,288 words behind the write pointer, well inside the
+65,536 that 16 bits count.
 
 Packet table
 ------------
@@ -753,7 +754,11 @@ off the clock tree and off the scan chains, and no spare switches. The
 release 1.1 ECO places the groups in the filler gaps of the routed layout
 (see RTL freeze). In the same step it puts a tie cell of the other value
 beside each of the 16 tie cells of ``REVISION``, so that any bit can be
-changed in metal alone.
+changed in metal alone. The 1.2 GHz grade places the same groups on the
+same grid, and the same tie pairs, in its placement stage, just before the
+first legal placement, so the rest of its cells settle around them. Its
+groups take 1.50% of the area of its other standard cells, and every cell
+lies within 17.3 um of a group (run g03).
 
 Sizing parameter
 ================

@@ -44,11 +44,17 @@ g02   c6e75f5   grade 1.2 GHz, GDS,    +33.3  0     +9.6   0         0      6,67
                 sign-off 9 checks
 g03   37973fe   grade 1.2 GHz, whole   +33.3  0     +9.6   0         0      6,678     `g03 <g03_grade_signoff.rst>`_
                 sign-off, PASS
+s10   7616deb   make signoff, both     +31.6  0     +8.0   0         0      6,630     `s10 <s10_release.rst>`_
+                grades, 1.1
+s10   7616deb   make signoff, both     +33.3  0     +9.6   0         0      6,678     `s10 <s10_release.rst>`_
+                grades, 1.2 GHz
+g04   7616deb   grades compared        n/a    n/a   n/a    n/a       n/a    n/a       `g04 <g04_grades_compared.rst>`_
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
 Runs e01 to e03 and s09 are release 1.1, the ECO on the finished layout of
-release 1.0. Runs g01 to g03 are the 1.2 GHz grade, g01 being release
-1.1's layout timed at the grade's period. An asterisk marks a run on changes not yet committed on top of
+release 1.0. Runs g01 to g04 are the 1.2 GHz grade, g01 being release
+1.1's layout timed at the grade's period, and s10 signs off both grades
+from one clean checkout. An asterisk marks a run on changes not yet committed on top of
 that commit, which its record describes. Runs e01 and e02 were stopped
 before their last checks, so their slacks were not kept.
 

@@ -34,8 +34,9 @@ drop in a narrow channel and stays within the bar::
   drop/VDD  1.5754 % (at most 2.4), 11 mV at clkbuf_leaf_22_clk (9.936, 28.35)
   drop/VSS  1.1337 % (at most 2.4), 7.94 mV at clkbuf_macro_2 (17.01, 181.44)
 
-The project's checks, ``make GRADE=1200 checks`` on the same build, all
-passed:
+The IR map at 1.25 times the grade's peak power, drawn by the project's
+check, is ``g03_ir_map.png``. The project's checks, ``make GRADE=1200
+checks`` on the same build, all passed:
 
 ============================  ==========================================================
 Check of the project          Result
@@ -54,6 +55,23 @@ spare cells                   78 groups and 16 revision ties of the other value,
                               of the other cells' area, every cell within 17.3 um of a
                               group
 ============================  ==========================================================
+
+The first build of the grade's hand-off views failed its own read-back.
+The layout tool's flat constraints of ``func`` counted the port delays from
+``u_packet_table.g_entry[43].length[0]``, where OpenSTA, reading the same
+netlist and SPEF views with the block's constraints, picks
+``g_entry[51].length[1]``, and the view read 3.5 ps of setup better than the
+block, against the 2 ps that the check allows::
+
+  FAIL: sdc view: build/grade_1200/views/kalemie_sce.func.sdc gives 0 unconstrained endpoints and slacks 49.72433595869276 and 27.7730756170303 ps, the block's constraints 0, 46.17939382689975 and 27.7730756170303 ps
+
+OpenSTA now writes the views of both modes, as it already wrote ``shift``,
+and the read-back passed for both grades (worst setup 46.2 ps in ``func``
+for the grade, as the block's constraints give). The committed LEF and
+timing models of release 1.1 rebuilt byte for byte after the change. The
+grade's timing models, with the lines that the top adds, read no port more
+than 2 ps better than the flat block at SS, TT and FF, and its IR map view
+(1.25 times its own peak) passed its reader.
 
 The clock skew of 28.2 ps is the closest to its bar. It is set at SS by
 the SRAMs, whose clock pins arrive at 247.0 to 258.0 ps against 229.7 to
