@@ -45,8 +45,8 @@ the pin to ``taken[4]``), and the delivered-result counters of
 ``u_regs.u_core`` through the same fanout. Its capture flops were clocked at
 196 ps, 29 ps ahead of the reference register at 225 ps, so the port path
 also lost that skew. The filter's ``packet_length`` to ``age`` and the
-checksum to the comparator's pass queue are internal paths that had 30 to
-45 ps of slack at 888.9 ps and lost the rest to the shorter period.
+checksum to the comparator's pass queue are internal paths that had about
+44 ps of slack at 888.9 ps and lost all 55.6 ps of the shorter period.
 
 So no RTL change is called for. The plan for the grade was synthesis at the
 grade's clock, so that the counters and the filter's compare get restructured

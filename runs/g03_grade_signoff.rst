@@ -5,7 +5,7 @@ g03: whole sign-off of the 1.2 GHz grade
 On the layout of run g02 (commit 37973fe, with the grade's views committed)
 the whole sign-off of ``signoff/kalemie_sce_1200.toml`` ran with
 ``--record``, which wrote the grade's 19 figures to ``runs/signoff.csv``
-beside those of release 1.1. It passed in 16 minutes::
+beside those of release 1.1. It passed in 14.5 minutes::
 
   PASS  frozen       4 of 4 items passed, 196 s
   PASS  rebuilt      4 of 4 items passed, 1 s
