@@ -39,11 +39,11 @@ check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 RESET_DIR := $(CHECK_DIR)/reset
 
-check-reset: $(ECO_SRC)/applied
+check-reset: $(SRC_APPLIED)
 	@mkdir -p $(RESET_DIR)
 	@timeout $(CHECK_TIMEOUT) $(POPPY) sim --cache $(RESET_DIR)/cache --threads $(TOOL_THREADS) --seed 1 --top xcheck_tb \
 		--two-state=random:1 --two-state-module fakeram7_256x34 --two-state-module fakeregfile_32x46 \
-		$(ECO_RTL_FILES) $(ECO_MODELS) tests/xcheck/xcheck_tb.sv > $(RESET_DIR)/xcheck.log 2>&1; \
+		$(SRC_RTL_FILES) $(SRC_MODELS) tests/xcheck/xcheck_tb.sv > $(RESET_DIR)/xcheck.log 2>&1; \
 	$(call sim_verdict,$(RESET_DIR)/xcheck.log,four-state reset)
 
 # Clock trees of the finished layout, one laypnr session for each corner and mode

@@ -25,15 +25,15 @@ MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram7_256x34.lib $(ASAP7_LIB_DIR)/fakeregfile_
 
 SYNTH_DIR := $(BUILD)/synth
 
-# Release 1.0 is synthesized from rtl/, the 1.2 GHz grade from the sources of release 1.1
-ifeq ($(GRADE),1125)
+# Release 1.0 is synthesized from rtl/, the 1.2 GHz grade and release 1.2 from their own sources
+ifeq ($(ECO_LAYOUT),yes)
 SYNTH_SOURCES := $(RTL_FILES)
 SYNTH_INPUTS := $(RTL_FILES)
 SYNTH_PREREQUISITES :=
 else
-SYNTH_SOURCES = $(ECO_RTL_FILES)
-SYNTH_INPUTS = $(ECO_SRC_INPUTS)
-SYNTH_PREREQUISITES = $(ECO_SRC)/applied
+SYNTH_SOURCES = $(SRC_RTL_FILES)
+SYNTH_INPUTS = $(SRC_INPUTS)
+SYNTH_PREREQUISITES = $(SRC_APPLIED)
 endif
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 
@@ -115,7 +115,7 @@ $(PNR_DIR)/%.odb:
 		|| { tail -20 $(PNR_DIR)/$*.log; exit 1; }
 
 # ECO of release 1.1 on the finished database of release 1.0
-ifeq ($(GRADE),1125)
+ifeq ($(ECO_LAYOUT),yes)
 $(eval $(call content_rule,13_eco,$(PNR_COMMON) flow/eco.tcl flow/spares.tcl flow/corners.tcl $(ECO_NETLIST_PATCH) $(SDC_FILES)))
 $(FINAL_DB): $(PNR_LAST) $(call content,13_eco)
 	mkdir -p $(ECO_PNR)
@@ -125,11 +125,11 @@ $(FINAL_DB): $(PNR_LAST) $(call content,13_eco)
 	grep -h '^eco:' $(ECO_PNR)/13_eco.log
 endif
 
-# Simulation of release 1.1: one log for each run of the testbench, named TEST or TEST-SEED
+# Simulation of the build's sources: one log for each run of the testbench, named TEST or TEST-SEED
 
 SIM_DIR := $(BUILD)/sim
-SIM_FILES := $(ECO_RTL_FILES) $(ECO_MODELS) $(call eco_files,model/*.sv) \
-	$(call eco_files,tb/*_pkg.sv) $(filter-out %_pkg.sv,$(call eco_files,tb/*.sv))
+SIM_FILES := $(SRC_RTL_FILES) $(SRC_MODELS) $(call src_files,model/*.sv) \
+	$(call src_files,tb/*_pkg.sv) $(filter-out %_pkg.sv,$(call src_files,tb/*.sv))
 SIM_RUNS := workload latency random-1 random-2 backpressure rules parity bist resets bankload directed
 sim_period = $(if $(filter 1200,$(GRADE)), +period_ns=0.8333)
 sim_plusargs = $(if $(findstring -,$(1)),+test=$(firstword $(subst -, ,$(1))) +seed=$(lastword $(subst -, ,$(1))),+test=$(1))$(sim_period)
@@ -137,8 +137,8 @@ sim_plusargs = $(if $(findstring -,$(1)),+test=$(firstword $(subst -, ,$(1))) +s
 sim: $(foreach run,$(SIM_RUNS),$(SIM_DIR)/$(run).log)
 
 # A run passes when the simulator exits 0 and the bench's last line is BENCH PASS
-$(eval $(call content_rule,sim,$(ECO_SRC_INPUTS)))
-$(SIM_DIR)/%.log: $(call content,sim) $(ECO_SRC)/applied
+$(eval $(call content_rule,sim,$(SRC_INPUTS)))
+$(SIM_DIR)/%.log: $(call content,sim) $(SRC_APPLIED)
 	mkdir -p $(SIM_DIR)
 	$(POPPY) sim --cache $(SIM_DIR)/cache --threads $(TOOL_THREADS) --top tb_$(TOP) $(SIM_FILES) \
 		$(call sim_plusargs,$*) > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
@@ -234,3 +234,25 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DB) $(VIEWS_SDC) $(VIEWS_SPEF) $(call content
 # reference register than OpenSTA finds on read-back (logs/shift_sdc_view.txt,
 # logs/func_sdc_view.txt).
 $(VIEWS_LEF): $(VIEWS_DIR)/$(TOP)_ss.lib
+
+# Power estimate of a stage before routing, at the typical corner, from the workload's activity on
+# that stage's netlist. The sign-off command's power run on the stage's DEF simulates the workload and
+# writes the activity, then stops at extraction, because no net is routed yet, so its verdict is not
+# used here. The estimate fails when the workload run or its activity is missing.
+STAGE ?= 9_cts
+STAGE_POWER_DIR := $(BUILD)/stage_power/$(STAGE)
+
+.PHONY: stage-power
+stage-power: macro-libs
+	test -f $(PNR_DIR)/$(STAGE).def -a -f $(PNR_DIR)/$(STAGE).odb
+	rm -rf $(STAGE_POWER_DIR)
+	mkdir -p $(STAGE_POWER_DIR)
+	$(SIGNOFF) run $(CONFIG) --only power -D final=$(STAGE) --out $(STAGE_POWER_DIR)/run \
+		> $(STAGE_POWER_DIR)/activity.log 2>&1 || true
+	grep -qx 'BENCH PASS' $(STAGE_POWER_DIR)/run/activity/run.log
+	grep -q '^foreach {objects setter}' $(STAGE_POWER_DIR)/run/activity/activity.tcl
+	STAGE_DB=$(PNR_DIR)/$(STAGE).odb ACTIVITY=$(STAGE_POWER_DIR)/run/activity/activity.tcl \
+		REPORT=$(STAGE_POWER_DIR)/power.txt PNR_THREADS=$(TOOL_THREADS) $(LAYPNR) -no_init -no_splash -exit \
+		-threads $(TOOL_THREADS) -log $(STAGE_POWER_DIR)/power.log scripts/stage_power.tcl > /dev/null \
+		|| { tail -20 $(STAGE_POWER_DIR)/power.log; exit 1; }
+	cat $(STAGE_POWER_DIR)/power.txt
