@@ -7,21 +7,28 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-# Speed grade
-# GRADE=1125 builds releases 1.0 and 1.1 at 1.125 GHz. GRADE=1200 builds the 1.2 GHz grade of release
-# 1.1 from the same sources and scripts, in a build folder of its own. The constraints and the layout
-# scripts read the grade from the environment.
+# Release and speed grade
+# RELEASE=1.1 with GRADE=1125 builds releases 1.0 and 1.1 at 1.125 GHz. GRADE=1200 builds the 1.2 GHz
+# grade of release 1.1 from the same sources and scripts, in a build folder of its own. RELEASE=1.2
+# builds release 1.2, the power release of the 1.125 GHz block, as a fresh layout of its own sources.
+# The constraints and the layout scripts read both variables from the environment.
 GRADE ?= 1125
-export GRADE
-ifeq ($(GRADE),1125)
+RELEASE ?= 1.1
+export GRADE RELEASE
+ifeq ($(GRADE)-$(RELEASE),1125-1.1)
 BUILD := build
 CONFIG := signoff/kalemie_sce.toml
-else ifeq ($(GRADE),1200)
+else ifeq ($(GRADE)-$(RELEASE),1200-1.1)
 BUILD := build/grade_1200
 CONFIG := signoff/kalemie_sce_1200.toml
+else ifeq ($(GRADE)-$(RELEASE),1125-1.2)
+BUILD := build/release_1_2
+CONFIG := signoff/kalemie_sce_r12.toml
 else
-$(error GRADE is '$(GRADE)', expected 1125 or 1200)
+$(error GRADE=$(GRADE) RELEASE=$(RELEASE) is not built, expected 1125 with 1.1 or 1.2, or 1200 with 1.1)
 endif
+# Release 1.1 at 1.125 GHz is an ECO on the layout of release 1.0. Every other build is laid out afresh.
+ECO_LAYOUT := $(if $(filter build,$(BUILD)),yes)
 CONFIG_NAME := $(basename $(notdir $(CONFIG)))
 
 # A stage is redone when the content of its inputs changes, not their dates.
@@ -54,9 +61,33 @@ ECO_RTL_FILES := $(ECO_SRC)/rtl/kalemie_pkg.sv $(filter-out %/kalemie_pkg.sv,$(c
 ECO_MODELS := $(call eco_files,tb/models/*.v)
 ECO_SRC_INPUTS := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/models/*.v)) $(ECO_PATCH)
 
-# Finished layout: release 1.1 is the ECO on the layout of release 1.0, and the 1.2 GHz grade is the
-# last stage of its own layout
-ifeq ($(GRADE),1125)
+# Release 1.2 is made on top of the sources of release 1.1, as 1.1 is on those of 1.0
+R12_SRC := build/release_1_2/src
+R12_PATCH := eco/release_1_2.patch
+R12_ADDED := $(shell sed -n 's|^+++ b/||p' $(R12_PATCH))
+r12_files = $(addprefix $(R12_SRC)/,$(sort $(wildcard $(1)) $(filter $(subst *,%,$(1)),$(ECO_ADDED) $(R12_ADDED))))
+R12_RTL_FILES := $(R12_SRC)/rtl/kalemie_pkg.sv $(filter-out %/kalemie_pkg.sv,$(call r12_files,rtl/*.sv))
+R12_MODELS := $(call r12_files,tb/models/*.v)
+R12_SRC_INPUTS := $(ECO_SRC_INPUTS) $(R12_PATCH)
+
+# Sources of the build: release 1.1's for it and the grade, release 1.2's for release 1.2
+ifeq ($(RELEASE),1.2)
+SRC_DIR := $(R12_SRC)
+SRC_RTL_FILES := $(R12_RTL_FILES)
+SRC_MODELS := $(R12_MODELS)
+SRC_INPUTS := $(R12_SRC_INPUTS)
+src_files = $(call r12_files,$(1))
+else
+SRC_DIR := $(ECO_SRC)
+SRC_RTL_FILES := $(ECO_RTL_FILES)
+SRC_MODELS := $(ECO_MODELS)
+SRC_INPUTS := $(ECO_SRC_INPUTS)
+src_files = $(call eco_files,$(1))
+endif
+
+# Finished layout: release 1.1 is the ECO on the layout of release 1.0, and the 1.2 GHz grade and
+# release 1.2 are the last stage of their own layouts
+ifeq ($(ECO_LAYOUT),yes)
 FINAL_DIR := $(ECO_PNR)
 FINAL_DB := $(ECO_PNR)/13_eco.odb
 else
@@ -75,7 +106,7 @@ include tools/checks.mk
 include scripts/checks.mk
 
 .PHONY: all ci signoff early floorplan-check m7-check checks clean final handoff macro-libs eco-src \
-	release-1.0 release-1.1 grade-1200
+	release-1.0 release-1.1 grade-1200 release-1.2
 
 all: sim synth pnr
 
@@ -90,7 +121,23 @@ $(ECO_SRC)/applied: $(call content,eco_src)
 	patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
 	touch $@
 
-$(filter $(ECO_SRC)/%,$(SIM_FILES)): $(ECO_SRC)/applied ;
+# Sources of release 1.2
+.PHONY: r12-src
+r12-src: $(R12_SRC)/applied
+
+$(eval $(call content_rule,r12_src,$(R12_SRC_INPUTS)))
+$(R12_SRC)/applied: $(call content,r12_src) $(ECO_SRC)/applied
+	rm -rf $(R12_SRC)
+	mkdir -p $(R12_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(R12_SRC)/
+	patch -d $(R12_SRC) -p1 -s --no-backup-if-mismatch < $(R12_PATCH)
+	touch $@
+
+SRC_APPLIED := $(SRC_DIR)/applied
+src: $(SRC_APPLIED)
+.PHONY: src
+
+$(filter $(SRC_DIR)/%,$(SIM_FILES)): $(SRC_APPLIED) ;
 
 # Finished layouts of both releases, with their GDS
 BASE_DEF := $(PNR_DIR)/kalemie_sce.final.def
@@ -102,10 +149,14 @@ release-1.1: final
 
 # Finished layout and GDS of the 1.2 GHz grade
 grade-1200:
-	$(MAKE) GRADE=1200 final
+	$(MAKE) GRADE=1200 RELEASE=1.1 final
+
+# Finished layout and GDS of release 1.2
+release-1.2:
+	$(MAKE) GRADE=1125 RELEASE=1.2 final
 
 release-1.1-layout:
-	$(MAKE) GRADE=1125 final
+	$(MAKE) GRADE=1125 RELEASE=1.1 final
 
 # Macro views for sign-off
 # These typical views leave out the kit's clock-pin energy and leakage of the macros, because the
@@ -129,12 +180,13 @@ ci: macro-libs eco-src
 	$(MAKE) early
 	$(MAKE) floorplan-check
 	$(MAKE) m7-check PLACED_DEF=$(PNR_DIR)/8_place.def
-	$(MAKE) GRADE=1200 ci-grade
+	$(MAKE) GRADE=1200 RELEASE=1.1 ci-grade
+	$(MAKE) GRADE=1125 RELEASE=1.2 ci-grade
 
-# The 1.2 GHz grade in CI: its bench at the grade's period, its synthesis and layout through placement
-# with both netlists proved equal to the RTL, its early sign-off and the floorplan checks
+# The 1.2 GHz grade and release 1.2 in CI: the bench on their sources, their synthesis and layout through
+# placement with both netlists proved equal to the RTL, their early sign-off and the floorplan checks
 .PHONY: ci-grade
-ci-grade: macro-libs eco-src
+ci-grade: macro-libs src
 	$(SIGNOFF) run $(CONFIG) --only design,bench --out $(BUILD)/signoff-ci
 	$(MAKE) equiv
 	$(MAKE) pnr
@@ -160,13 +212,13 @@ m7-check:
 final: $(FINAL_GDS) $(PICTURE) $(SPARES_PICTURE)
 
 # The stages write these beside their database. The empty recipes make make look at their dates again.
-ifeq ($(GRADE),1125)
+ifeq ($(ECO_LAYOUT),yes)
 $(BASE_DEF) $(PNR_DIR)/kalemie_sce.final.v: $(PNR_LAST) ;
 endif
 $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_DB) ;
 $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/7_scan_stitch.odb ;
 
-ifeq ($(GRADE),1125)
+ifeq ($(ECO_LAYOUT),yes)
 $(BASE_GDS): $(BASE_DEF) flow/stream_gds.py
 	klayout -zz -r flow/stream_gds.py -rd def_file=$< -rd gds_file=$@
 endif
@@ -188,10 +240,11 @@ $(SPARES_PICTURE): $(FINAL_DEF) flow/picture.py
 
 handoff-grade: final views ir-view
 
-# Hand-off views of release 1.1 and of the 1.2 GHz grade
+# Hand-off views of release 1.1, the 1.2 GHz grade and release 1.2
 handoff:
-	$(MAKE) GRADE=1125 handoff-grade
-	$(MAKE) GRADE=1200 handoff-grade
+	$(MAKE) GRADE=1125 RELEASE=1.1 handoff-grade
+	$(MAKE) GRADE=1200 RELEASE=1.1 handoff-grade
+	$(MAKE) GRADE=1125 RELEASE=1.2 handoff-grade
 
 # IR map view at 1.25 times peak power, from a sign-off run of power and IR on
 # the finished layout
@@ -314,7 +367,7 @@ $(VIEWS_PORTS)/passed: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PORTS)/top_$(co
 
 # The committed LEF abstract and timing models, which the sign-off command
 # holds equal to the ones just built
-COMMITTED_VIEWS := $(if $(filter 1200,$(GRADE)),views/grade_1200,views)
+COMMITTED_VIEWS := $(if $(ECO_LAYOUT),views,$(if $(filter 1.2,$(RELEASE)),views/release_1_2,views/grade_1200))
 
 update-views: views
 	mkdir -p $(COMMITTED_VIEWS)
@@ -325,17 +378,18 @@ update-views: views
 checks: check-scan check-reset check-slvt check-ir check-clocks floorplan-check m7-check
 	$(MAKE) floorplan-check FLOORPLAN_PLACED=$(FINAL_DEF)
 
-# Whole sign-off of one grade. The grade's frozen check starts from the final layout of release 1.1.
+# Whole sign-off of one build. The frozen checks of the grade and of release 1.2 start from the final
+# layout of release 1.1.
 .PHONY: signoff-grade handoff-grade release-1.1-layout
-signoff-grade: sim handoff-grade macro-libs $(if $(filter 1125,$(GRADE)),eco-synth,release-1.1-layout)
+signoff-grade: sim handoff-grade macro-libs $(if $(ECO_LAYOUT),eco-synth,release-1.1-layout)
 	$(SIGNOFF) run $(CONFIG)
 	$(MAKE) checks
 
-# Whole sign-off of release 1.1 and the 1.2 GHz grade from a clean checkout. Both run, and the target
-# fails if either one does.
+# Whole sign-off of release 1.1, the 1.2 GHz grade and release 1.2 from a clean checkout. All three
+# run, and the target fails if any one does.
 signoff:
 	status=0; \
-	for grade in 1125 1200; do $(MAKE) GRADE=$$grade signoff-grade || status=1; done; \
+	for build in "GRADE=1125 RELEASE=1.1" "GRADE=1200 RELEASE=1.1" "GRADE=1125 RELEASE=1.2"; do $(MAKE) $$build signoff-grade || status=1; done; \
 	exit $$status
 
 clean:

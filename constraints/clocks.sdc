@@ -1,6 +1,6 @@
 # Clocks
 
-# Speed grade: 1125 is release 1.1 at 1.125 GHz, 1200 the grade at 1.2 GHz
+# Speed grade: 1125 is the 1.125 GHz block of every release, 1200 the grade of release 1.1 at 1.2 GHz
 if {[info exists ::GRADE]} {
     set grade $::GRADE
 } elseif {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {

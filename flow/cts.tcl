@@ -30,10 +30,7 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off the clock nets"
 
 # Trees
-# Leaves aim at 37.5 ps. Without -max_slew the tree builder aims at about 80% of the clock transition
-# limit, which left the leaves at 56 ps at SS and little room for the levels above them.
-set clock_buffer BUFx12_ASAP7_75t_SL
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew 20 -max_slew 37.5
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew 20 -max_slew $clock_max_slew
 
 # Macro clock pins back on the tree
 # Each macro gets a buffer of its own, a copy of the leaf buffer nearest to its clock pin and fed

@@ -38,8 +38,9 @@ set core_sites [expr {int(round(($die_width - 2 * $m) / $site_width))}]
 set core_rows [expr {int(round(($a * ($core_sites * $site_width + 2 * $m) - 2 * $m) / $row_height))}]
 
 # The outline is frozen with the RTL, so a netlist of release 1.0 that sizes to another one stops here.
-# The 1.2 GHz grade keeps the outline whatever its netlist sizes to, so that it fits the same slot.
-if {$grade eq "1125" && ($core_sites != $frozen_core_sites || $core_rows != $frozen_core_rows)} {
+# The 1.2 GHz grade and release 1.2 keep the outline whatever their netlists size to, so that they fit
+# the same slot.
+if {$eco_layout && ($core_sites != $frozen_core_sites || $core_rows != $frozen_core_rows)} {
   error "floorplan: the netlist sizes the core to $core_rows rows of $core_sites sites, not the frozen $frozen_core_rows of $frozen_core_sites"
 }
 set core_width [expr {$frozen_core_sites * $site_width}]

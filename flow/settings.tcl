@@ -16,12 +16,21 @@ set netlist_file [setting_from_env NETLIST $root_dir/build/synth/kalemie_sce.syn
 set sdc_file [setting_from_env SDC $root_dir/constraints/kalemie_sce.sdc]
 set top_module kalemie_sce
 
-# Speed grade, read from the same variable as the constraints: 1125 for releases 1.0 and 1.1, 1200
-# for the 1.2 GHz grade
+# Speed grade, read from the same variable as the constraints: 1125 for releases 1.0 to 1.2, 1200
+# for the 1.2 GHz grade of release 1.1
 set grade [setting_from_env GRADE 1125]
 if {$grade ni {1125 1200}} {
   error "GRADE is '$grade', expected 1125 or 1200"
 }
+
+# Release: 1.1 for releases 1.0 and 1.1 and the grade, 1.2 for the power release of the 1.125 GHz block
+set release [setting_from_env RELEASE 1.1]
+if {"$grade $release" ni {{1125 1.1} {1200 1.1} {1125 1.2}}} {
+  error "GRADE $grade with RELEASE $release is not a build of this block"
+}
+
+# Releases 1.0 and 1.1 share one layout, on which 1.1 is an ECO. The others are laid out afresh.
+set eco_layout [expr {$grade eq "1125" && $release eq "1.1"}]
 
 # Runs repeat exactly only at a fixed thread count
 set thread_count [setting_from_env PNR_THREADS 4]
@@ -106,8 +115,22 @@ set scan_band 2.16
 # Placement
 set place_density 0.60
 set place_seed 1
-# Release 1.1 added its spare groups and revision tie pairs by ECO, and the grade places them itself
-set place_spares [expr {$grade eq "1200"}]
+# Release 1.1 added its spare groups and revision tie pairs by ECO, and fresh layouts place them
+# themselves
+set place_spares [expr {!$eco_layout}]
+
+# Clock tree
+# Leaves aim at 37.5 ps. Without an aim the tree builder takes about 80% of the clock transition limit,
+# which left the leaves at 56 ps at SS and little room for the levels above them.
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers BUFx12_ASAP7_75t_SL
+set clock_max_slew 37.5
+# Release 1.2 lets the tree builder size its buffers by load and aims its leaves at 45 ps, because
+# BUFx12 leaves drove about 13 registers each and their internal power was 40% of the tree's.
+if {$release eq "1.2"} {
+  set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+  set clock_max_slew 45
+}
 
 # Timing mode of the constraints
 if {![info exists ::env(SIGNOFF_MODE)]} {

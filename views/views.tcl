@@ -33,8 +33,10 @@ proc restamp {file comment_start comment_end extra_lines} {
   close $output
 }
 
-if {$grade eq "1125"} {
+if {$eco_layout} {
   set committed_note "'make update-views' refreshes the copy committed in views/."
+} elseif {$release eq "1.2"} {
+  set committed_note "'make RELEASE=1.2 update-views' refreshes the copy committed in views/release_1_2/."
 } else {
   set committed_note "'make GRADE=$grade update-views' refreshes the copy committed in views/grade_$grade/."
 }
