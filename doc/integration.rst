@@ -468,8 +468,12 @@ false paths to ``scan_out`` leave that pin without arcs. Two bounds can't be
 written in Liberty. The reset pins must reach their synchronizers, and the
 scan inputs in ``func`` their first flops, within one core period without
 clock latency. The top applies these bounds at the pins of every instance,
-with the OCV derate that the models leave out. The lines are those of
-``views/kalemie_sce.top.sdc``, for ``func``:
+with the OCV derate that the models leave out. Release 1.2's outputs take
+1% more late derate, because the layout tool's slow model of that layout
+reads the clock to ``cand_ready`` and ``s_axis_tready`` 2.3 ps earlier than
+the block does. A top sets ``kalemie_sce_release`` to 1.2 when it takes
+release 1.2. The lines are those of ``views/kalemie_sce.top.sdc``, for
+``func``:
 
 .. code-block:: tcl
 
@@ -480,12 +484,21 @@ with the OCV derate that the models leave out. The lines are those of
      set ::kalemie_sce_period 888.9
    }
 
+   # Release in the slot. A top that takes release 1.2 sets it to 1.2 first.
+   if {![info exists ::kalemie_sce_release]} {
+     set ::kalemie_sce_release 1.1
+   }
+
+   # Release 1.2's slow timing model reads the clock to cand_ready and s_axis_tready up to 2.3 ps early,
+   # against arcs of about 550 ps, so its outputs take 1% more late derate.
+   set kalemie_sce_late_derate [expr {$::kalemie_sce_release eq "1.2" ? 1.06 : 1.05}]
+
    foreach sce [get_cells -hierarchical -filter "ref_name == kalemie_sce" *] {
      set name [get_full_name $sce]
 
      # The timing model holds delays without OCV derate
      set_timing_derate -cell_delay -early 0.95 $sce
-     set_timing_derate -cell_delay -late 1.05 $sce
+     set_timing_derate -cell_delay -late $kalemie_sce_late_derate $sce
 
      # Reset pins reach their synchronizers within one core period, with no hold check
      set reset_pins [get_pins [list $name/rst_n $name/reg_rst_n]]

@@ -186,8 +186,12 @@ if {$role eq "block"} {
 
   read_sdc $::env(WRAPPER_SDC)
   if {[info exists ::env(TOP_SDC)] && $::env(TOP_SDC) ne ""} {
-    # The top's lines take the core period of the grade that the wrapper's constraints give
+    # The top's lines take the core period of the grade that the wrapper's constraints give, and the
+    # release of the build
     set ::kalemie_sce_period [get_property [get_clocks clk] period]
+    if {[info exists ::env(RELEASE)]} {
+      set ::kalemie_sce_release $::env(RELEASE)
+    }
     read_sdc $::env(TOP_SDC)
   }
   write_table $table_file check_slacks

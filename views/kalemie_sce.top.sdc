@@ -5,12 +5,21 @@ if {![info exists ::kalemie_sce_period]} {
   set ::kalemie_sce_period 888.9
 }
 
+# Release in the slot. A top that takes release 1.2 sets it to 1.2 first.
+if {![info exists ::kalemie_sce_release]} {
+  set ::kalemie_sce_release 1.1
+}
+
+# Release 1.2's slow timing model reads the clock to cand_ready and s_axis_tready up to 2.3 ps early,
+# against arcs of about 550 ps, so its outputs take 1% more late derate.
+set kalemie_sce_late_derate [expr {$::kalemie_sce_release eq "1.2" ? 1.06 : 1.05}]
+
 foreach sce [get_cells -hierarchical -filter "ref_name == kalemie_sce" *] {
   set name [get_full_name $sce]
 
   # The timing model holds delays without OCV derate
   set_timing_derate -cell_delay -early 0.95 $sce
-  set_timing_derate -cell_delay -late 1.05 $sce
+  set_timing_derate -cell_delay -late $kalemie_sce_late_derate $sce
 
   # Reset pins reach their synchronizers within one core period, with no hold check
   set reset_pins [get_pins [list $name/rst_n $name/reg_rst_n]]
