@@ -59,3 +59,37 @@ $(CLOCK_DIR)/%.txt: $(FINAL_DB) $(FINAL_SPEF) scripts/clock_tree.tcl flow/settin
 		FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(FINAL_SPEF) PNR_THREADS=$(TOOL_THREADS) \
 		$(LAYPNR) -no_init -no_splash -exit -threads $(TOOL_THREADS) -log $(CLOCK_DIR)/$*.log \
 		scripts/clock_tree.tcl > /dev/null || { tail -20 $(CLOCK_DIR)/$*.log; exit 1; }
+
+# Power of the idle block at the typical corner, both resets done and no traffic, on the activity of a
+# gate-level simulation of the routed netlist. IDLE_NETLIST and IDLE_DEF select another layout, such as
+# the finished one of release 1.2. Parasitics are extracted from the DEF as for the hand-off views.
+# The flops start from a random state, as at power-up. Left unknown, the power tool would read both Q
+# and QN of a flop as low, a state that no flop can hold, and the figure would come out about 9% low.
+
+IDLE_NETLIST ?= $(FINAL_NETLIST)
+IDLE_DEF ?= $(FINAL_DEF)
+IDLE_CYCLES ?= 2000
+IDLE_DIR := $(CHECK_DIR)/idle
+
+.PHONY: idle-power
+
+idle-power: $(IDLE_NETLIST) $(IDLE_DEF) macro-libs
+	@rm -rf $(IDLE_DIR)/inputs
+	@mkdir -p $(IDLE_DIR)/inputs
+	@$(PYTHON) -c 'import sys; sys.path.insert(0, "scripts"); import scan_sim_inputs as inputs; \
+		inputs.write_cells(sys.argv[2], set(inputs.read_instances(sys.argv[1]).values()), sys.argv[3])' \
+		$(IDLE_NETLIST) $(IDLE_DIR)/inputs/cells.v $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+	@DEF=$(IDLE_DEF) SPEF=$(IDLE_DIR)/idle.spef $(OPENROAD) -no_init -no_splash -exit -threads $(TOOL_THREADS) \
+		views/extract.tcl > $(IDLE_DIR)/extract.log 2>&1 || { tail -20 $(IDLE_DIR)/extract.log; exit 1; }
+	@rm -f $(IDLE_DIR)/idle.vcd
+	@timeout $(CHECK_TIMEOUT) $(POPPY) sim --cache $(IDLE_DIR)/cache --threads $(TOOL_THREADS) --top idle_tb -nospecify \
+		-initreg random:1 \
+		tests/idle/idle_tb.sv $(IDLE_NETLIST) $(IDLE_DIR)/inputs/cells.v $(CHECK_MACRO_MODELS) \
+		+vcd=$(IDLE_DIR)/idle.vcd +idle_cycles=$(IDLE_CYCLES) > $(IDLE_DIR)/idle_sim.log 2>&1; \
+	$(call sim_verdict,$(IDLE_DIR)/idle_sim.log,idle)
+	@NETLIST=$(IDLE_NETLIST) SPEF=$(IDLE_DIR)/idle.spef VCD=$(IDLE_DIR)/idle.vcd VCD_SCOPE=idle_tb/dut \
+		WINDOW_CYCLES=$(IDLE_CYCLES) REPORT=$(IDLE_DIR)/idle_power.txt \
+		$(STA) -no_init -no_splash -exit -threads $(TOOL_THREADS) scripts/idle_power.tcl > $(IDLE_DIR)/idle_power.log 2>&1 \
+		|| { grep '^FAIL' $(IDLE_DIR)/idle_power.log || tail -20 $(IDLE_DIR)/idle_power.log; exit 1; }
+	@grep '^idle power:' $(IDLE_DIR)/idle_power.log
+	@sed -n '/^Group/,/^Total/p' $(IDLE_DIR)/idle_power.txt
