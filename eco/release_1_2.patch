@@ -34,7 +34,7 @@ index ce9675c..2e68ee1 100644
    end
  
 diff --git a/rtl/comparator.sv b/rtl/comparator.sv
-index 14ce950..fbfbd23 100644
+index 14ce950..7c94df3 100644
 --- a/rtl/comparator.sv
 +++ b/rtl/comparator.sv
 @@ -10,6 +10,7 @@ module comparator #(
@@ -45,7 +45,7 @@ index 14ce950..fbfbd23 100644
    // intake
    output logic                                  intake_ready,
    input  logic                                  intake_valid,
-@@ -81,13 +82,23 @@ module comparator #(
+@@ -81,14 +82,35 @@ module comparator #(
      end
    end
  
@@ -58,7 +58,12 @@ index 14ce950..fbfbd23 100644
 -      row[intake_index] <= intake_row;
 +  // Each slot has its own clock gate, because a slot is written once per candidate.
 +  for (genvar index = 0; index < COMPARE_SLOTS; index++) begin : g_slot
-+    logic slot_clock;
++    logic             slot_clock;
++    logic [3:0]       held_slot;
++    logic [PTR_W-1:0] held_oldest;
++    logic [4:0]       held_words;
++    logic [6:0]       held_length;
++    logic [7:0]       held_row;
 +
 +    clock_gate u_intake_gate (
 +      .clk(clk),
@@ -68,15 +73,22 @@ index 14ce950..fbfbd23 100644
 +    );
 +
 +    always_ff @(posedge slot_clock) begin
-+      slot[index] <= intake_slot;
-+      oldest[index] <= intake_oldest;
-+      words[index] <= intake_words;
-+      length[index] <= intake_length;
-+      row[index] <= intake_row;
++      held_slot <= intake_slot;
++      held_oldest <= intake_oldest;
++      held_words <= intake_words;
++      held_length <= intake_length;
++      held_row <= intake_row;
      end
++
++    assign slot[index] = held_slot;
++    assign oldest[index] = held_oldest;
++    assign words[index] = held_words;
++    assign length[index] = held_length;
++    assign row[index] = held_row;
    end
  
-@@ -232,6 +243,7 @@ module comparator #(
+   // checks
+@@ -232,6 +254,7 @@ module comparator #(
    ) u_content_fifo (
      .clk(clk),
      .rst_n(rst_n),
@@ -84,7 +96,7 @@ index 14ce950..fbfbd23 100644
      .push(content_flight[1]),
      .push_data(content_rdata),
      .pop(content_pop),
-@@ -245,6 +257,7 @@ module comparator #(
+@@ -245,6 +268,7 @@ module comparator #(
    ) u_window_fifo (
      .clk(clk),
      .rst_n(rst_n),
@@ -92,7 +104,7 @@ index 14ce950..fbfbd23 100644
      .push(window_done),
      .push_data({window_overwritten, window_read}),
      .pop(window_pop),
-@@ -258,6 +271,7 @@ module comparator #(
+@@ -258,6 +282,7 @@ module comparator #(
    ) u_chunk_fifo (
      .clk(clk),
      .rst_n(rst_n),
@@ -100,7 +112,7 @@ index 14ce950..fbfbd23 100644
      .push(gather_done),
      .push_data({gather_overwritten, chunk_read}),
      .pop(chunk_pop),
-@@ -271,6 +285,7 @@ module comparator #(
+@@ -271,6 +296,7 @@ module comparator #(
    ) u_pass_fifo (
      .clk(clk),
      .rst_n(rst_n),
@@ -129,7 +141,7 @@ index f224324..386481a 100644
      .push_data({rule_checksum, fit_mask}),
      .pop(gather_done),
 diff --git a/rtl/gather.sv b/rtl/gather.sv
-index e1a99ac..abc1a76 100644
+index e1a99ac..07c5ba1 100644
 --- a/rtl/gather.sv
 +++ b/rtl/gather.sv
 @@ -12,6 +12,7 @@ module gather #(
@@ -140,7 +152,7 @@ index e1a99ac..abc1a76 100644
    // request
    input  logic                                   request_valid,
    output logic                                   request_ready,
-@@ -158,10 +159,17 @@ module gather #(
+@@ -158,12 +159,22 @@ module gather #(
  
      assign source_bank = return_base[2] + 3'(word);
  
@@ -148,7 +160,8 @@ index e1a99ac..abc1a76 100644
 -      if (read_valid[source_bank]) begin
 -        word_data[word] <= read_data[WORD_W*source_bank +: WORD_W];
 -      end
-+    logic word_clock;
++    logic              word_clock;
++    logic [WORD_W-1:0] data;
 +
 +    clock_gate u_word_gate (
 +      .clk(clk),
@@ -158,10 +171,14 @@ index e1a99ac..abc1a76 100644
 +    );
 +
 +    always_ff @(posedge word_clock) begin
-+      word_data[word] <= read_data[WORD_W*source_bank +: WORD_W];
++      data <= read_data[WORD_W*source_bank +: WORD_W];
      end
  
++    assign word_data[word] = data;
++
      assign done_words[WORD_W*word +: WORD_W] = word_data[word];
+   end
+ 
 diff --git a/rtl/kalemie_pkg.sv b/rtl/kalemie_pkg.sv
 index 17c9075..0b21c34 100644
 --- a/rtl/kalemie_pkg.sv
@@ -228,7 +245,7 @@ index 8ca8004..60d84e5 100644
      .request_ready(chunk_ready),
      .request_word(chunk_word),
 diff --git a/rtl/reg_core.sv b/rtl/reg_core.sv
-index b95318a..3373293 100644
+index b95318a..eff38e3 100644
 --- a/rtl/reg_core.sv
 +++ b/rtl/reg_core.sv
 @@ -6,6 +6,7 @@
@@ -239,7 +256,7 @@ index b95318a..3373293 100644
    input  logic        crossing_req,
    input  logic        crossing_write,
    input  logic [11:0] crossing_addr,
-@@ -158,11 +159,22 @@ module reg_core (
+@@ -158,14 +159,28 @@ module reg_core (
      assign count_event[3 + status] = ev_result && (ev_result_status == 3'(status));
    end
  
@@ -248,7 +265,8 @@ index b95318a..3373293 100644
 +  // Each counter has its own clock gate, open in reset and on its event, because a counter
 +  // changes in a few cycles out of many.
 +  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-+    logic counter_clock;
++    logic        counter_clock;
++    logic [31:0] count;
 +
 +    clock_gate u_count_gate (
 +      .clk(clk),
@@ -259,14 +277,21 @@ index b95318a..3373293 100644
 +
 +    always_ff @(posedge counter_clock) begin
        if (!core_rst_n) begin
-         counter[index] <= '0;
+-        counter[index] <= '0;
 -      end else if (count_event[index]) begin
+-        counter[index] <= counter[index] + 32'd1;
++        count <= '0;
 +      end else begin
-         counter[index] <= counter[index] + 32'd1;
++        count <= count + 32'd1;
        end
      end
++
++    assign counter[index] = count;
+   end
+ 
+   // read data
 diff --git a/rtl/reg_fifo.sv b/rtl/reg_fifo.sv
-index be1942e..b038bc5 100644
+index be1942e..bf6c899 100644
 --- a/rtl/reg_fifo.sv
 +++ b/rtl/reg_fifo.sv
 @@ -5,6 +5,7 @@ module reg_fifo #(
@@ -277,7 +302,7 @@ index be1942e..b038bc5 100644
    input  logic                     push,
    input  logic [WIDTH-1:0]         push_data,
    input  logic                     pop,
-@@ -44,9 +45,23 @@ module reg_fifo #(
+@@ -44,10 +45,27 @@ module reg_fifo #(
    end
  
    // storage
@@ -287,8 +312,9 @@ index be1942e..b038bc5 100644
 +  // Each entry has its own clock gate, because an entry is written only once in DEPTH pushes and
 +  // holds its data for most cycles.
 +  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-+    logic write_here;
-+    logic entry_clock;
++    logic             write_here;
++    logic             entry_clock;
++    logic [WIDTH-1:0] data;
 +
 +    assign write_here = push && (write_index == INDEX_W'(index));
 +
@@ -300,10 +326,13 @@ index be1942e..b038bc5 100644
 +    );
 +
 +    always_ff @(posedge entry_clock) begin
-+      entry[index] <= push_data;
++      data <= push_data;
      end
++
++    assign entry[index] = data;
    end
  
+   assign head = entry[read_index];
 diff --git a/rtl/regs.sv b/rtl/regs.sv
 index de99584..937631f 100644
 --- a/rtl/regs.sv
