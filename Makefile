@@ -202,7 +202,7 @@ early: $(PNR_PLACED) macro-libs
 FLOORPLAN_PLACED ?= $(PNR_PLACED:.odb=.def)
 floorplan-check: $(PNR_PLACED)
 	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/1_floorplan.def $(FLOORPLAN_PLACED) \
-		--chains $(PNR_DIR)/scan_chains.txt
+		--chains $(PNR_DIR)/scan_chains.txt $(if $(ECO_LAYOUT),,--frozen-outline)
 
 PLACED_DEF ?= $(FINAL_DEF)
 m7-check:

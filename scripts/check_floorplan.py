@@ -66,7 +66,7 @@ def cell_areas(design, lef):
     return cells, macros
 
 
-def check_outline(report, floorplan, placed, lef, settings):
+def check_outline(report, floorplan, placed, lef, settings, frozen_outline):
     x1, y1, x2, y2 = placed.die
     aspect = (y2 - y1) / (x2 - x1)
     target = float(settings["aspect_ratio"])
@@ -85,9 +85,16 @@ def check_outline(report, floorplan, placed, lef, settings):
     cells, macros = cell_areas(floorplan, lef)
     utilization = (cells + macros) / core
     target = float(settings["target_utilization"])
-    report.check(abs(utilization - target) <= 0.005,
-                 "floorplan utilization %.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2, target %.0f%%)" % (
-                     100 * utilization, cells, macros, core, 100 * target))
+    areas = "cells %.1f um2, macros %.1f um2, core %.1f um2" % (cells, macros, core)
+    if frozen_outline:
+        # A netlist laid out in the outline frozen with release 1.0 starts where its size puts it, and
+        # must not start above the target that sized the outline.
+        report.check(utilization <= target + 0.005,
+                     "floorplan utilization %.2f%% in the frozen outline (%s, at most %.0f%%)" % (
+                         100 * utilization, areas, 100 * target))
+    else:
+        report.check(abs(utilization - target) <= 0.005,
+                     "floorplan utilization %.2f%% (%s, target %.0f%%)" % (100 * utilization, areas, 100 * target))
 
 
 def macro_roles(names):
@@ -438,6 +445,8 @@ def main():
     parser.add_argument("--chains", help="chain order file of the scan stage")
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "settings.tcl"))
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's)")
+    parser.add_argument("--frozen-outline", action="store_true",
+                        help="the layout keeps the outline frozen with release 1.0 whatever its netlist's size")
     arguments = parser.parse_args()
 
     settings = defparse.read_settings(arguments.settings)
@@ -447,7 +456,7 @@ def main():
     placed = defparse.Def(arguments.placed)
 
     report = Report()
-    check_outline(report, floorplan, placed, lef, settings)
+    check_outline(report, floorplan, placed, lef, settings, arguments.frozen_outline)
     boxes, south = check_macros(report, placed, lef, settings)
     check_pins(report, placed, lef, settings, boxes, south)
     check_scan(report, placed, lef, settings, arguments.chains)
