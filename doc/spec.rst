@@ -45,13 +45,17 @@ held at 0. In ``shift`` both are held at 1, and both clock ports carry the
 tester's 10 ns (100 MHz) clock in phase and are timed as one clock.
 BIST is not a timed mode. It runs on ``clk`` in ``func``.
 
-The clock trees are built from ``BUFx12_ASAP7_75t_SL`` buffers for a
-maximum skew of 20 ps, with the wires estimated as M5, where the tree is
-routed. The SRAM clock pins are taken off the clock nets before the tree is
+The clock trees are built for a maximum skew of 20 ps, with the wires
+estimated as M5, where the tree is routed. Releases 1.0 and 1.1 and the
+1.2 GHz grade build them from ``BUFx12_ASAP7_75t_SL`` alone. Release 1.2
+lets the tree builder size each buffer by its load, from
+``BUFx4f_ASAP7_75t_SL`` to ``BUFx12_ASAP7_75t_SL`` (see Power and clock
+gating). The SRAM clock pins are taken off the clock nets before the tree is
 built, because left on them the macros get a subtree of their own that is
-poorly balanced against the flops. Afterwards each macro hangs on its own
-copy of the leaf buffer nearest its clock pin and is clocked at the latency
-of that buffer's flops. A leaf buffer is one that drives flops. A buffer
+poorly balanced against the flops. Afterwards each macro hangs on a
+``BUFx12_ASAP7_75t_SL`` of its own, fed from the same net as the leaf
+buffer nearest its clock pin, and is clocked near the latency of that
+buffer's flops. A leaf buffer is one that drives flops. A buffer
 that drives only clock gates does not count, because a macro hung there is
 clocked ahead of every gated flop. Each clock gate drives a subtree of its
 own, and there is no clock mux.
@@ -80,7 +84,8 @@ to 320 ps for the flops and clock gates and 9 to 227 ps for the SRAMs, so
 no clock pin is timed by extrapolation. The leaves aim at 37.5 ps, the
 default target slew that the tree builder derives from the libraries. This
 leaves room under the limit for the levels above them and for the wires to
-the SRAM buffers.
+the SRAM buffers. Release 1.2 aims its leaves at 45 ps, which still leaves
+25 ps of that room.
 
 Each clock has an active-low reset, ``rst_n`` for the core and
 ``reg_rst_n`` for the register side. Both are asynchronous at the pin and
@@ -119,6 +124,64 @@ inputs are bounded by one core period of the grade. ``reg_clk``, the
 tester's clock, the uncertainties, the clock skew bound and the clock
 transition limit are unchanged. Peak power rises with the clock, and the
 grade's IR limit applies at its own peak.
+
+Power and clock gating
+======================
+
+At the peak workload release 1.1 draws 38.51 mW, of which the macros take
+20.90 mW (20.5 mW of the specification's figures and 0.40 mW on the wires
+that they drive). The logic's 17.60 mW is mostly clock. In run p01 the
+register clock pins took 7.68 mW and the clock tree 4.51 mW, while the
+registers' data took only 0.68 mW and the combinational logic 3.51 mW. Most
+registers take every clock edge and change in a few cycles out of a
+hundred, and the tree's ``BUFx12`` leaves drive about 13 registers each.
+
+Release 1.2 keeps the function, the ports and the layout's frame of
+release 1.1 and cuts that clock power in two ways. Registers that load
+rarely get a clock gate of their own, and the clock tree sizes its buffers
+by load. A gate's enable is exactly the load condition that its registers
+had before, so the gated register loads in the same cycles as the old
+enabled flop. Every gate goes through the ``clock_gate`` wrapper with its
+test enable on ``scan_en``, so every gated register shifts in scan.
+
+============================  ==========  =====  ==========================  ===========
+Gated group                   Registers   Gates  Enable                      Open at
+                                                                             peak (p03)
+============================  ==========  =====  ==========================  ===========
+packet table entries          64 x 47     128    insert, or insert or close  below 0.1%
+                                                 of that entry
+result queue slots            16 x 29     32     take, or status of that     1.4%
+                                                 slot
+**release 1.2 only**
+comparator FIFO entries       4 x 448     16     push to that entry          5.6 to 12.7%
+filter check FIFO entries     4 x 20      4      push to that entry          5.6%
+event counters                9 x 32      9      core reset or the           0 to 22.4%
+                                                 counter's event
+bank read registers           8 x 34      8      the bank returns a word     27 to 29%
+gather words                  9 x 34      9      that word's bank returns    22 to 28%
+                                                 it
+comparator candidate slots    4 x 40      4      intake into that slot       5.6%
+============================  ==========  =====  ==========================  ===========
+
+The counters' gates are open while the core reset is asserted, so the
+counters still clear in reset. In release 1.2, 6,370 of the 9,179
+functional registers sit behind 210 gates. The bank write data, the
+filter's front buffer, the checksum stages and the ingress beat stay on the
+free clock. The write data's enable is the bank arbiter's grant in the same
+cycle, on the path to the far banks. The front buffer's entries are also
+rewritten by packet notices and lap ticks. The checksum stages load in each
+cycle of a window, and the ingress beat changes every other cycle. The four
+gates of the pass FIFO hold only four registers each and save no power,
+but the FIFO module gates every entry alike.
+
+With the gates in place, a tree of ``BUFx12`` buffers alone put a buffer of
+that size on every branch to a gate. Sizing by load gave 969 buffers, 547
+of them ``BUFx4f``, against 837 ``BUFx12``, and cut the tree's power from
+3.76 to 2.97 mW (run p03). On release 1.1's logic alone the same change
+saved nothing. Release 1.2 draws 33.38 mW at the peak workload, 12.44 mW
+of it in the logic, 71% of release 1.1's share, against a bar of 36.75 mW.
+The power at peak of each release and grade, and which to take, are in the
+integration notes.
 
 Data flow
 =========
@@ -703,7 +766,9 @@ are stitched by location after the first global placement. In the RTL
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate``
 wrapper, with the test enable on ``scan_en``. The pipeline gates register
 groups with a common enable, such as the packet table entries and the
-result queue entries. The counters are plain enabled flops.
+result queue entries. In releases 1.0 and 1.1 the counters are plain
+enabled flops. Release 1.2 gates them and four more groups, which Power and
+clock gating lists.
 
 One BIST controller on ``clk`` runs March C- on all 14 macros in parallel.
 Software starts and reads it through the register port. BIST is entered

@@ -33,9 +33,10 @@ puts "cts: [llength $macro_clock_pins] macro clock pins taken off the clock nets
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew 20 -max_slew $clock_max_slew
 
 # Macro clock pins back on the tree
-# Each macro gets a buffer of its own, a copy of the leaf buffer nearest to its clock pin and fed
-# from the same net, so that the macro is clocked at the latency of that buffer's flops. A buffer that
-# feeds only clock gates is not a leaf, because a macro hung on its copy is clocked ahead of the flops
+# Each macro gets a buffer of its own, of the root's size and fed from the same net as the leaf
+# buffer nearest to its clock pin, so that the macro is clocked near the latency of that buffer's
+# flops. A copy of a smaller leaf drove a macro's clock pin at 71 ps, over the 70 ps limit. A buffer
+# that feeds only clock gates is not a leaf, because a macro hung there is clocked ahead of the flops
 # (65 ps early for payload bank 6 before run r04).
 proc leaf_buffers {root_net} {
   set leaves {}
@@ -96,7 +97,7 @@ foreach clock_net_name [lsort -unique [lmap entry $macro_clock_pins {lindex $ent
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set leaf [nearest_leaf $leaves $x $y]
     set feed [[$leaf findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$macro_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_macro_$macro_buffers]
     set net [odb::dbNet_create $block clknet_macro_$macro_buffers]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed

@@ -77,6 +77,36 @@ puts "place: scan_en port drives $scan_enable_loads pins"
 if {$scan_enable_loads > 32} {
   error "scan_en drives $scan_enable_loads pins without a buffer tree"
 }
+
+# Electrical repair of the scan_en tree with the port free, since repair skips a constant net. Its
+# buffers and inverters are then held, because the later repairs see the net as constant and sized
+# them down: in release 1.2 an INVx1 ended up driving eleven inverters at 360 ps, over Liberty's
+# 320 ps.
+if {$repair_scan_enable} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  check_placement -verbose
+  global_connect
+
+  set tree_cells 0
+  set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        $inst setDoNotTouch 1
+        incr tree_cells
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+    set nets $next
+  }
+  puts "place: $tree_cells buffers and inverters of the scan_en tree held"
+}
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name
 }

@@ -118,6 +118,9 @@ set place_seed 1
 # Release 1.1 added its spare groups and revision tie pairs by ECO, and fresh layouts place them
 # themselves
 set place_spares [expr {!$eco_layout}]
+# Release 1.2 repairs the scan_en tree with the port free. The trees of the older layouts met the
+# limits and are left as they were built.
+set repair_scan_enable [expr {$release eq "1.2"}]
 
 # Clock tree
 # Leaves aim at 37.5 ps. Without an aim the tree builder takes about 80% of the clock transition limit,
