@@ -209,11 +209,30 @@ the package, the bumps and the chip's own supply network adds to it and
 belongs to the chip's budget. The IR map in the hand-off shows where the
 drop within the block is largest.
 
-At peak-workload power the block draws 38.5 mW at the typical 0.7 V
+At peak-workload power release 1.1 draws 38.5 mW at the typical 0.7 V
 supply (run s07 on commit cd0d1f7, and run e03 on release 1.1, whose
 spare cells never switch). Of this, 20.9 mW are the SRAM macros
 and 17.6 mW the cells. The current is static, so the same current enters
-on VDD and leaves on VSS.
+on VDD and leaves on VSS. The figures below are release 1.1's. Each
+release and grade draws at peak:
+
+=========================  ==========  ===========  ==========  ============  ======
+Build                      Core clock  Peak power   Of it       IR drop at    Run
+                                                    cells       1.25 x peak
+=========================  ==========  ===========  ==========  ============  ======
+release 1.1                1.125 GHz   38.51 mW     17.60 mW    1.53 / 1.37%  s10
+1.2 GHz grade of 1.1       1.2 GHz     39.64 mW     18.7 mW     1.97 / 1.42%  s10
+release 1.2                1.125 GHz   33.52 mW     12.59 mW    1.52 / 1.38%  p04
+=========================  ==========  ===========  ==========  ============  ======
+
+For a 1.125 GHz slot take release 1.2. It has release 1.1's function,
+ports, pins and outline, draws 5.0 mW less in each engine at peak, and
+about half at idle (6.6 against 12.1 mW of cells in our own idle
+simulation, run p05). Take release 1.1 only where software must read
+0x0000_0101 from ``REVISION``. The 1.2 GHz grade is release 1.1's logic
+and the only build for a 1.2 GHz slot. There is no power release of the
+grade. The IR drop differs little between the builds, because the
+macros' fixed figures draw most of the current at the worst pins.
 
 =============================  ===========  ===========
 Rail current                   VDD          VSS
@@ -383,6 +402,25 @@ Manhattan wire of any standard cell. Beside each of the 16 tie cells of ``REVISI
 one of the other value, so the revision number itself can also change in
 metal alone.
 
+Release 1.2
+-----------
+
+Release 1.2 is the power release of the 1.125 GHz block. Its logic is
+release 1.1's with more registers behind clock gates, and its clock tree
+sizes its buffers by load. It behaves at the ports and registers exactly
+as release 1.1 does, except that ``REVISION`` reads 0x0000_0102. It is laid
+out afresh by the same scripts with ``RELEASE=1.2``, in the same outline
+and with the same pins, grid, bumps and reserved M7 tracks. Sign-off holds
+its ports, pin shapes, pin order and outline to the final layout of release
+1.1, so it fits the same slot. Its 78 spare groups and 16 revision tie pairs
+are placed with the rest of its cells, as in the grade.
+
+Its netlist, placement, clock tree and chain order are its own, so take all
+its views together from ``build/release_1_2/views/`` (the LEF abstract and
+timing models also in ``views/release_1_2/``). A top that takes release 1.2
+sets ``kalemie_sce_release`` to 1.2 before it reads
+``views/kalemie_sce.top.sdc``.
+
 Speed grades
 ============
 
@@ -469,11 +507,13 @@ written in Liberty. The reset pins must reach their synchronizers, and the
 scan inputs in ``func`` their first flops, within one core period without
 clock latency. The top applies these bounds at the pins of every instance,
 with the OCV derate that the models leave out. Release 1.2's outputs take
-1% more late derate, because the layout tool's slow model of that layout
-reads the clock to ``cand_ready`` and ``s_axis_tready`` 2.3 ps earlier than
-the block does. A top sets ``kalemie_sce_release`` to 1.2 when it takes
-release 1.2. The lines are those of ``views/kalemie_sce.top.sdc``, for
-``func``:
+1% more late derate. On a first layout of release 1.2 the layout tool's
+slow model read the clock to ``cand_ready`` and ``s_axis_tready`` 2.3 ps
+earlier than the block did, on paths with slow edges inside the block. The
+final layout's model reads at most 0.7 ps early, and the margin stays,
+because that error depends on the layout. A top sets
+``kalemie_sce_release`` to 1.2 when it takes release 1.2. The lines are
+those of ``views/kalemie_sce.top.sdc``, for ``func``:
 
 .. code-block:: tcl
 
@@ -489,8 +529,9 @@ release 1.2. The lines are those of ``views/kalemie_sce.top.sdc``, for
      set ::kalemie_sce_release 1.1
    }
 
-   # Release 1.2's slow timing model reads the clock to cand_ready and s_axis_tready up to 2.3 ps early,
-   # against arcs of about 550 ps, so its outputs take 1% more late derate.
+   # On a first layout of release 1.2 the slow timing model read the clock to two outputs 2.3 ps early,
+   # against arcs of about 550 ps. The error follows slow edges inside the block, so release 1.2's
+   # outputs take 1% more late derate.
    set kalemie_sce_late_derate [expr {$::kalemie_sce_release eq "1.2" ? 1.06 : 1.05}]
 
    foreach sce [get_cells -hierarchical -filter "ref_name == kalemie_sce" *] {

@@ -10,8 +10,9 @@ if {![info exists ::kalemie_sce_release]} {
   set ::kalemie_sce_release 1.1
 }
 
-# Release 1.2's slow timing model reads the clock to cand_ready and s_axis_tready up to 2.3 ps early,
-# against arcs of about 550 ps, so its outputs take 1% more late derate.
+# On a first layout of release 1.2 the slow timing model read the clock to two outputs 2.3 ps early,
+# against arcs of about 550 ps. The error follows slow edges inside the block, so release 1.2's
+# outputs take 1% more late derate.
 set kalemie_sce_late_derate [expr {$::kalemie_sce_release eq "1.2" ? 1.06 : 1.05}]
 
 foreach sce [get_cells -hierarchical -filter "ref_name == kalemie_sce" *] {
