@@ -49,12 +49,28 @@ s10   7616deb   make signoff, both     +31.6  0     +8.0   0         0      6,63
 s10   7616deb   make signoff, both     +33.3  0     +9.6   0         0      6,678     `s10 <s10_release.rst>`_
                 grades, 1.2 GHz
 g04   7616deb   grades compared        n/a    n/a   n/a    n/a       n/a    n/a       `g04 <g04_grades_compared.rst>`_
+p01   7d3feec   power split of         n/a    n/a   n/a    n/a       n/a    6,630     `p01 <p01_power_diagnosis.rst>`_
+                release 1.1
+p02   7d3feec*  1.2, clock gates,      +20.4  0     +9.7   0         0      n/a       `p02 <p02_clock_gates.rst>`_
+                GDS
+p03   7d3feec*  1.2, tree sized by     +52.7  0     +10.2  0         0      n/a       `p03 <p03_clock_tree.rst>`_
+                load, GDS
+p04   6b4d1ed   1.2, whole sign-off,   +61.7  0     +9.6   0         0      6,239     `p04 <p04_signoff.rst>`_
+                FAIL (rtl)
+p04   5368674   1.2, whole sign-off,   +69.3  0     +6.7   0         0      6,259     `p04 <p04_signoff.rst>`_
+                FAIL (electrical)
+p04   000b706   1.2, whole sign-off,   +37.1  0     +8.2   0         0      6,251     `p04 <p04_signoff.rst>`_
+                PASS
+p05   000b706   releases 1.1 and 1.2   n/a    n/a   n/a    n/a       n/a    n/a       `p05 <p05_releases_compared.rst>`_
+                compared
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
 Runs e01 to e03 and s09 are release 1.1, the ECO on the finished layout of
 release 1.0. Runs g01 to g04 are the 1.2 GHz grade, g01 being release
 1.1's layout timed at the grade's period, and s10 signs off both grades
-from one clean checkout. An asterisk marks a run on changes not yet committed on top of
+from one clean checkout. Runs p01 to p05 are release 1.2, the power release
+of the 1.125 GHz block. The slacks of runs p02 and p03 are the finish
+stage's own, those of p04 sign-off's. An asterisk marks a run on changes not yet committed on top of
 that commit, which its record describes. Runs e01 and e02 were stopped
 before their last checks, so their slacks were not kept.
 

@@ -37,3 +37,22 @@ kalemie_sce_1200,setup_slack_ns,0.033298
 kalemie_sce_1200,synth_cells,34730
 kalemie_sce_1200,timed_endpoints,38458
 kalemie_sce_1200,wire_length_um,293418
+kalemie_sce_r12,bench_backpressure_cycles,0
+kalemie_sce_r12,bench_candidates_per_kcycle,250
+kalemie_sce_r12,bench_idle_latency_cycles,17
+kalemie_sce_r12,bench_payload_gbps,100.6
+kalemie_sce_r12,bench_peak_end_ns,19462
+kalemie_sce_r12,bench_peak_start_ns,17150.9
+kalemie_sce_r12,cell_area_um2,6250.93
+kalemie_sce_r12,core_area_um2,19847.1
+kalemie_sce_r12,die_area_um2,21118.9
+kalemie_sce_r12,excepted_endpoints,1060
+kalemie_sce_r12,exceptions,11
+kalemie_sce_r12,hold_slack_ns,0.008186
+kalemie_sce_r12,max_delays_ns,0.8889
+kalemie_sce_r12,period_ns,0.8889
+kalemie_sce_r12,power_mw,33.5159
+kalemie_sce_r12,setup_slack_ns,0.037051
+kalemie_sce_r12,synth_cells,30431
+kalemie_sce_r12,timed_endpoints,38558
+kalemie_sce_r12,wire_length_um,281989
