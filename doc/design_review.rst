@@ -9,7 +9,8 @@ first review, and rows S1 to S6 from a second review of the revised plan.
 Rows D1 to D9 were found in the implementation, its verification and its sign-off, and rows
 D10 to D12 in a review of release 1.0 read as chip integration reads a block before it accepts
 late changes. Rows D13 and D14 come from a reading of the release 1.1 RTL against the interface
-specification. The specification carries all fixes, and no requirement was eased. Bench
+specification, and rows D15 to D17 from a reading of the release 1.2 patch against the
+specification by a reviewer who had no part in it. The specification carries all fixes, and no requirement was eased. Bench
 runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -370,3 +371,49 @@ runs are named by their ``+test`` argument.
        bench run through the reference model's bounds. No run places the
        seventh count between six and eight laps, so the range rests on a
        reading of the RTL.
+   * - D15
+     - none found
+     - Release 1.2 puts 2,898 registers behind 50 new clock gates: each
+       FIFO entry of the comparator and the filter, each event counter,
+       each bank's read register, each gather word and each comparator
+       slot. The review worked each gate against the release 1.1 RTL at
+       core reset alone, register reset alone, both, in mid-traffic and in
+       the first cycle after each, at the change from functional mode to
+       scan shift and back, in capture, at BIST entry and exit and over
+       the drain fence. Every enable equals the load condition that the
+       same registers had in release 1.1. The counters' gates are open
+       during a core reset, so the counters clear at the same edge as
+       before. The other gated registers have no reset in either release,
+       and their enables come from registers that the reset clears. Every
+       new gate has its test enable on ``scan_en``, and nothing between
+       ``reg_clk`` and ``clk`` changed. One gate stuck open changes no
+       output: the bank read registers are only read when their bank
+       returns a word, so no bench run can tell a read gate that is always
+       open from a correct one. The pass FIFO's four gates each hold only
+       four registers and save no clock power.
+     - None needed. The pass FIFO keeps its gates, because the FIFO module
+       gates every entry alike.
+     - All eleven bench runs. In the review they were also run beside the
+       release 1.1 RTL, with every output and every newly gated register
+       compared in each of 327,093 core cycles (no difference), in a
+       harness that the project does not keep. The planted faults
+       ``fifo_gate_on_read_index`` and ``counter_gate_shut_in_reset`` of
+       ``tests/cases/`` fail the bench, the latter by value after a core
+       reset in ``resets``. The scan shift simulation of the release 1.2
+       netlist shifts every chain. The read gate stuck open is not covered
+       by any run.
+   * - D16
+     - low
+     - The specification's test section said that the counters are plain
+       enabled flops and named no other gated groups, so the clock
+       structure of release 1.2 could not be read from it.
+     - The specification's power and clock-gating section lists every
+       gated group of release 1.2 with its enable.
+     - Document reading.
+   * - D17
+     - low
+     - The interface specification gave ``REVISION`` only as 0x0000_0101.
+       A testbench written from it fails its first ``REVISION`` read on
+       release 1.2, which reads 0x0000_0102.
+     - The interface specification gives the value of each release.
+     - ``rules`` and ``resets`` read 0x0000_0102 on release 1.2.

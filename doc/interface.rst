@@ -208,7 +208,7 @@ Address      Name                Access  Domain  Reset        Contents
 ===========  ==================  ======  ======  ===========  ==============================
 0x000        ``ID``              RO      reg     0x4B53_4345  block identifier ("KSCE")
 0x001        ``SCRATCH``         RW      reg     0            free for software
-0x002        ``REVISION``        RO      reg     0x0000_0101  layout release, fields below
+0x002        ``REVISION``        RO      reg     see below    layout release, fields below
 0x010        ``STATUS``          RO      core    0x0000_000C  fields below
 0x011        ``BIST_CONTROL``    RW      core    0            fields below
 0x012        ``BIST_FAIL``       RO      core    0            fields below
@@ -226,8 +226,10 @@ Address      Name                Access  Domain  Reset        Contents
 
 
 ``REVISION`` gives the release of the block's logic and metal. Release
-1.1 reads 0x0000_0101. Release 1.0 has no such register and reads zero at
-0x002, as at any unmapped address, so software can tell the two apart.
+1.1 reads 0x0000_0101 and release 1.2 reads 0x0000_0102. Release 1.0 has
+no such register and reads zero at 0x002, as at any unmapped address, so
+software can tell the three apart. Release 1.2 behaves at the ports and
+registers exactly as release 1.1 does. It only draws less power.
 Each bit comes from a tie cell of its own, so a later release can change
 the value in metal alone. Writes to ``REVISION`` are acknowledged and
 ignored. The addresses 0x003 to 0x00F stay unmapped.

@@ -146,7 +146,7 @@ test enable on ``scan_en``, so every gated register shifts in scan.
 
 ============================  ==========  =====  ==========================  ===========
 Gated group                   Registers   Gates  Enable                      Open at
-                                                                             peak (p03)
+                                                                             peak (p04)
 ============================  ==========  =====  ==========================  ===========
 packet table entries          64 x 47     128    insert, or insert or close  below 0.1%
                                                  of that entry
@@ -178,8 +178,9 @@ With the gates in place, a tree of ``BUFx12`` buffers alone put a buffer of
 that size on every branch to a gate. Sizing by load gave 969 buffers, 547
 of them ``BUFx4f``, against 837 ``BUFx12``, and cut the tree's power from
 3.76 to 2.97 mW (run p03). On release 1.1's logic alone the same change
-saved nothing. Release 1.2 draws 33.38 mW at the peak workload, 12.44 mW
-of it in the logic, 71% of release 1.1's share, against a bar of 36.75 mW.
+saved nothing. Release 1.2 draws 33.52 mW at the peak workload (run p04),
+12.59 mW of it in the logic, 72% of release 1.1's share, against a bar of
+36.75 mW. Its tree has 1,012 buffers, 665 of them ``BUFx4f``.
 The power at peak of each release and grade, and which to take, are in the
 integration notes.
 
