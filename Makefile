@@ -84,6 +84,9 @@ SRC_MODELS := $(ECO_MODELS)
 SRC_INPUTS := $(ECO_SRC_INPUTS)
 src_files = $(call eco_files,$(1))
 endif
+# The sources are in place once this file exists. It is set here, ahead of the includes, because their
+# rules name it as a prerequisite.
+SRC_APPLIED := $(SRC_DIR)/applied
 
 # Finished layout: release 1.1 is the ECO on the layout of release 1.0, and the 1.2 GHz grade and
 # release 1.2 are the last stage of their own layouts
@@ -133,7 +136,6 @@ $(R12_SRC)/applied: $(call content,r12_src) $(ECO_SRC)/applied
 	patch -d $(R12_SRC) -p1 -s --no-backup-if-mismatch < $(R12_PATCH)
 	touch $@
 
-SRC_APPLIED := $(SRC_DIR)/applied
 src: $(SRC_APPLIED)
 .PHONY: src
 
