@@ -874,7 +874,8 @@ Limits checked by the project
 
 The sign-off command does not measure these targets, and short scripts of
 the project check them: SLVT at most 32% of cells, the outline's aspect
-ratio and starting utilization, pin sides, macro orientation and keep-outs,
+ratio and starting utilization (at most 52% for a build that keeps the
+frozen outline, whose smaller netlist starts lower), pin sides, macro orientation and keep-outs,
 the free M7 tracks, the scan chains by a shift simulation, unknown control
 outputs after reset in a four-state simulation, the IR map at 1.25 times
 peak power, and the skew and clock transition limits of both clock trees
@@ -921,3 +922,18 @@ new cell on the free site nearest its connections with all cells of
 release 1.0 locked. It then reroutes only the nets whose pins changed,
 repairs timing with every other cell and net held, routes, fills the gaps
 again, extracts and streams the GDS.
+
+Release 1.2
+-----------
+
+Release 1.2 cuts the 1.125 GHz block's power and keeps release 1.1's
+function, ports, pin shapes, pin order and outline. Its change to the RTL
+and tests is a patch in ``eco/`` on top of release 1.1's sources, as
+release 1.1's is on release 1.0's. It adds the clock gates listed under
+Power and clock gating and sets ``REVISION`` to 0x0102, and the testbench
+only expects the new value. The gates change the netlist in every unit that
+they touch, so release 1.2 is not an ECO on the 1.1 database. It is laid
+out afresh by the same stages in the frozen outline, with the same macros,
+grid, bumps, pins and reserved M7 tracks, and places its spare groups and
+revision tie pairs with the rest of its cells. Its sign-off holds the
+ports, pin shapes, pin order and outline to release 1.1's final layout.
