@@ -63,13 +63,20 @@ p04   000b706   1.2, whole sign-off,   +37.1  0     +8.2   0         0      6,25
                 PASS
 p05   000b706   releases 1.1 and 1.2   n/a    n/a   n/a    n/a       n/a    n/a       `p05 <p05_releases_compared.rst>`_
                 compared
+s11   c9b4f5b   make signoff, 1.1,     +31.6  0     +8.0   0         0      6,630     `s11 <s11_release.rst>`_
+                grade and 1.2, 1.1
+s11   c9b4f5b   make signoff, 1.1,     +33.3  0     +9.6   0         0      6,678     `s11 <s11_release.rst>`_
+                grade and 1.2, grade
+s11   c9b4f5b   make signoff, 1.1,     +37.1  0     +8.2   0         0      6,251     `s11 <s11_release.rst>`_
+                grade and 1.2, 1.2
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
 Runs e01 to e03 and s09 are release 1.1, the ECO on the finished layout of
 release 1.0. Runs g01 to g04 are the 1.2 GHz grade, g01 being release
 1.1's layout timed at the grade's period, and s10 signs off both grades
 from one clean checkout. Runs p01 to p05 are release 1.2, the power release
-of the 1.125 GHz block. The slacks of runs p02 and p03 are the finish
+of the 1.125 GHz block, and s11 signs off all three builds from one clean
+checkout. The slacks of runs p02 and p03 are the finish
 stage's own, those of p04 sign-off's. An asterisk marks a run on changes not yet committed on top of
 that commit, which its record describes. Runs e01 and e02 were stopped
 before their last checks, so their slacks were not kept.
