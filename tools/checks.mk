@@ -93,3 +93,45 @@ idle-power: $(IDLE_NETLIST) $(IDLE_DEF) macro-libs
 		|| { grep '^FAIL' $(IDLE_DIR)/idle_power.log || tail -20 $(IDLE_DIR)/idle_power.log; exit 1; }
 	@grep '^idle power:' $(IDLE_DIR)/idle_power.log
 	@sed -n '/^Group/,/^Total/p' $(IDLE_DIR)/idle_power.txt
+
+# Release 1.2 against release 1.1
+# The golden is release 1.1's RTL in a copy whose REVISION_VALUE is set to the candidate's, the only
+# intended difference. The candidate is release 1.2's netlist, synthesized here, because eqcheck takes
+# only a netlist as the second design. The same netlist is also proved against release 1.2's own RTL.
+# RELEASES_CANDIDATE can point at another copy of release 1.2's sources, with RELEASES_OUT beside it.
+
+RELEASES_CANDIDATE ?= $(R12_SRC)
+RELEASES_OUT ?= build/eqcheck/releases/proof
+RELEASES_GOLDEN_FILES = $(patsubst $(ECO_SRC)/%,$(RELEASES_OUT)/golden/%,$(ECO_RTL_FILES))
+RELEASES_CANDIDATE_FILES = $(RELEASES_CANDIDATE)/rtl/kalemie_pkg.sv \
+	$(filter-out %/kalemie_pkg.sv,$(sort $(wildcard $(RELEASES_CANDIDATE)/rtl/*.sv)))
+
+.PHONY: equiv-releases releases-sources
+
+equiv-releases: releases-sources
+	rm -rf $(RELEASES_OUT)
+	mkdir -p $(RELEASES_OUT)/in $(RELEASES_OUT)/golden
+	cp -r $(ECO_SRC)/rtl $(RELEASES_OUT)/golden/
+	revision=$$(grep -o "REVISION_VALUE = 16'h[0-9A-Fa-f_]*" $(RELEASES_CANDIDATE)/rtl/kalemie_pkg.sv) \
+		&& sed -i "s/REVISION_VALUE = 16'h[0-9A-Fa-f_]*/$$revision/" $(RELEASES_OUT)/golden/rtl/kalemie_pkg.sv
+	diff -r $(ECO_SRC)/rtl $(RELEASES_OUT)/golden/rtl > $(RELEASES_OUT)/golden.diff || true
+	cat $(RELEASES_OUT)/golden.diff
+	! grep '^[<>]' $(RELEASES_OUT)/golden.diff | grep -qv REVISION_VALUE
+	$(GATESYN) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) $(RELEASES_GOLDEN_FILES) \
+		-o $(RELEASES_OUT)/in/golden.v --findings $(RELEASES_OUT)/in/golden.findings > $(RELEASES_OUT)/ref.log 2>&1 \
+		|| { tail -20 $(RELEASES_OUT)/ref.log; exit 1; }
+	$(call synthesize,$(RELEASES_OUT)/synth,$(RELEASES_CANDIDATE_FILES))
+	$(call prove_synthesis,$(RELEASES_OUT)/netlist,$(RELEASES_OUT)/synth,$(RELEASES_CANDIDATE_FILES))
+	cp $(RELEASES_OUT)/synth/$(TOP).synth.v $(RELEASES_OUT)/in/net.v
+	cp -r $(RELEASES_OUT)/synth/stages $(RELEASES_OUT)/in/stages
+	sed "s|@LIBERTY@|$(EQ_LIBERTY)|" tools/eqcheck/releases.yaml > $(RELEASES_OUT)/job.yaml
+	cd $$(realpath $(RELEASES_OUT)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 \
+		|| { tail -20 eqcheck.out; exit 1; }
+	grep -h Verdict $(RELEASES_OUT)/eqcheck.out
+
+# Release 1.2's sources are made by its own build, whose stamps say that they are current. Made from
+# here, they would be stamped again under build/stamps and copied afresh, and release 1.2's synthesis
+# and layout would then be out of date.
+releases-sources: $(ECO_SRC)/applied
+	$(if $(filter $(R12_SRC),$(RELEASES_CANDIDATE)),$(MAKE) --no-print-directory GRADE=1125 RELEASE=1.2 r12-src)
+	test -f $(RELEASES_CANDIDATE)/rtl/kalemie_pkg.sv
