@@ -393,15 +393,18 @@ runs are named by their ``+test`` argument.
        four registers and save no clock power.
      - None needed. The pass FIFO keeps its gates, because the FIFO module
        gates every entry alike.
-     - All eleven bench runs. In the review they were also run beside the
-       release 1.1 RTL, with every output and every newly gated register
-       compared in each of 327,093 core cycles (no difference), in a
-       harness that the project does not keep. The planted faults
-       ``fifo_gate_on_read_index`` and ``counter_gate_shut_in_reset`` of
-       ``tests/cases/`` fail the bench, the latter by value after a core
-       reset in ``resets``. The scan shift simulation of the release 1.2
-       netlist shifts every chain. The read gate stuck open is not covered
-       by any run.
+     - All eleven bench runs, and ``make equiv-releases`` (run p06). It
+       proves the synthesized netlist of release 1.2 equal to its own RTL
+       and to the release 1.1 RTL, with ``REVISION`` set to 0x0102 in a
+       copy of the latter, at every output and macro pin from any power-up
+       state, with ``scan_en`` low. A copy of release 1.2 in which the
+       enable of the ``CNT_NO_MATCH`` counter's gate is inverted fails it.
+       The planted faults ``fifo_gate_on_read_index`` and
+       ``counter_gate_shut_in_reset`` of ``tests/cases/`` fail the bench,
+       the latter by value after a core reset in ``resets``. The scan shift
+       simulation of the release 1.2 netlist shifts every chain. The proof
+       sees registers only through the outputs and macro pins, so the read
+       gate stuck open is not covered by any run.
    * - D16
      - low
      - The specification's test section said that the counters are plain

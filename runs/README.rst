@@ -69,12 +69,16 @@ s11   c9b4f5b   make signoff, 1.1,     +33.3  0     +9.6   0         0      6,67
                 grade and 1.2, grade
 s11   c9b4f5b   make signoff, 1.1,     +37.1  0     +8.2   0         0      6,251     `s11 <s11_release.rst>`_
                 grade and 1.2, 1.2
+p06   d9be65a*  1.2 against 1.1,       n/a    n/a   n/a    n/a       n/a    n/a       `p06 <p06_release_rtl_proof.rst>`_
+                proof, PASS
+p06   d9be65a*  1.2 against 1.1, bad   n/a    n/a   n/a    n/a       n/a    n/a       `p06 <p06_release_rtl_proof.rst>`_
+                input, FAIL
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
 Runs e01 to e03 and s09 are release 1.1, the ECO on the finished layout of
 release 1.0. Runs g01 to g04 are the 1.2 GHz grade, g01 being release
 1.1's layout timed at the grade's period, and s10 signs off both grades
-from one clean checkout. Runs p01 to p05 are release 1.2, the power release
+from one clean checkout. Runs p01 to p06 are release 1.2, the power release
 of the 1.125 GHz block, and s11 signs off all three builds from one clean
 checkout. The slacks of runs p02 and p03 are the finish
 stage's own, those of p04 sign-off's. An asterisk marks a run on changes not yet committed on top of
