@@ -68,7 +68,8 @@ $(ECO_SYNTH_NETLIST): $(call content,eco_synth) $(ECO_SRC)/applied
 
 # Place and route: each stage is one script of flow/ on the database of the one before
 
-PNR_DIR := $(BUILD)/pnr
+# Stepping A1 starts from the layout of stepping A0 in that build's folder
+PNR_DIR := $(if $(METAL_ECO),$(BASE_BUILD),$(BUILD))/pnr
 PNR_PLACED := $(PNR_DIR)/8_place.odb
 PNR_LAST := $(PNR_DIR)/12_finish.odb
 
@@ -91,6 +92,16 @@ PNR_INPUTS_10_grt := flow/grt.tcl flow/corners.tcl flow/m7_tracks.tcl $(SDC_FILE
 PNR_INPUTS_11_drt := flow/drt.tcl flow/corners.tcl $(SDC_FILES)
 PNR_INPUTS_12_finish := flow/finish.tcl flow/corners.tcl $(SDC_FILES)
 PNR_STAGES := 1_floorplan 2_macros 3_pins 4_scan_swap 5_grid 6_gplace 7_scan_stitch 8_place 9_cts 10_grt 11_drt 12_finish
+
+# Stepping A1 has no stages of its own before its ECO: the make of stepping A0 builds them, and only that
+# make may, because it synthesizes the sources of A0.
+ifeq ($(METAL_ECO),yes)
+.PHONY: base-layout
+base-layout:
+	$(MAKE) GRADE=1200 RELEASE=1.1 STEPPING=A0 final
+
+$(foreach stage,$(PNR_STAGES),$(PNR_DIR)/$(stage).odb) $(PNR_DIR)/kalemie_sce.final.def: | base-layout ;
+else
 $(foreach stage,$(PNR_STAGES),$(eval $(call content_rule,$(stage),$(PNR_COMMON) $(PNR_INPUTS_$(stage)))))
 
 $(PNR_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(call content,1_floorplan)
@@ -113,6 +124,7 @@ $(PNR_DIR)/%.odb:
 		$(LAYPNR) -no_init -no_splash -exit -threads $(TOOL_THREADS) -log $(PNR_DIR)/$*.log \
 		flow/$(patsubst $(firstword $(subst _, ,$*))_%,%,$*).tcl > /dev/null \
 		|| { tail -20 $(PNR_DIR)/$*.log; exit 1; }
+endif
 
 # ECO of release 1.1 on the finished database of release 1.0
 ifeq ($(ECO_LAYOUT),yes)
@@ -123,6 +135,24 @@ $(FINAL_DB): $(PNR_LAST) $(call content,13_eco)
 		$(LAYPNR) -no_init -no_splash -exit -threads $(TOOL_THREADS) -log $(ECO_PNR)/13_eco.log flow/eco.tcl \
 		> /dev/null || { tail -20 $(ECO_PNR)/13_eco.log; exit 1; }
 	grep -h '^eco:' $(ECO_PNR)/13_eco.log
+endif
+
+# Metal-only ECO of stepping A1 on the finished database of stepping A0
+ifeq ($(METAL_ECO),yes)
+# The base layout is judged by the content of its final DEF, because its make may rewrite the files
+# with the same bytes, and this make reads their dates before that make runs.
+$(STAMP_DIR)/base_layout.sha256: FORCE | base-layout
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(PNR_DIR)/kalemie_sce.final.def > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call content_rule,13_metal_eco,$(PNR_COMMON) flow/metal_eco.tcl flow/corners.tcl $(A1_CHANGES) $(SDC_FILES)))
+$(FINAL_DB): $(call content,base_layout) $(call content,13_metal_eco)
+	mkdir -p $(FINAL_DIR)
+	PNR_DIR=$(PNR_DIR) ECO_DIR=$(FINAL_DIR) ECO_CHANGES=$(A1_CHANGES) PNR_THREADS=$(TOOL_THREADS) \
+		$(LAYPNR) -no_init -no_splash -exit -threads $(TOOL_THREADS) -log $(FINAL_DIR)/13_metal_eco.log \
+		flow/metal_eco.tcl > /dev/null || { tail -20 $(FINAL_DIR)/13_metal_eco.log; exit 1; }
+	grep -h '^metal eco:' $(FINAL_DIR)/13_metal_eco.log
 endif
 
 # Simulation of the build's sources: one log for each run of the testbench, named TEST or TEST-SEED
