@@ -12,23 +12,31 @@ SIGNOFF ?= signoff
 # grade of release 1.1 from the same sources and scripts, in a build folder of its own. RELEASE=1.2
 # builds release 1.2, the power release of the 1.125 GHz block, as a fresh layout of its own sources.
 # The constraints and the layout scripts read both variables from the environment.
+# STEPPING=A1 with GRADE=1200 builds stepping A1 of the grade, a metal-only change on the routed layout
+# of the first grade build, stepping A0, which REVISION tells apart by its speed-grade field.
 GRADE ?= 1125
 RELEASE ?= 1.1
+STEPPING ?= A0
 export GRADE RELEASE
-ifeq ($(GRADE)-$(RELEASE),1125-1.1)
+ifeq ($(GRADE)-$(RELEASE)-$(STEPPING),1125-1.1-A0)
 BUILD := build
 CONFIG := signoff/kalemie_sce.toml
-else ifeq ($(GRADE)-$(RELEASE),1200-1.1)
+else ifeq ($(GRADE)-$(RELEASE)-$(STEPPING),1200-1.1-A0)
 BUILD := build/grade_1200
 CONFIG := signoff/kalemie_sce_1200.toml
-else ifeq ($(GRADE)-$(RELEASE),1125-1.2)
+else ifeq ($(GRADE)-$(RELEASE)-$(STEPPING),1200-1.1-A1)
+BUILD := build/grade_1200_a1
+CONFIG := signoff/kalemie_sce_1200_a1.toml
+else ifeq ($(GRADE)-$(RELEASE)-$(STEPPING),1125-1.2-A0)
 BUILD := build/release_1_2
 CONFIG := signoff/kalemie_sce_r12.toml
 else
-$(error GRADE=$(GRADE) RELEASE=$(RELEASE) is not built, expected 1125 with 1.1 or 1.2, or 1200 with 1.1)
+$(error GRADE=$(GRADE) RELEASE=$(RELEASE) STEPPING=$(STEPPING) is not built, expected 1125 with 1.1 or 1.2, or 1200 with 1.1, and stepping A1 only for 1200)
 endif
-# Release 1.1 at 1.125 GHz is an ECO on the layout of release 1.0. Every other build is laid out afresh.
+# Release 1.1 at 1.125 GHz is an ECO on the layout of release 1.0, and stepping A1 of the grade a
+# metal-only ECO on the layout of stepping A0. Every other build is laid out afresh.
 ECO_LAYOUT := $(if $(filter build,$(BUILD)),yes)
+METAL_ECO := $(if $(filter A1,$(STEPPING)),yes)
 CONFIG_NAME := $(basename $(notdir $(CONFIG)))
 
 # A stage is redone when the content of its inputs changes, not their dates.
@@ -70,13 +78,30 @@ R12_RTL_FILES := $(R12_SRC)/rtl/kalemie_pkg.sv $(filter-out %/kalemie_pkg.sv,$(c
 R12_MODELS := $(call r12_files,tb/models/*.v)
 R12_SRC_INPUTS := $(ECO_SRC_INPUTS) $(R12_PATCH)
 
-# Sources of the build: release 1.1's for it and the grade, release 1.2's for release 1.2
+# Stepping A1 of the grade is made on top of the sources of release 1.1
+A1_SRC := build/grade_1200_a1/src
+A1_PATCH := eco/grade_1200_a1.patch
+A1_CHANGES := eco/grade_1200_a1_changes.txt
+A1_ADDED := $(shell sed -n 's|^+++ b/||p' $(A1_PATCH))
+a1_files = $(addprefix $(A1_SRC)/,$(sort $(wildcard $(1)) $(filter $(subst *,%,$(1)),$(ECO_ADDED) $(A1_ADDED))))
+A1_RTL_FILES := $(A1_SRC)/rtl/kalemie_pkg.sv $(filter-out %/kalemie_pkg.sv,$(call a1_files,rtl/*.sv))
+A1_MODELS := $(call a1_files,tb/models/*.v)
+A1_SRC_INPUTS := $(ECO_SRC_INPUTS) $(A1_PATCH)
+
+# Sources of the build: release 1.1's for it and the grade, release 1.2's for release 1.2, and stepping
+# A1's for it
 ifeq ($(RELEASE),1.2)
 SRC_DIR := $(R12_SRC)
 SRC_RTL_FILES := $(R12_RTL_FILES)
 SRC_MODELS := $(R12_MODELS)
 SRC_INPUTS := $(R12_SRC_INPUTS)
 src_files = $(call r12_files,$(1))
+else ifeq ($(METAL_ECO),yes)
+SRC_DIR := $(A1_SRC)
+SRC_RTL_FILES := $(A1_RTL_FILES)
+SRC_MODELS := $(A1_MODELS)
+SRC_INPUTS := $(A1_SRC_INPUTS)
+src_files = $(call a1_files,$(1))
 else
 SRC_DIR := $(ECO_SRC)
 SRC_RTL_FILES := $(ECO_RTL_FILES)
@@ -88,11 +113,16 @@ endif
 # rules name it as a prerequisite.
 SRC_APPLIED := $(SRC_DIR)/applied
 
-# Finished layout: release 1.1 is the ECO on the layout of release 1.0, and the 1.2 GHz grade and
-# release 1.2 are the last stage of their own layouts
+# Finished layout: release 1.1 is the ECO on the layout of release 1.0, stepping A1 the metal-only ECO
+# on the layout of stepping A0, and the 1.2 GHz grade and release 1.2 are the last stage of their own
+# layouts
 ifeq ($(ECO_LAYOUT),yes)
 FINAL_DIR := $(ECO_PNR)
 FINAL_DB := $(ECO_PNR)/13_eco.odb
+else ifeq ($(METAL_ECO),yes)
+BASE_BUILD := build/grade_1200
+FINAL_DIR := $(BUILD)/pnr
+FINAL_DB := $(FINAL_DIR)/13_metal_eco.odb
 else
 FINAL_DIR := $(BUILD)/pnr
 FINAL_DB := $(FINAL_DIR)/12_finish.odb
@@ -109,7 +139,7 @@ include tools/checks.mk
 include scripts/checks.mk
 
 .PHONY: all ci signoff early floorplan-check m7-check checks clean final handoff macro-libs eco-src \
-	release-1.0 release-1.1 grade-1200 release-1.2
+	release-1.0 release-1.1 grade-1200 release-1.2 grade-1200-a1
 
 all: sim synth pnr
 
@@ -122,6 +152,18 @@ $(ECO_SRC)/applied: $(call content,eco_src)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl model tb $(ECO_SRC)/
 	patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+	touch $@
+
+# Sources of stepping A1
+.PHONY: a1-src
+a1-src: $(A1_SRC)/applied
+
+$(eval $(call content_rule,a1_src,$(A1_SRC_INPUTS)))
+$(A1_SRC)/applied: $(call content,a1_src) $(ECO_SRC)/applied
+	rm -rf $(A1_SRC)
+	mkdir -p $(A1_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(A1_SRC)/
+	patch -d $(A1_SRC) -p1 -s --no-backup-if-mismatch < $(A1_PATCH)
 	touch $@
 
 # Sources of release 1.2
@@ -152,6 +194,10 @@ release-1.1: final
 # Finished layout and GDS of the 1.2 GHz grade
 grade-1200:
 	$(MAKE) GRADE=1200 RELEASE=1.1 final
+
+# Finished layout and GDS of stepping A1 of the grade
+grade-1200-a1:
+	$(MAKE) GRADE=1200 RELEASE=1.1 STEPPING=A1 final
 
 # Finished layout and GDS of release 1.2
 release-1.2:
@@ -184,6 +230,8 @@ ci: macro-libs eco-src
 	$(MAKE) m7-check PLACED_DEF=$(PNR_DIR)/8_place.def
 	$(MAKE) GRADE=1200 RELEASE=1.1 ci-grade
 	$(MAKE) GRADE=1125 RELEASE=1.2 ci-grade
+	$(MAKE) equiv-releases
+	$(MAKE) GRADE=1200 RELEASE=1.1 STEPPING=A1 ci-a1
 
 # The 1.2 GHz grade and release 1.2 in CI: the bench on their sources, their synthesis and layout through
 # placement with both netlists proved equal to the RTL, their early sign-off and the floorplan checks
@@ -196,6 +244,13 @@ ci-grade: macro-libs src
 	$(MAKE) early
 	$(MAKE) floorplan-check
 	$(MAKE) m7-check PLACED_DEF=$(PNR_DIR)/8_place.def
+
+# Stepping A1 in CI: the bench on its sources, and its synthesized netlist proved equal to its RTL. Its
+# layout is a change on the routed layout of stepping A0, which make signoff builds.
+.PHONY: ci-a1
+ci-a1: macro-libs src
+	$(SIGNOFF) run $(CONFIG) --only design,bench --out $(BUILD)/signoff-ci
+	$(MAKE) equiv
 
 early: $(PNR_PLACED) macro-libs
 	$(SIGNOFF) run $(CONFIG) --early $(PNR_PLACED:.odb=.def) --out $(BUILD)/signoff-early
@@ -210,8 +265,14 @@ PLACED_DEF ?= $(FINAL_DEF)
 m7-check:
 	$(PYTHON) scripts/check_m7_tracks.py $(PLACED_DEF)
 
-# Finished layout: GDS and picture
-final: $(FINAL_GDS) $(PICTURE) $(SPARES_PICTURE)
+# Finished layout: GDS and picture, and for stepping A1 the nets that its ECO rerouted
+final: $(FINAL_GDS) $(PICTURE) $(SPARES_PICTURE) $(if $(METAL_ECO),$(FINAL_DIR)/13_metal_eco_nets.txt)
+
+$(FINAL_DIR)/13_metal_eco_nets.txt: $(FINAL_DEF) scripts/rerouted_nets.py
+	$(PYTHON) scripts/rerouted_nets.py $(PNR_DIR)/kalemie_sce.final.def $(FINAL_DEF) \
+		--touched $(FINAL_DIR)/13_metal_eco_touched.txt > $@.part
+	mv $@.part $@
+	tail -1 $@
 
 # The stages write these beside their database. The empty recipes make make look at their dates again.
 ifeq ($(ECO_LAYOUT),yes)
@@ -231,10 +292,13 @@ $(FINAL_GDS): $(FINAL_DEF) flow/stream_gds.py
 $(PICTURE): $(FINAL_DEF) flow/picture.py
 	klayout -zz -r flow/picture.py -rd def_file=$(FINAL_DEF) -rd png_file=$@
 
-# Spare cells in green and the ECO's own cells in red
+# Spare cells in green and the ECO's own cells in red. Stepping A1 marks in blue, drawn last, the
+# spares that its change list puts to use.
+SPARES_USED = $(if $(METAL_ECO),$(sort $(shell sed -n 's|^connect \(spare_[^/ ]*\)/.*|\1=2040e0|p' $(A1_CHANGES))))
 $(SPARES_PICTURE): $(FINAL_DEF) flow/picture.py
 	klayout -zz -r flow/picture.py -rd def_file=$(FINAL_DEF) -rd png_file=$@ \
-		-rd marks=spare_=20a020,u_regs.u_port.eco_=e02020,u_regs.u_port.g_revision=e02020
+		-rd marks=$(subst $(space),$(comma),$(strip spare_=20a020 u_regs.u_port.eco_=e02020 \
+		u_regs.u_port.g_revision=e02020 $(SPARES_USED)))
 
 # Hand-off views
 # Every view is read back by a tool other than the one that wrote it, and the
@@ -242,10 +306,11 @@ $(SPARES_PICTURE): $(FINAL_DEF) flow/picture.py
 
 handoff-grade: final views ir-view
 
-# Hand-off views of release 1.1, the 1.2 GHz grade and release 1.2
+# Hand-off views of release 1.1, both steppings of the 1.2 GHz grade and release 1.2
 handoff:
 	$(MAKE) GRADE=1125 RELEASE=1.1 handoff-grade
 	$(MAKE) GRADE=1200 RELEASE=1.1 handoff-grade
+	$(MAKE) GRADE=1200 RELEASE=1.1 STEPPING=A1 handoff-grade
 	$(MAKE) GRADE=1125 RELEASE=1.2 handoff-grade
 
 # IR map view at 1.25 times peak power, from a sign-off run of power and IR on
@@ -369,7 +434,7 @@ $(VIEWS_PORTS)/passed: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PORTS)/top_$(co
 
 # The committed LEF abstract and timing models, which the sign-off command
 # holds equal to the ones just built
-COMMITTED_VIEWS := $(if $(ECO_LAYOUT),views,$(if $(filter 1.2,$(RELEASE)),views/release_1_2,views/grade_1200))
+COMMITTED_VIEWS := $(if $(ECO_LAYOUT),views,$(if $(filter 1.2,$(RELEASE)),views/release_1_2,$(if $(METAL_ECO),views/grade_1200_a1,views/grade_1200)))
 
 update-views: views
 	mkdir -p $(COMMITTED_VIEWS)
@@ -381,17 +446,19 @@ checks: check-scan check-reset check-slvt check-ir check-clocks floorplan-check 
 	$(MAKE) floorplan-check FLOORPLAN_PLACED=$(FINAL_DEF)
 
 # Whole sign-off of one build. The frozen checks of the grade and of release 1.2 start from the final
-# layout of release 1.1.
+# layout of release 1.1, and that of stepping A1 from the final layout of stepping A0. Stepping A1's
+# equivalence check takes its resynthesized RTL.
 .PHONY: signoff-grade handoff-grade release-1.1-layout
-signoff-grade: sim handoff-grade macro-libs $(if $(ECO_LAYOUT),eco-synth,release-1.1-layout)
+signoff-grade: sim handoff-grade macro-libs $(if $(ECO_LAYOUT),eco-synth,$(if $(METAL_ECO),synth base-layout,release-1.1-layout))
 	$(SIGNOFF) run $(CONFIG)
 	$(MAKE) checks
 
-# Whole sign-off of release 1.1, the 1.2 GHz grade and release 1.2 from a clean checkout. All three
-# run, and the target fails if any one does.
+# Whole sign-off of release 1.1, the 1.2 GHz grade in both steppings and release 1.2 from a clean
+# checkout. All four run, and the target fails if any one does.
 signoff:
 	status=0; \
-	for build in "GRADE=1125 RELEASE=1.1" "GRADE=1200 RELEASE=1.1" "GRADE=1125 RELEASE=1.2"; do $(MAKE) $$build signoff-grade || status=1; done; \
+	for build in "GRADE=1125 RELEASE=1.1" "GRADE=1200 RELEASE=1.1" "GRADE=1200 RELEASE=1.1 STEPPING=A1" \
+		"GRADE=1125 RELEASE=1.2"; do $(MAKE) $$build signoff-grade || status=1; done; \
 	exit $$status
 
 clean:
