@@ -146,8 +146,15 @@ all: sim synth pnr
 # Sources of release 1.1
 eco-src: $(ECO_SRC)/applied
 
-$(eval $(call content_rule,eco_src,$(ECO_SRC_INPUTS)))
-$(ECO_SRC)/applied: $(call content,eco_src)
+# Every build shares one stamp of these sources, so that the first make of one build does not copy
+# them afresh under the others. Each make writes its digest to a file of its own before it compares.
+ECO_SRC_STAMP := $(ECO_DIR)/stamps/eco_src.sha256
+$(ECO_SRC_STAMP): FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(ECO_SRC_INPUTS) > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+$(ECO_SRC)/applied: $(ECO_SRC_STAMP)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl model tb $(ECO_SRC)/
@@ -229,8 +236,17 @@ ci: macro-libs eco-src
 	$(MAKE) floorplan-check
 	$(MAKE) m7-check PLACED_DEF=$(PNR_DIR)/8_place.def
 	$(MAKE) GRADE=1200 RELEASE=1.1 ci-grade
+	$(MAKE) GRADE=1200 RELEASE=1.1 STEPPING=A1 src
+	$(MAKE) GRADE=1125 RELEASE=1.2 src
+	$(MAKE) -j2 -Otarget ci-parallel
+
+# The proof of release 1.2 against release 1.1 runs beside the last two builds' checks. Every source
+# copy that either side reads is made above, so neither side rewrites one while the other reads it.
+.PHONY: ci-parallel ci-last
+ci-parallel: equiv-releases ci-last
+
+ci-last:
 	$(MAKE) GRADE=1125 RELEASE=1.2 ci-grade
-	$(MAKE) equiv-releases
 	$(MAKE) GRADE=1200 RELEASE=1.1 STEPPING=A1 ci-a1
 
 # The 1.2 GHz grade and release 1.2 in CI: the bench on their sources, their synthesis and layout through
