@@ -9,8 +9,9 @@ first review, and rows S1 to S6 from a second review of the revised plan.
 Rows D1 to D9 were found in the implementation, its verification and its sign-off, and rows
 D10 to D12 in a review of release 1.0 read as chip integration reads a block before it accepts
 late changes. Rows D13 and D14 come from a reading of the release 1.1 RTL against the interface
-specification, and rows D15 to D17 from a reading of the release 1.2 patch against the
-specification by a reviewer who had no part in it. The specification carries all fixes, and no requirement was eased. Bench
+specification, rows D15 to D17 from a reading of the release 1.2 patch against the
+specification by a reviewer who had no part in it, and row D18 from such a reading of the patch and
+the metal change list of stepping A1 of the 1.2 GHz grade. The specification carries all fixes, and no requirement was eased. Bench
 runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -420,3 +421,32 @@ runs are named by their ``+test`` argument.
        release 1.2, which reads 0x0000_0102.
      - The interface specification gives the value of each release.
      - ``rules`` and ``resets`` read 0x0000_0102 on release 1.2.
+   * - D18
+     - low
+     - Stepping A1 of the 1.2 GHz grade sets ``REVISION`` bit 16 in the
+       RTL, and on the layout of stepping A0 with a spare NOR2 and
+       inverter. They OR the decode of a local read of 0x002
+       (``_11527_``, which is ``local_done`` with ``reg_write`` low) into
+       the bit's read data ahead of its hold multiplexer (``_11613_``,
+       which selects the crossing data of a read, ``SCRATCH`` and ``ID``).
+       The review worked the RTL and both netlists through both resets, a
+       register reset alone with a local or a crossing read in flight and
+       ``REVISION`` read in the first cycle after it, a core reset alone,
+       scan shift and back, writes to ``REVISION``, reads of 0x000 to
+       0x00F and a crossing read with bit 16 set. The change is correct in
+       each case. The weakness is in the testbench. Its register task
+       takes ``reg_rdata`` at each acknowledge but drops it for a write,
+       so no run checks that a write is acknowledged with zero. Had the
+       NOR2 taken a decode of 0x002 without the write term, a write to
+       ``REVISION`` would be acknowledged with 0x0001_0000 in place of
+       zero, and every bench run would pass.
+     - None in the RTL or the layout. The locked testbench is not changed
+       beyond the expected ``REVISION`` value, so the write acknowledge
+       stays with the equivalence checks, and the README lists the gap.
+     - The equivalence of stepping A1's synthesized netlist with its RTL
+       (``make equiv``), and sign-off's ``equiv`` and ``rtl`` checks of
+       its final netlist (run m04). The planted fault
+       ``grade_field_on_write`` acknowledges a write to ``REVISION`` with
+       the field, and ``rtl`` fails on it. ``rules`` and ``resets`` read
+       0x0001_0101 after each reset, and the planted fault
+       ``grade_field_on_next_address`` fails ``rules``.

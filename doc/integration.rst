@@ -14,8 +14,10 @@ Hand-off views
 ==============
 
 ``make handoff`` builds every view from a clean checkout, those of the
-1.125 GHz block into ``build/views/`` and those of the 1.2 GHz grade into
-``build/grade_1200/views/``. Each view is read back by a tool other than the one that
+1.125 GHz block into ``build/views/``, those of the 1.2 GHz grade into
+``build/grade_1200/views/`` for stepping A0 and ``build/grade_1200_a1/views/``
+for stepping A1, and those of release 1.2 into ``build/release_1_2/views/``.
+Each view is read back by a tool other than the one that
 wrote it, and a view that is missing or can't be read fails the target.
 
 .. list-table::
@@ -221,7 +223,8 @@ Build                      Core clock  Peak power   Of it       IR drop at    Ru
                                                     cells       1.25 x peak
 =========================  ==========  ===========  ==========  ============  ======
 release 1.1                1.125 GHz   38.51 mW     17.60 mW    1.53 / 1.37%  s10
-1.2 GHz grade of 1.1       1.2 GHz     39.64 mW     18.7 mW     1.97 / 1.42%  s10
+1.2 GHz grade of 1.1, A0   1.2 GHz     39.64 mW     18.7 mW     1.97 / 1.42%  s10
+1.2 GHz grade of 1.1, A1   1.2 GHz     39.64 mW     18.7 mW     1.97 / 1.42%  m04
 release 1.2                1.125 GHz   33.52 mW     12.59 mW    1.52 / 1.38%  p04
 =========================  ==========  ===========  ==========  ============  ======
 
@@ -230,8 +233,9 @@ ports, pins and outline, draws 5.0 mW less in each engine at peak, and
 about half at idle (6.6 against 12.1 mW of cells in our own idle
 simulation, run p05). Take release 1.1 only where software must read
 0x0000_0101 from ``REVISION``. The 1.2 GHz grade is release 1.1's logic
-and the only build for a 1.2 GHz slot. There is no power release of the
-grade. The IR drop differs little between the builds, because the
+and the only build for a 1.2 GHz slot. Take its stepping A1, whose
+``REVISION`` tells software the grade, and A0 only for chips already
+built with it. There is no power release of the grade. The IR drop differs little between the builds, because the
 macros' fixed figures draw most of the current at the worst pins.
 
 =============================  ===========  ===========
@@ -380,9 +384,11 @@ fence, and rule accesses during BIST, can hold the acknowledge for a long
 time. The register map is in the interface specification.
 
 ``REVISION`` (0x002) gives the layout release in its low 16 bits, major
-number above minor, and reads 0x0000_0101 in release 1.1. Release 1.0 reads
-zero there, so driver software can tell the two apart with one register
-read, also during a core reset.
+number above minor, and the speed grade in bits 23:16, 0 for 1.125 GHz and
+1 for 1.2 GHz. Release 1.0 reads zero there. A driver that runs on every
+build reads it once, also during a core reset, and takes the grade from
+bits 23:16 and the release from bits 15:0. The interface specification
+gives the value of each build.
 
 Releases and late changes
 =========================
@@ -400,7 +406,13 @@ the kit's x1 or x2 drive, with every input tied low and every output open.
 A later release can therefore fix logic in metal alone, within 17.4 um of
 Manhattan wire of any standard cell. Beside each of the 16 tie cells of ``REVISION`` stands
 one of the other value, so the revision number itself can also change in
-metal alone.
+metal alone. Stepping A1 of the 1.2 GHz grade is such a fix, made on the
+grade's routed layout with two spare cells of the nearest group: a new
+``REVISION`` bit in metal alone, with no cell added, moved or resized and
+only the five nets of the change rerouted (runs m01 to m04). A fix needs
+spares of the right kinds near its logic, and a group has two of each
+gate, so a change of more than a few gates in one place takes spares from
+the next groups, 15 um further on.
 
 Release 1.2
 -----------
@@ -442,9 +454,20 @@ those of the grade in ``build/grade_1200/views/`` (and
 are its own, so its chain order, timing figures and power differ. Never mix
 views of the two grades. A top that takes the 1.2 GHz grade sets
 ``kalemie_sce_period`` to 833.3 before it reads
-``views/kalemie_sce.top.sdc``. ``REVISION`` reads 0x0000_0101 in both
-grades, so the chip must tell software which grade it carries by its own
-means.
+``views/kalemie_sce.top.sdc``.
+
+The grade comes in two steppings of one layout. Stepping A0 is the first,
+and stepping A1 is A0 with a metal-only change that sets ``REVISION`` bit
+16, so that it reads 0x0001_0101 and its speed-grade field reads 1. A1 has
+A0's cells, places, clock tree, pins and timing to within the picoseconds
+of run m05, and only five nets are routed differently. Its views are in
+``build/grade_1200_a1/views/`` (and ``views/grade_1200_a1/``). Its LEF
+abstract is A0's byte for byte, its GDS, netlist and SPEF carry the
+change, and its timing models are written afresh from them. Take A1 for
+new chips. A driver reads
+``REVISION`` and takes the grade from bits 23:16. On A0 that field reads 0
+like release 1.1, so a chip that carries A0 must tell software its grade
+by its own means.
 
 Scan
 ====

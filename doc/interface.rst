@@ -225,19 +225,35 @@ Address      Name                Access  Domain  Reset        Contents
 ===========  ==================  ======  ======  ===========  ==============================
 
 
-``REVISION`` gives the release of the block's logic and metal. Release
-1.1 reads 0x0000_0101 and release 1.2 reads 0x0000_0102. Release 1.0 has
-no such register and reads zero at 0x002, as at any unmapped address, so
-software can tell the three apart. Release 1.2 behaves at the ports and
-registers exactly as release 1.1 does. It only draws less power.
-Each bit comes from a tie cell of its own, so a later release can change
-the value in metal alone. Writes to ``REVISION`` are acknowledged and
-ignored. The addresses 0x003 to 0x00F stay unmapped.
+``REVISION`` gives the release of the block's logic and metal and its
+speed grade. Each build that ships reads a value of its own, except the
+first layout of the 1.2 GHz grade (stepping A0), which stepping A1
+replaces for new chips. Release 1.0 has no such register and reads zero at
+0x002, as at any unmapped address. Writes to ``REVISION`` are acknowledged
+and ignored. The addresses 0x003 to 0x00F stay unmapped.
 
-The 1.2 GHz speed grade is release 1.1 laid out again for the faster
-clock, so it also reads 0x0000_0101. ``REVISION`` does not tell the grades
-apart. The chip knows which grade it carries and must say so by its own
+====================================  ===========  ===========  ================
+Build                                 Speed grade  Release      ``REVISION``
+====================================  ===========  ===========  ================
+Release 1.0                           1.125 GHz    1.0          0 (no register)
+Release 1.1                           1.125 GHz    1.1          0x0000_0101
+1.2 GHz grade, stepping A0            1.2 GHz      1.1          0x0000_0101
+1.2 GHz grade, stepping A1            1.2 GHz      1.1          0x0001_0101
+Release 1.2                           1.125 GHz    1.2          0x0000_0102
+====================================  ===========  ===========  ================
+
+Release 1.2 and both steppings of the grade behave at the ports and
+registers exactly as release 1.1 does, apart from ``REVISION``. Release
+1.2 only draws less power, and the grade runs at the faster clock. A
+driver reads the speed-grade field to learn the grade. On stepping A0 the
+field reads 0 like the 1.125 GHz builds, so software can't tell A0 from
+release 1.1, and the chip must say which grade it carries by its own
 means, for example in a chip-level identification register.
+
+Bits 15:0 of ``REVISION`` come from one tie cell a bit, each with a tie of
+the other value beside it, so that a later release can change them in
+metal alone. The speed-grade field has no tie cells. Stepping A1 sets its
+bit 16 with two spare cells wired in metal alone.
 
 The status counters at 0x023 to 0x028 are ``CNT_MATCH``, ``CNT_NO_MATCH``,
 ``CNT_CHECKSUM_DROP``, ``CNT_NOT_IN_BUFFER``, ``CNT_INVALID_RULE`` and
@@ -248,6 +264,8 @@ Register          Bits        Field
 ================  ==========  ==================================================
 ``REVISION``      7:0         minor number of the release
                   15:8        major number of the release
+                  23:16       speed grade: 0 for 1.125 GHz, 1 for 1.2 GHz
+                  31:24       0
 ``STATUS``        0           BIST busy (waiting for the drain, or testing)
                   1           drain fence busy, always 0 when read (a read
                               waits for the fence to end)

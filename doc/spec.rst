@@ -125,6 +125,13 @@ tester's clock, the uncertainties, the clock skew bound and the clock
 transition limit are unchanged. Peak power rises with the clock, and the
 grade's IR limit applies at its own peak.
 
+The first layout of the grade is stepping A0. Stepping A1 is the same
+layout with one change in metal, so that software can read the grade from
+``REVISION``, whose bits 23:16 read 1 on it (see Metal-only changes). A1
+replaces A0 for new chips, and its timing, power and pins are those of A0
+within the few picoseconds and microwatts of two spare gates on a
+``reg_clk`` path.
+
 Power and clock gating
 ======================
 
@@ -825,6 +832,28 @@ same grid, and the same tie pairs, in its placement stage, just before the
 first legal placement, so the rest of its cells settle around them. Its
 groups take 1.50% of the area of its other standard cells, and every cell
 lies within 17.3 um of a group (run g03).
+
+Metal-only changes
+------------------
+
+A metal fix starts from a change list in ``eco/``, one line for each new
+net and each pin that moves to another net, with the reason for the spare
+that serves it. The stage ``flow/metal_eco.tcl`` applies the list to the
+finished database of the layout before it. Only pins of spare cells and of
+the revision ties may move anywhere. A pin of any other cell may only move
+onto a net that the list makes, so that no existing net gets a second
+driver. The stage then reroutes the nets that changed and nothing else,
+and it stops if a cell was added, removed, moved or resized, if a touched
+net has other than one driver, or if the router leaves a violation. The
+next metal fix is a new list for the same stage.
+
+Stepping A1 of the 1.2 GHz grade is the first such fix. In stepping A0 the
+next state of ``reg_rdata[16]`` takes the bit's read data from crossing
+data, ``SCRATCH`` and ``ID`` ahead of its hold multiplexer. The list ORs
+into it the decode of a local read of ``REVISION``, which already selects
+the tie cells of bits 0 to 15, with a NOR2 and an inverter of spare group
+23, 5.5 um from the multiplexer. Five nets are rerouted, and no other
+(run m02).
 
 Sizing parameter
 ================

@@ -73,6 +73,15 @@ p06   d9be65a*  1.2 against 1.1,       n/a    n/a   n/a    n/a       n/a    n/a 
                 proof, PASS
 p06   d9be65a*  1.2 against 1.1, bad   n/a    n/a   n/a    n/a       n/a    n/a       `p06 <p06_release_rtl_proof.rst>`_
                 input, FAIL
+m01   d9be65a*  A1 change list         n/a    n/a   n/a    n/a       n/a    n/a       `m01 <m01_change_list.rst>`_
+m02   d9be65a*  A1 metal ECO, GDS      +33.5  0     +10.0  0         0      6,678     `m02 <m02_metal_eco.rst>`_
+m03   ab8d659   A1 spares left         n/a    n/a   n/a    n/a       n/a    n/a       `m03 <m03_spare_inventory.rst>`_
+m04   ab8d659   A1, whole sign-off,    +31.2  0     +9.6   0         0      6,678     `m04 <m04_signoff.rst>`_
+                FAIL (record)
+m04   ab8d659   A1, whole sign-off,    +31.2  0     +9.6   0         0      6,678     `m04 <m04_signoff.rst>`_
+                PASS
+m05   ab8d659   steppings A0 and A1    n/a    n/a   n/a    n/a       n/a    n/a       `m05 <m05_steppings_compared.rst>`_
+                compared
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
 Runs e01 to e03 and s09 are release 1.1, the ECO on the finished layout of
@@ -80,11 +89,14 @@ release 1.0. Runs g01 to g04 are the 1.2 GHz grade, g01 being release
 1.1's layout timed at the grade's period, and s10 signs off both grades
 from one clean checkout. Runs p01 to p06 are release 1.2, the power release
 of the 1.125 GHz block, and s11 signs off all three builds from one clean
-checkout. The slacks of runs p02 and p03 are the finish
-stage's own, those of p04 sign-off's. An asterisk marks a run on changes not yet committed on top of
+checkout. Runs m01 to m05 are stepping A1 of the grade, a metal-only ECO on
+the grade's routed layout, whose m02 slacks are the ECO stage's own. The
+slacks of runs p02 and p03 are the finish stage's own, those of p04
+sign-off's. An asterisk marks a run on changes not yet committed on top of
 that commit, which its record describes. Runs e01 and e02 were stopped
 before their last checks, so their slacks were not kept.
 
 The project's own checks were each seen to fail on a doctored input, as
-recorded in `c01 <c01_own_checks.rst>`_, and the clock tree check in
-`r04 <r04_clock_limits.rst>`_.
+recorded in `c01 <c01_own_checks.rst>`_, the clock tree check in
+`r04 <r04_clock_limits.rst>`_ and the metal-only ECO stage's checks in
+`m02 <m02_metal_eco.rst>`_.

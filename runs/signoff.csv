@@ -37,6 +37,25 @@ kalemie_sce_1200,setup_slack_ns,0.033298
 kalemie_sce_1200,synth_cells,34730
 kalemie_sce_1200,timed_endpoints,38458
 kalemie_sce_1200,wire_length_um,293418
+kalemie_sce_1200_a1,bench_backpressure_cycles,0
+kalemie_sce_1200_a1,bench_candidates_per_kcycle,250
+kalemie_sce_1200_a1,bench_idle_latency_cycles,17
+kalemie_sce_1200_a1,bench_payload_gbps,100.6
+kalemie_sce_1200_a1,bench_peak_end_ns,18822.2
+kalemie_sce_1200_a1,bench_peak_start_ns,16655.6
+kalemie_sce_1200_a1,cell_area_um2,6677.77
+kalemie_sce_1200_a1,core_area_um2,19847.1
+kalemie_sce_1200_a1,die_area_um2,21118.9
+kalemie_sce_1200_a1,excepted_endpoints,1060
+kalemie_sce_1200_a1,exceptions,11
+kalemie_sce_1200_a1,hold_slack_ns,0.009593
+kalemie_sce_1200_a1,max_delays_ns,0.8333
+kalemie_sce_1200_a1,period_ns,0.8333
+kalemie_sce_1200_a1,power_mw,39.6394
+kalemie_sce_1200_a1,setup_slack_ns,0.031163
+kalemie_sce_1200_a1,synth_cells,34740
+kalemie_sce_1200_a1,timed_endpoints,38458
+kalemie_sce_1200_a1,wire_length_um,293434
 kalemie_sce_r12,bench_backpressure_cycles,0
 kalemie_sce_r12,bench_candidates_per_kcycle,250
 kalemie_sce_r12,bench_idle_latency_cycles,17
