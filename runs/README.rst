@@ -82,6 +82,14 @@ m04   ab8d659   A1, whole sign-off,    +31.2  0     +9.6   0         0      6,67
                 PASS
 m05   ab8d659   steppings A0 and A1    n/a    n/a   n/a    n/a       n/a    n/a       `m05 <m05_steppings_compared.rst>`_
                 compared
+s12   7503222   make signoff, 1.1,     +31.6  0     +8.0   0         0      6,630     `s12 <s12_release.rst>`_
+                A0, A1 and 1.2, 1.1
+s12   7503222   make signoff, 1.1,     +33.3  0     +9.6   0         0      6,678     `s12 <s12_release.rst>`_
+                A0, A1 and 1.2, A0
+s12   7503222   make signoff, 1.1,     +31.2  0     +9.6   0         0      6,678     `s12 <s12_release.rst>`_
+                A0, A1 and 1.2, A1
+s12   7503222   make signoff, 1.1,     +37.1  0     +8.2   0         0      6,251     `s12 <s12_release.rst>`_
+                A0, A1 and 1.2, 1.2
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
 Runs e01 to e03 and s09 are release 1.1, the ECO on the finished layout of
@@ -90,7 +98,8 @@ release 1.0. Runs g01 to g04 are the 1.2 GHz grade, g01 being release
 from one clean checkout. Runs p01 to p06 are release 1.2, the power release
 of the 1.125 GHz block, and s11 signs off all three builds from one clean
 checkout. Runs m01 to m05 are stepping A1 of the grade, a metal-only ECO on
-the grade's routed layout, whose m02 slacks are the ECO stage's own. The
+the grade's routed layout, whose m02 slacks are the ECO stage's own, and s12
+signs off all four builds from one clean checkout. The
 slacks of runs p02 and p03 are the finish stage's own, those of p04
 sign-off's. An asterisk marks a run on changes not yet committed on top of
 that commit, which its record describes. Runs e01 and e02 were stopped
