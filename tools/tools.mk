@@ -286,3 +286,21 @@ stage-power: macro-libs
 		-threads $(TOOL_THREADS) -log $(STAGE_POWER_DIR)/power.log scripts/stage_power.tcl > /dev/null \
 		|| { tail -20 $(STAGE_POWER_DIR)/power.log; exit 1; }
 	cat $(STAGE_POWER_DIR)/power.txt
+
+# Floorplan survey of a layout: the first global route, the arbiter's paths into the payload banks
+# and the tables of density and route usage
+SURVEY_DIR ?= $(BUILD)/survey
+
+.PHONY: floorplan-survey
+floorplan-survey:
+	test -f $(PNR_DIR)/9_cts.odb
+	mkdir -p $(SURVEY_DIR)
+	PNR_DIR=$(PNR_DIR) SURVEY_DIR=$(SURVEY_DIR) PNR_THREADS=$(TOOL_THREADS) $(LAYPNR) -no_init -no_splash -exit \
+		-threads $(TOOL_THREADS) -log $(SURVEY_DIR)/route.log scripts/floorplan_survey.tcl > /dev/null \
+		|| { tail -20 $(SURVEY_DIR)/route.log; exit 1; }
+	PNR_DIR=$(PNR_DIR) SURVEY_DIR=$(SURVEY_DIR) PNR_THREADS=$(TOOL_THREADS) $(LAYPNR) -no_init -no_splash -exit \
+		-threads $(TOOL_THREADS) -log $(SURVEY_DIR)/timing.log scripts/floorplan_survey_timing.tcl > /dev/null \
+		|| { tail -20 $(SURVEY_DIR)/timing.log; exit 1; }
+	$(PYTHON) scripts/floorplan_survey.py $(SURVEY_DIR) $(PNR_DIR) > $(SURVEY_DIR)/survey.txt
+	sed -n '/worst of each bank/,$$p' $(SURVEY_DIR)/timing.log
+	cat $(SURVEY_DIR)/survey.txt
