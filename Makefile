@@ -14,6 +14,7 @@ SIGNOFF ?= signoff
 # The constraints and the layout scripts read both variables from the environment.
 # STEPPING=A1 with GRADE=1200 builds stepping A1 of the grade, a metal-only change on the routed layout
 # of the first grade build, stepping A0, which REVISION tells apart by its speed-grade field.
+# RELEASE=2.0 builds release 2.0, release 1.2's logic laid out afresh in a smaller outline.
 GRADE ?= 1125
 RELEASE ?= 1.1
 STEPPING ?= A0
@@ -30,8 +31,11 @@ CONFIG := signoff/kalemie_sce_1200_a1.toml
 else ifeq ($(GRADE)-$(RELEASE)-$(STEPPING),1125-1.2-A0)
 BUILD := build/release_1_2
 CONFIG := signoff/kalemie_sce_r12.toml
+else ifeq ($(GRADE)-$(RELEASE)-$(STEPPING),1125-2.0-A0)
+BUILD := build/release_2_0
+CONFIG := signoff/kalemie_sce_r20.toml
 else
-$(error GRADE=$(GRADE) RELEASE=$(RELEASE) STEPPING=$(STEPPING) is not built, expected 1125 with 1.1 or 1.2, or 1200 with 1.1, and stepping A1 only for 1200)
+$(error GRADE=$(GRADE) RELEASE=$(RELEASE) STEPPING=$(STEPPING) is not built, expected 1125 with 1.1, 1.2 or 2.0, or 1200 with 1.1, and stepping A1 only for 1200)
 endif
 # Release 1.1 at 1.125 GHz is an ECO on the layout of release 1.0, and stepping A1 of the grade a
 # metal-only ECO on the layout of stepping A0. Every other build is laid out afresh.
@@ -44,11 +48,13 @@ CONFIG_NAME := $(basename $(notdir $(CONFIG)))
 # of its inputs differs, so a fresh checkout keeps a build that is still valid.
 STAMP_DIR := $(BUILD)/stamps
 content = $(STAMP_DIR)/$(1).sha256
+# The digest goes to a file named by the shell's process number, so that two makes that share a stamp
+# never read each other's half-written digest.
 define content_rule
 $(STAMP_DIR)/$(1).sha256: FORCE
 	@mkdir -p $(STAMP_DIR)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $(2) > $$@.$$$$$$$$; \
+	if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 endef
 
 .PHONY: FORCE
@@ -78,6 +84,15 @@ R12_RTL_FILES := $(R12_SRC)/rtl/kalemie_pkg.sv $(filter-out %/kalemie_pkg.sv,$(c
 R12_MODELS := $(call r12_files,tb/models/*.v)
 R12_SRC_INPUTS := $(ECO_SRC_INPUTS) $(R12_PATCH)
 
+# Release 2.0 is made on top of the sources of release 1.2
+R20_SRC := build/release_2_0/src
+R20_PATCH := eco/release_2_0.patch
+R20_ADDED := $(shell sed -n 's|^+++ b/||p' $(R20_PATCH))
+r20_files = $(addprefix $(R20_SRC)/,$(sort $(wildcard $(1)) $(filter $(subst *,%,$(1)),$(ECO_ADDED) $(R12_ADDED) $(R20_ADDED))))
+R20_RTL_FILES := $(R20_SRC)/rtl/kalemie_pkg.sv $(filter-out %/kalemie_pkg.sv,$(call r20_files,rtl/*.sv))
+R20_MODELS := $(call r20_files,tb/models/*.v)
+R20_SRC_INPUTS := $(R12_SRC_INPUTS) $(R20_PATCH)
+
 # Stepping A1 of the grade is made on top of the sources of release 1.1
 A1_SRC := build/grade_1200_a1/src
 A1_PATCH := eco/grade_1200_a1.patch
@@ -88,9 +103,15 @@ A1_RTL_FILES := $(A1_SRC)/rtl/kalemie_pkg.sv $(filter-out %/kalemie_pkg.sv,$(cal
 A1_MODELS := $(call a1_files,tb/models/*.v)
 A1_SRC_INPUTS := $(ECO_SRC_INPUTS) $(A1_PATCH)
 
-# Sources of the build: release 1.1's for it and the grade, release 1.2's for release 1.2, and stepping
-# A1's for it
-ifeq ($(RELEASE),1.2)
+# Sources of the build: release 1.1's for it and the grade, release 1.2's and 2.0's for those releases,
+# and stepping A1's for it
+ifeq ($(RELEASE),2.0)
+SRC_DIR := $(R20_SRC)
+SRC_RTL_FILES := $(R20_RTL_FILES)
+SRC_MODELS := $(R20_MODELS)
+SRC_INPUTS := $(R20_SRC_INPUTS)
+src_files = $(call r20_files,$(1))
+else ifeq ($(RELEASE),1.2)
 SRC_DIR := $(R12_SRC)
 SRC_RTL_FILES := $(R12_RTL_FILES)
 SRC_MODELS := $(R12_MODELS)
@@ -139,7 +160,7 @@ include tools/checks.mk
 include scripts/checks.mk
 
 .PHONY: all ci signoff early floorplan-check m7-check checks clean final handoff macro-libs eco-src \
-	release-1.0 release-1.1 grade-1200 release-1.2 grade-1200-a1
+	release-1.0 release-1.1 grade-1200 release-1.2 grade-1200-a1 release-2.0
 
 all: sim synth pnr
 
@@ -185,6 +206,25 @@ $(R12_SRC)/applied: $(call content,r12_src) $(ECO_SRC)/applied
 	patch -d $(R12_SRC) -p1 -s --no-backup-if-mismatch < $(R12_PATCH)
 	touch $@
 
+# Sources of release 2.0
+.PHONY: r20-src
+r20-src: $(R20_SRC)/applied
+
+# Release 1.2's sources are made by release 1.2's own make, whose stamps say that they are current.
+# Stamped again under this build's folder, they would be copied afresh and release 1.2 synthesized
+# again.
+.PHONY: r12-src-build
+r12-src-build:
+	$(MAKE) --no-print-directory GRADE=1125 RELEASE=1.2 r12-src
+
+$(eval $(call content_rule,r20_src,$(R20_SRC_INPUTS)))
+$(R20_SRC)/applied: $(call content,r20_src) | r12-src-build
+	rm -rf $(R20_SRC)
+	mkdir -p $(R20_SRC)
+	cp -r $(R12_SRC)/rtl $(R12_SRC)/model $(R12_SRC)/tb $(R20_SRC)/
+	patch -d $(R20_SRC) -p1 -s --no-backup-if-mismatch < $(R20_PATCH)
+	touch $@
+
 src: $(SRC_APPLIED)
 .PHONY: src
 
@@ -210,8 +250,15 @@ grade-1200-a1:
 release-1.2:
 	$(MAKE) GRADE=1125 RELEASE=1.2 final
 
+# Finished layout and GDS of release 2.0
+release-2.0:
+	$(MAKE) GRADE=1125 RELEASE=2.0 final
+
 release-1.1-layout:
 	$(MAKE) GRADE=1125 RELEASE=1.1 final
+
+release-1.2-layout:
+	$(MAKE) GRADE=1125 RELEASE=1.2 final
 
 # Macro views for sign-off
 # These typical views leave out the kit's clock-pin energy and leakage of the macros, because the
@@ -238,12 +285,17 @@ ci: macro-libs eco-src
 	$(MAKE) GRADE=1200 RELEASE=1.1 ci-grade
 	$(MAKE) GRADE=1200 RELEASE=1.1 STEPPING=A1 src
 	$(MAKE) GRADE=1125 RELEASE=1.2 src
-	$(MAKE) -j2 -Otarget ci-parallel
+	$(MAKE) GRADE=1125 RELEASE=2.0 src
+	$(MAKE) -j3 -Otarget ci-parallel
 
-# The proof of release 1.2 against release 1.1 runs beside the last two builds' checks. Every source
-# copy that either side reads is made above, so neither side rewrites one while the other reads it.
-.PHONY: ci-parallel ci-last
-ci-parallel: equiv-releases ci-last
+# The proof of release 1.2 against release 1.1 and the checks of release 2.0 run beside the checks of
+# release 1.2 and stepping A1. Every source copy that they read is made above, so no job rewrites one
+# while another reads it.
+.PHONY: ci-parallel ci-last ci-compact
+ci-parallel: equiv-releases ci-last ci-compact
+
+ci-compact:
+	$(MAKE) GRADE=1125 RELEASE=2.0 ci-grade
 
 ci-last:
 	$(MAKE) GRADE=1125 RELEASE=1.2 ci-grade
@@ -275,7 +327,7 @@ early: $(PNR_PLACED) macro-libs
 FLOORPLAN_PLACED ?= $(PNR_PLACED:.odb=.def)
 floorplan-check: $(PNR_PLACED)
 	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/1_floorplan.def $(FLOORPLAN_PLACED) \
-		--chains $(PNR_DIR)/scan_chains.txt $(if $(ECO_LAYOUT),,--frozen-outline)
+		--chains $(PNR_DIR)/scan_chains.txt $(if $(ECO_LAYOUT),,$(if $(filter 2.0,$(RELEASE)),--compact,--frozen-outline))
 
 PLACED_DEF ?= $(FINAL_DEF)
 m7-check:
@@ -322,12 +374,13 @@ $(SPARES_PICTURE): $(FINAL_DEF) flow/picture.py
 
 handoff-grade: final views ir-view
 
-# Hand-off views of release 1.1, both steppings of the 1.2 GHz grade and release 1.2
+# Hand-off views of release 1.1, both steppings of the 1.2 GHz grade, release 1.2 and release 2.0
 handoff:
 	$(MAKE) GRADE=1125 RELEASE=1.1 handoff-grade
 	$(MAKE) GRADE=1200 RELEASE=1.1 handoff-grade
 	$(MAKE) GRADE=1200 RELEASE=1.1 STEPPING=A1 handoff-grade
 	$(MAKE) GRADE=1125 RELEASE=1.2 handoff-grade
+	$(MAKE) GRADE=1125 RELEASE=2.0 handoff-grade
 
 # IR map view at 1.25 times peak power, from a sign-off run of power and IR on
 # the finished layout
@@ -450,7 +503,7 @@ $(VIEWS_PORTS)/passed: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PORTS)/top_$(co
 
 # The committed LEF abstract and timing models, which the sign-off command
 # holds equal to the ones just built
-COMMITTED_VIEWS := $(if $(ECO_LAYOUT),views,$(if $(filter 1.2,$(RELEASE)),views/release_1_2,$(if $(METAL_ECO),views/grade_1200_a1,views/grade_1200)))
+COMMITTED_VIEWS := $(if $(ECO_LAYOUT),views,$(if $(filter 1.2 2.0,$(RELEASE)),views/release_$(subst .,_,$(RELEASE)),$(if $(METAL_ECO),views/grade_1200_a1,views/grade_1200)))
 
 update-views: views
 	mkdir -p $(COMMITTED_VIEWS)
@@ -462,19 +515,20 @@ checks: check-scan check-reset check-slvt check-ir check-clocks floorplan-check 
 	$(MAKE) floorplan-check FLOORPLAN_PLACED=$(FINAL_DEF)
 
 # Whole sign-off of one build. The frozen checks of the grade and of release 1.2 start from the final
-# layout of release 1.1, and that of stepping A1 from the final layout of stepping A0. Stepping A1's
-# equivalence check takes its resynthesized RTL.
+# layout of release 1.1, that of stepping A1 from the final layout of stepping A0, and that of release
+# 2.0 from the final layout of release 1.2. Stepping A1's equivalence check takes its resynthesized RTL.
 .PHONY: signoff-grade handoff-grade release-1.1-layout
-signoff-grade: sim handoff-grade macro-libs $(if $(ECO_LAYOUT),eco-synth,$(if $(METAL_ECO),synth base-layout,release-1.1-layout))
+FROZEN_START_LAYOUT := $(if $(filter 2.0,$(RELEASE)),release-1.2-layout,release-1.1-layout)
+signoff-grade: sim handoff-grade macro-libs $(if $(ECO_LAYOUT),eco-synth,$(if $(METAL_ECO),synth base-layout,$(FROZEN_START_LAYOUT)))
 	$(SIGNOFF) run $(CONFIG)
 	$(MAKE) checks
 
-# Whole sign-off of release 1.1, the 1.2 GHz grade in both steppings and release 1.2 from a clean
-# checkout. All four run, and the target fails if any one does.
+# Whole sign-off of release 1.1, the 1.2 GHz grade in both steppings, release 1.2 and release 2.0 from
+# a clean checkout. All five run, and the target fails if any one does.
 signoff:
 	status=0; \
 	for build in "GRADE=1125 RELEASE=1.1" "GRADE=1200 RELEASE=1.1" "GRADE=1200 RELEASE=1.1 STEPPING=A1" \
-		"GRADE=1125 RELEASE=1.2"; do $(MAKE) $$build signoff-grade || status=1; done; \
+		"GRADE=1125 RELEASE=1.2" "GRADE=1125 RELEASE=2.0"; do $(MAKE) $$build signoff-grade || status=1; done; \
 	exit $$status
 
 clean:

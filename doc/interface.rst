@@ -240,11 +240,13 @@ Release 1.1                           1.125 GHz    1.1          0x0000_0101
 1.2 GHz grade, stepping A0            1.2 GHz      1.1          0x0000_0101
 1.2 GHz grade, stepping A1            1.2 GHz      1.1          0x0001_0101
 Release 1.2                           1.125 GHz    1.2          0x0000_0102
+Release 2.0                           1.125 GHz    2.0          0x0000_0200
 ====================================  ===========  ===========  ================
 
-Release 1.2 and both steppings of the grade behave at the ports and
-registers exactly as release 1.1 does, apart from ``REVISION``. Release
-1.2 only draws less power, and the grade runs at the faster clock. A
+Release 1.2, release 2.0 and both steppings of the grade behave at the
+ports and registers exactly as release 1.1 does, apart from ``REVISION``.
+Release 1.2 only draws less power, release 2.0 is release 1.2's logic in a
+smaller outline, and the grade runs at the faster clock. A
 driver reads the speed-grade field to learn the grade. On stepping A0 the
 field reads 0 like the 1.125 GHz builds, so software can't tell A0 from
 release 1.1, and the chip must say which grade it carries by its own

@@ -13,9 +13,11 @@ estimate_parasitics -placement
 
 # Macro clock pins off the tree
 # Left on the clock nets, the SRAMs get a tree of their own that is balanced poorly against the
-# flops. Their pins are hung on the register tree once it is built.
+# flops. Their pins are hung on the register tree once it is built. Release 2.0 leaves them on the
+# clock nets: the tree builder now balances them with the registers, where a buffer hung on the tree
+# afterwards clocked release 1.2's macros up to 9 ps after the latest register.
 set macro_clock_pins {}
-foreach inst [$block getInsts] {
+foreach inst [expr {$macro_clocks_on_tree ? {} : [$block getInsts]}] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -30,7 +30,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Outline
 # The die is 1.6 times as tall as it is wide and the core is the die less the margin,
 # so the die width solves (w - 2m)(1.6 w - 2m) = core area.
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
+set utilization_target [expr {$compact_layout ? $compact_utilization : $target_utilization}]
+set core_target [expr {($cell_area + $macro_area) / $utilization_target}]
 set m $core_margin
 set a $aspect_ratio
 set die_width [expr {(2 * $m * (1 + $a) + sqrt(4 * $m * $m * (1 + $a) * (1 + $a) - 4 * $a * (4 * $m * $m - $core_target))) / (2 * $a)}]
@@ -43,9 +44,22 @@ set core_rows [expr {int(round(($a * ($core_sites * $site_width + 2 * $m) - 2 * 
 if {$eco_layout && ($core_sites != $frozen_core_sites || $core_rows != $frozen_core_rows)} {
   error "floorplan: the netlist sizes the core to $core_rows rows of $core_sites sites, not the frozen $frozen_core_rows of $frozen_core_sites"
 }
-set core_width [expr {$frozen_core_sites * $site_width}]
+
+# Release 2.0 takes the size of its own netlist. Sites are rounded down and rows dropped until the
+# start is at the target or above, so that the outline never comes out larger than the target asks.
+if {$compact_layout} {
+  set core_sites [expr {int(($die_width - 2 * $m) / $site_width)}]
+  set core_rows [expr {int(round(($a * ($core_sites * $site_width + 2 * $m) - 2 * $m) / $row_height))}]
+  while {$core_sites * $site_width * $core_rows * $row_height > $core_target} {
+    incr core_rows -1
+  }
+} else {
+  set core_sites $frozen_core_sites
+  set core_rows $frozen_core_rows
+}
+set core_width [expr {$core_sites * $site_width}]
 set die_width [expr {$core_width + 2 * $m}]
-set core_height [expr {$frozen_core_rows * $row_height}]
+set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + 2 * $m}]
 
 initialize_floorplan -site $site_name \
@@ -55,7 +69,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um (%d rows of %d sites)" \
-  $die_width $die_height $core_width $core_height $frozen_core_rows $frozen_core_sites]
+  $die_width $die_height $core_width $core_height $core_rows $core_sites]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, utilization %.2f%%, aspect %.4f" \
   $cell_area $macro_area [expr {100 * $utilization}] [expr {$die_height / $die_width}]]
 

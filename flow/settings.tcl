@@ -16,21 +16,24 @@ set netlist_file [setting_from_env NETLIST $root_dir/build/synth/kalemie_sce.syn
 set sdc_file [setting_from_env SDC $root_dir/constraints/kalemie_sce.sdc]
 set top_module kalemie_sce
 
-# Speed grade, read from the same variable as the constraints: 1125 for releases 1.0 to 1.2, 1200
+# Speed grade, read from the same variable as the constraints: 1125 for releases 1.0 to 2.0, 1200
 # for the 1.2 GHz grade of release 1.1
 set grade [setting_from_env GRADE 1125]
 if {$grade ni {1125 1200}} {
   error "GRADE is '$grade', expected 1125 or 1200"
 }
 
-# Release: 1.1 for releases 1.0 and 1.1 and the grade, 1.2 for the power release of the 1.125 GHz block
+# Release: 1.1 for releases 1.0 and 1.1 and the grade, 1.2 for the power release of the 1.125 GHz block,
+# 2.0 for its compact layout
 set release [setting_from_env RELEASE 1.1]
-if {"$grade $release" ni {{1125 1.1} {1200 1.1} {1125 1.2}}} {
+if {"$grade $release" ni {{1125 1.1} {1200 1.1} {1125 1.2} {1125 2.0}}} {
   error "GRADE $grade with RELEASE $release is not a build of this block"
 }
 
-# Releases 1.0 and 1.1 share one layout, on which 1.1 is an ECO. The others are laid out afresh.
+# Releases 1.0 and 1.1 share one layout, on which 1.1 is an ECO. The others are laid out afresh, and
+# release 2.0 in an outline of its own.
 set eco_layout [expr {$grade eq "1125" && $release eq "1.1"}]
+set compact_layout [expr {$release eq "2.0"}]
 
 # Runs repeat exactly only at a fixed thread count
 set thread_count [setting_from_env PNR_THREADS 4]
@@ -43,6 +46,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Floorplan
 set target_utilization 0.52
+# Release 2.0 sizes its own outline for this starting utilization, rounded down to whole sites and rows
+set compact_utilization 0.60
 set aspect_ratio 1.6
 set core_margin 2.16
 # Core of the outline frozen with the RTL, as the floorplan stage sizes it for the frozen netlist
@@ -120,7 +125,7 @@ set place_seed 1
 set place_spares [expr {!$eco_layout}]
 # Release 1.2 repairs the scan_en tree with the port free. The trees of the older layouts met the
 # limits and are left as they were built.
-set repair_scan_enable [expr {$release eq "1.2"}]
+set repair_scan_enable [expr {$release in {1.2 2.0}}]
 
 # Clock tree
 # Leaves aim at 37.5 ps. Without an aim the tree builder takes about 80% of the clock transition limit,
@@ -130,10 +135,13 @@ set clock_buffers BUFx12_ASAP7_75t_SL
 set clock_max_slew 37.5
 # Release 1.2 lets the tree builder size its buffers by load and aims its leaves at 45 ps, because
 # BUFx12 leaves drove about 13 registers each and their internal power was 40% of the tree's.
-if {$release eq "1.2"} {
+if {$release in {1.2 2.0}} {
   set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
   set clock_max_slew 45
 }
+
+# Release 2.0 leaves the macro clock pins to the tree builder
+set macro_clocks_on_tree [expr {$release eq "2.0"}]
 
 # Timing mode of the constraints
 if {![info exists ::env(SIGNOFF_MODE)]} {

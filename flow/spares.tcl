@@ -5,6 +5,7 @@
 # group's TIEHI is there for inputs that a fix must tie high. The flop's clock is tied too, so the
 # spares stay off the clock tree and the scan chains.
 set spare_pitch 15.12
+
 set spare_cells {
   tie_low TIELOx1_ASAP7_75t_R
   tie_high TIEHIx1_ASAP7_75t_R
@@ -86,4 +87,19 @@ proc revision_spare {name} {
   set other [expr {$value eq "high" ? "low" : "high"}]
   set master [expr {$other eq "high" ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
   return [list spare_revision_${bit}_$other $master]
+}
+
+# Pitch of release 2.0
+# Its core is smaller than the frozen outline's, so the pitch shrinks with the core's side, and then
+# a site at a time until the core holds as many groups as release 1.2's. The same logic then keeps the
+# same share of spare area, and no cell is further from a group.
+set frozen_spare_groups 78
+if {$compact_layout} {
+  set core [[ord::get_db_block] getCoreArea]
+  set frozen_area [expr {$frozen_core_sites * $site_width * $frozen_core_rows * $row_height}]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set spare_pitch [expr {round($spare_pitch * sqrt($core_area / $frozen_area) / $site_width) * $site_width}]
+  while {[llength [spare_group_sites [ord::get_db_block]]] < $frozen_spare_groups} {
+    set spare_pitch [expr {round(($spare_pitch - $site_width) / $site_width) * $site_width}]
+  }
 }

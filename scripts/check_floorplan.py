@@ -66,7 +66,7 @@ def cell_areas(design, lef):
     return cells, macros
 
 
-def check_outline(report, floorplan, placed, lef, settings, frozen_outline):
+def check_outline(report, floorplan, placed, lef, settings, frozen_outline, compact):
     x1, y1, x2, y2 = placed.die
     aspect = (y2 - y1) / (x2 - x1)
     target = float(settings["aspect_ratio"])
@@ -86,7 +86,12 @@ def check_outline(report, floorplan, placed, lef, settings, frozen_outline):
     utilization = (cells + macros) / core
     target = float(settings["target_utilization"])
     areas = "cells %.1f um2, macros %.1f um2, core %.1f um2" % (cells, macros, core)
-    if frozen_outline:
+    if compact:
+        # Release 2.0 sizes its own outline and must start at its target or above it.
+        target = float(settings["compact_utilization"])
+        report.check(target - 0.0001 <= utilization <= target + 0.005,
+                     "floorplan utilization %.2f%% (%s, at least %.0f%%)" % (100 * utilization, areas, 100 * target))
+    elif frozen_outline:
         # A netlist laid out in the outline frozen with release 1.0 starts where its size puts it, and
         # must not start above the target that sized the outline.
         report.check(utilization <= target + 0.005,
@@ -447,6 +452,8 @@ def main():
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's)")
     parser.add_argument("--frozen-outline", action="store_true",
                         help="the layout keeps the outline frozen with release 1.0 whatever its netlist's size")
+    parser.add_argument("--compact", action="store_true",
+                        help="release 2.0's own outline, sized to start at compact_utilization or above")
     arguments = parser.parse_args()
 
     settings = defparse.read_settings(arguments.settings)
@@ -456,7 +463,7 @@ def main():
     placed = defparse.Def(arguments.placed)
 
     report = Report()
-    check_outline(report, floorplan, placed, lef, settings, arguments.frozen_outline)
+    check_outline(report, floorplan, placed, lef, settings, arguments.frozen_outline, arguments.compact)
     boxes, south = check_macros(report, placed, lef, settings)
     check_pins(report, placed, lef, settings, boxes, south)
     check_scan(report, placed, lef, settings, arguments.chains)

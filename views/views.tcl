@@ -35,8 +35,8 @@ proc restamp {file comment_start comment_end extra_lines} {
 
 if {$eco_layout} {
   set committed_note "'make update-views' refreshes the copy committed in views/."
-} elseif {$release eq "1.2"} {
-  set committed_note "'make RELEASE=1.2 update-views' refreshes the copy committed in views/release_1_2/."
+} elseif {$release in {1.2 2.0}} {
+  set committed_note "'make RELEASE=$release update-views' refreshes the copy committed in views/release_[string map {. _} $release]/."
 } else {
   set committed_note "'make GRADE=$grade update-views' refreshes the copy committed in views/grade_$grade/."
 }
