@@ -96,13 +96,35 @@ set x [place_on_tracks $macro(bank3) [expr {$x + $pin_channel}] $north_y R0 -1]
 set descriptor_end [place_on_tracks $macro(descriptor) [expr {$x + $pin_channel}] $north_y R0 -1]
 
 # The content pair starts one M5 pitch further west than needed, because the track shift moves east.
+# The descriptor's pins face west, so its back needs only the back gap to content 0's back. The
+# frozen outline keeps a channel's width there.
 set content_width [macro_width $macro(content0)]
 set x [expr {$core_right - 2 * $content_width - $pin_channel - 0.048}]
-if {$x < $descriptor_end + $pin_channel} {
+set descriptor_room [expr {$compact_layout ? $macro_back_gap : $pin_channel}]
+if {$x < $descriptor_end + $descriptor_room} {
   error "north strip does not fit: content starts at $x um, descriptor ends at $descriptor_end um"
 }
 set x [place_on_tracks $macro(content0) $x $north_y MY -1]
 set x [place_on_tracks $macro(content1) [expr {$x + $pin_channel}] $north_y R0 -1]
+
+# Release 2.0's north strip has room to spare behind the descriptor. It goes to the channel of banks 2
+# and 3, the tightest place of the first compact layout (98% at its band end, run d02), by moving
+# bank 3 and the descriptor east. Two track steps stay for the track shift.
+if {$compact_layout} {
+  set content_left [ord::dbu_to_microns [[$macro(content0) getBBox] xMin]]
+  set spare [expr {$content_left - $descriptor_end - $macro_back_gap - 0.096}]
+  if {$spare > 0} {
+    foreach name {descriptor bank3} {
+      set left [ord::dbu_to_microns [[$macro($name) getBBox] xMin]]
+      $macro($name) setPlacementStatus PLACED
+      set end($name) [place_on_tracks $macro($name) [expr {$left + $spare}] $north_y R0 -1]
+    }
+    if {$end(descriptor) + $macro_back_gap > $content_left} {
+      error "north strip does not fit: descriptor ends at $end(descriptor) um, content starts at $content_left um"
+    }
+    puts [format "macros: channel of banks 2 and 3 widened by %.3f um" $spare]
+  }
+}
 
 # South strip
 # Mirrored top to bottom against the north strip. The queue sits at the west end next to the candidate

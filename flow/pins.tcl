@@ -98,11 +98,36 @@ foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
 }
 set south [port_list {reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata
   test_mode scan_en scan_in scan_out}]
-if {$south_pin_pitch * [llength $south] > $gap_width} {
-  error "south pins need [expr {$south_pin_pitch * [llength $south]}] um, the gap is $gap_width um"
+
+# Release 2.0's gap is narrower, and a macro whose pin edge faces it keeps its pin channel free. The
+# pins go in the rest at the widest pitch of whole M5 track pairs that fits.
+set pitch $south_pin_pitch
+if {$compact_layout} {
+  set gap_left [expr {$gap_middle - $gap_width / 2}]
+  set gap_right [expr {$gap_middle + $gap_width / 2}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set left [ord::dbu_to_microns [$box xMin]]
+    set right [ord::dbu_to_microns [$box xMax]]
+    set pins_west [expr {[$inst getOrient] in {R0 MX}}]
+    if {abs($right - $gap_left) < 0.001 && !$pins_west} {
+      set gap_left [expr {$gap_left + $pin_channel}]
+    }
+    if {abs($left - $gap_right) < 0.001 && $pins_west} {
+      set gap_right [expr {$gap_right - $pin_channel}]
+    }
+  }
+  set gap_width [expr {$gap_right - $gap_left}]
+  set gap_middle [expr {($gap_left + $gap_right) / 2}]
+  set pitch [expr {min($south_pin_pitch, floor($gap_width / [llength $south] / 0.096) * 0.096)}]
+  puts [format "pins: south gap %.3f to %.3f um outside the pin channels, pitch %.3f um" $gap_left $gap_right $pitch]
 }
-set start [on_track [expr {$gap_middle - $south_pin_pitch * ([llength $south] - 1) / 2}] 0.012 0.048]
-place_row $south $edge_pin_layer_vertical south $start $south_pin_pitch
+if {$pitch * [llength $south] > $gap_width || $pitch <= 0} {
+  error "south pins need [expr {$pitch * [llength $south]}] um, the gap is $gap_width um"
+}
+set start [on_track [expr {$gap_middle - $pitch * ([llength $south] - 1) / 2}] 0.012 0.048]
+place_row $south $edge_pin_layer_vertical south $start $pitch
 
 set placed [llength [concat $west $east $south]]
 if {$placed != [llength [$block getBTerms]]} {

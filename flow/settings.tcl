@@ -120,6 +120,8 @@ set scan_band 2.16
 # Placement
 set place_density 0.60
 set place_seed 1
+# Release 2.0 keeps its first placement out of this much of each pin channel's band end
+set channel_end_depth 6.0
 # Release 1.1 added its spare groups and revision tie pairs by ECO, and fresh layouts place them
 # themselves
 set place_spares [expr {!$eco_layout}]

@@ -75,3 +75,22 @@ kalemie_sce_r12,setup_slack_ns,0.037051
 kalemie_sce_r12,synth_cells,30431
 kalemie_sce_r12,timed_endpoints,38558
 kalemie_sce_r12,wire_length_um,281989
+kalemie_sce_r20,bench_backpressure_cycles,0
+kalemie_sce_r20,bench_candidates_per_kcycle,250
+kalemie_sce_r20,bench_idle_latency_cycles,17
+kalemie_sce_r20,bench_payload_gbps,100.6
+kalemie_sce_r20,bench_peak_end_ns,19462
+kalemie_sce_r20,bench_peak_start_ns,17150.9
+kalemie_sce_r20,cell_area_um2,6260.72
+kalemie_sce_r20,core_area_um2,16531.9
+kalemie_sce_r20,die_area_um2,17694.3
+kalemie_sce_r20,excepted_endpoints,1060
+kalemie_sce_r20,exceptions,11
+kalemie_sce_r20,hold_slack_ns,0.009419
+kalemie_sce_r20,max_delays_ns,0.8889
+kalemie_sce_r20,period_ns,0.8889
+kalemie_sce_r20,power_mw,33.7938
+kalemie_sce_r20,setup_slack_ns,0.035308
+kalemie_sce_r20,synth_cells,30359
+kalemie_sce_r20,timed_endpoints,38558
+kalemie_sce_r20,wire_length_um,296937

@@ -119,7 +119,7 @@ def macro_roles(names):
     return roles
 
 
-def check_macros(report, placed, lef, settings):
+def check_macros(report, placed, lef, settings, compact):
     units = placed.units
     macros = [name for name, component in placed.components.items()
               if (lef.macros[component["master"]]["class"] or "").startswith("BLOCK")]
@@ -154,10 +154,16 @@ def check_macros(report, placed, lef, settings):
                               ("queue", south, "west")]:
         name = by_role.get(role)
         inside = name in strip
-        if half == "west":
+        where = ", west half" if half else ""
+        if half == "west" and compact:
+            # Release 2.0's south strip is wider than half its die, so the banks need only lie west of
+            # the strip's content macros.
+            contents = [boxes[other][0] for other in strip if roles[other].startswith("content")]
+            inside = inside and boxes[name][2] <= min(contents or [0])
+            where = ", west of its content macros"
+        elif half == "west":
             inside = inside and (boxes[name][0] + boxes[name][2]) / 2 < middle_x
-        report.check(inside, "%s in the %s strip%s" % (role, "north" if strip is north else "south",
-                                                        ", west half" if half else ""))
+        report.check(inside, "%s in the %s strip%s" % (role, "north" if strip is north else "south", where))
     for strip, label in ((north, "north"), (south, "south")):
         ranked = sorted(strip, key=lambda name: boxes[name][0])
         ends = {roles[name] for name in ranked[-2:]}
@@ -209,7 +215,7 @@ def check_macros(report, placed, lef, settings):
     return boxes, south
 
 
-def check_pins(report, placed, lef, settings, boxes, south_macros):
+def check_pins(report, placed, lef, settings, boxes, south_macros, compact):
     units = placed.units
     die_x1, die_y1, die_x2, die_y2 = placed.die
     signal_pins = [name for name, pin in placed.pins.items() if pin["use"] not in ("POWER", "GROUND")]
@@ -248,6 +254,19 @@ def check_pins(report, placed, lef, settings, boxes, south_macros):
         inside = [name for name in port_order(signal_pins, SOUTH) if gap_left <= centers[name][1] <= gap_right]
         report.check(len(inside) == len(port_order(signal_pins, SOUTH)), "south pins within the strip's gap (%.1f to %.1f um)" % (
             gap_left / units, gap_right / units))
+        if compact:
+            # Release 2.0 keeps the pin channel of a macro whose pin edge faces the gap free of the pins
+            channel = float(settings["pin_channel"]) * units
+            for name in south_macros:
+                west_pins = PINS_WEST.get(placed.components[name]["orient"])
+                if boxes[name][2] == gap_left and west_pins is False:
+                    gap_left += channel
+                if boxes[name][0] == gap_right and west_pins:
+                    gap_right -= channel
+            inside = [name for name in port_order(signal_pins, SOUTH) if gap_left <= centers[name][1] <= gap_right]
+            report.check(len(inside) == len(port_order(signal_pins, SOUTH)),
+                         "south pins clear of the pin channels (%.1f to %.1f um), %d outside" % (
+                             gap_left / units, gap_right / units, len(port_order(signal_pins, SOUTH)) - len(inside)))
 
 
 def clock_root(net, design, drivers, lef, memo):
@@ -464,8 +483,8 @@ def main():
 
     report = Report()
     check_outline(report, floorplan, placed, lef, settings, arguments.frozen_outline, arguments.compact)
-    boxes, south = check_macros(report, placed, lef, settings)
-    check_pins(report, placed, lef, settings, boxes, south)
+    boxes, south = check_macros(report, placed, lef, settings, arguments.compact)
+    check_pins(report, placed, lef, settings, boxes, south, arguments.compact)
     check_scan(report, placed, lef, settings, arguments.chains)
     check_layers(report, placed, settings)
     if report.failures:

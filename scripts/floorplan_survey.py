@@ -18,6 +18,7 @@ ALIGNERS = ("u_filter_gather.", "u_compare_gather.")
 ALIGNER_MARGIN = 2.0
 WINDOW_GCELLS = 9
 CHANNEL_TOLERANCE = 0.1
+MOUTH = 10.0
 
 
 def read_macros(path):
@@ -262,7 +263,8 @@ def main():
         return (x2, 1) if macro["orient"] in ("MY", "R180") else (x1, -1)
 
     channels = {"north": [], "south": []}
-    limit = float(settings["pin_channel"]) + CHANNEL_TOLERANCE
+    # Release 2.0 widens one channel to about twice the stock width
+    limit = 2 * float(settings["pin_channel"]) + CHANNEL_TOLERANCE
     for side, strip in (("north", north), ("south", south)):
         found = set()
         for name, macro in strip.items():
@@ -337,6 +339,16 @@ def main():
     for side in ("north", "south"):
         boxes = [dbu(channel[:4]) for channel in channels[side]]
         print(usage_row("pin channels %s (%d)" % (side, len(boxes)), boxes))
+    # Each channel, and its band end, where its wires turn into the band
+    for side in ("north", "south"):
+        for x_low, y_low, x_high, y_high, pair in channels[side]:
+            label = pair.replace("u_", "").replace(" ", "|")
+            if side == "north":
+                mouth = (x_low, y_low, x_high, y_low + MOUTH)
+            else:
+                mouth = (x_low, y_high - MOUTH, x_high, y_high)
+            print(usage_row("  " + label, [dbu((x_low, y_low, x_high, y_high))]))
+            print(usage_row("    band end %.0f um" % MOUTH, [dbu(mouth)]))
     print("Read-bus meeting area: box of the %d cells of %s, grown by %.1f um: %s," % (
         len(aligner_boxes), " and ".join(name.rstrip(".") for name in ALIGNERS), ALIGNER_MARGIN, microns(meeting)))
     print("and of the 10th to 90th percentile of their corners in x and y: %s." % microns(meeting_core))
