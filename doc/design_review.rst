@@ -11,7 +11,9 @@ D10 to D12 in a review of release 1.0 read as chip integration reads a block bef
 late changes. Rows D13 and D14 come from a reading of the release 1.1 RTL against the interface
 specification, rows D15 to D17 from a reading of the release 1.2 patch against the
 specification by a reviewer who had no part in it, and row D18 from such a reading of the patch and
-the metal change list of stepping A1 of the 1.2 GHz grade. The specification carries all fixes, and no requirement was eased. Bench
+the metal change list of stepping A1 of the 1.2 GHz grade. Rows D19 to D24 come from a review of
+release 2.0's floorplan plan and first layout by a reviewer who had no part in them, who worked
+the plan's figures through against both built layouts. The specification carries all fixes, and no requirement was eased. Bench
 runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -450,3 +452,76 @@ runs are named by their ``+test`` argument.
        the field, and ``rtl`` fails on it. ``rules`` and ``resets`` read
        0x0001_0101 after each reset, and the planted fault
        ``grade_field_on_next_address`` fails ``rules``.
+   * - D19
+     - high
+     - The plan of release 2.0 kept 7.56 um pin channels because the north
+       strip seemed full, with 0.3 um left between the descriptor's
+       channel and the content pair. The descriptor's pins face west,
+       though, and the 7.84 um between its back and content 0's back face
+       no pin edge, so 7.65 um were free. Meanwhile the first compact
+       layout's tightest area was the band end of the channel of banks 2
+       and 3, at 98% of what detailed routing can fill against release
+       1.2's 83%.
+     - The macro stage checks content 0 against the descriptor's back plus
+       the back gap, and release 2.0 gives the spare room to the channel of
+       banks 2 and 3 (15.14 um). Its band end fell from 36.3 to 31.5%
+       usage, and with the channel ends kept free of the first placement
+       to 25.3%.
+     - Runs d04 and d05 (``make RELEASE=2.0 floorplan-survey``).
+   * - D20
+     - medium
+     - Bank 7's pins face the gap that holds the register and scan pins. In
+       the first compact layout the gap was 18.05 um, of which bank 7's
+       channel takes 7.56 um, and the 99 pins at 0.144 um needed 14.26 um,
+       so 39 of them stood in the channel. Its lower half went from 2.0 to
+       17.9% usage. The pin stage and the floorplan check both counted the
+       whole gap.
+     - Release 2.0 places the south pins in the gap less any facing pin
+       channel, at the widest pitch of M5 track pairs that fits (0.096 um).
+       With ``--compact`` the floorplan check holds them clear of such a
+       channel. The frozen builds keep their pins.
+     - ``make RELEASE=2.0 floorplan-check``, which failed on run d02's
+       layout with 39 pins in the channel and passes on run d05's.
+   * - D21
+     - medium
+     - The floorplan check held every payload bank in the west half of the
+       die. In release 2.0 bank 7's centre lies 2.5 um east of the die's
+       middle, because the south strip keeps release 1.2's widths in a
+       narrower die, and the check failed on every compact layout.
+     - With ``--compact`` the check holds each bank west of its strip's
+       content macros, and the specification says so for release 2.0.
+     - ``make RELEASE=2.0 floorplan-check``. A copy of run d02's layout
+       with bank 7 and content row 2 swapped fails it (run d02).
+   * - D22
+     - medium
+     - The integration notes gave only the frozen outline: 114.858 x
+       183.870 um, pin centres that lie 7.824 um higher on the west and
+       east edges and 4.848 um further east on the south edge than
+       release 2.0's, whole bump pads at x = 100 um where release 2.0's
+       are 13.2 um wide, and 599 reserved M7 tracks where it has 548.
+     - The integration notes give release 2.0's outline, pin offsets,
+       pad widths and track count.
+     - Document reading against ``views/release_2_0/kalemie_sce.lef``.
+   * - D23
+     - low
+     - The targets of release 2.0 say that the pins' places scale with the
+       edges. The plan keeps the pitch and centres each row on the band, so
+       the ends of the west row lie 2.8 um from their scaled places.
+     - None in the layout. The pitch is kept because 0.288 um is six M4
+       tracks and a scaled pitch falls off the track grid. The sign-off
+       configuration holds the ports and their order on each edge, and the
+       integration notes give the offsets, so that the top places the
+       block's neighbours by them.
+     - The frozen check of ``ports`` and ``pin_order`` against release
+       1.2's final DEF (run d06).
+   * - D24
+     - low
+     - Run d03 said that every macro lies inside the registers' spread at
+       every corner. At FF on the first compact layout a macro arrived
+       1.8 ps after the latest register, so the skew of 15.9 ps was not the
+       registers' own 14.0 ps. Run d01 also gave three figures that the
+       survey does not bear out (the shrinking wire, the box of the
+       aligners' cells and the delay of the arbiter's paths).
+     - The run records give each corner's figures and the survey's.
+     - ``make RELEASE=2.0 check-clocks`` (run d06).
+

@@ -16,7 +16,8 @@ Hand-off views
 ``make handoff`` builds every view from a clean checkout, those of the
 1.125 GHz block into ``build/views/``, those of the 1.2 GHz grade into
 ``build/grade_1200/views/`` for stepping A0 and ``build/grade_1200_a1/views/``
-for stepping A1, and those of release 1.2 into ``build/release_1_2/views/``.
+for stepping A1, those of release 1.2 into ``build/release_1_2/views/`` and
+those of release 2.0 into ``build/release_2_0/views/``.
 Each view is read back by a tool other than the one that
 wrote it, and a view that is missing or can't be read fails the target.
 
@@ -176,6 +177,14 @@ strips. The south pins are centred in the widest gap of the south macro
 strip. The west-edge order is our reading of the prefilter's output order
 and must be confirmed against the prefilter's pins.
 
+Release 2.0 is 105.192 x 168.210 um. It has the same pins, each on the
+same edge, in the same order and of the same size. Its band is lower, so
+every west and east pin lies 7.824 um lower than the tables give, at the
+same pitch, and its east edge is at x = 105.192 um. Its south pins stand
+at 0.096 um (two M5 tracks) in the same order, from ``reg_clk`` at x =
+67.644 um to ``scan_out[7]`` at 77.052 um, because the gap in its south
+strip is narrower and bank 7's pin channel takes part of it.
+
 Power and IR drop
 =================
 
@@ -190,11 +199,11 @@ the package bumps, and we assume the following for the package:
 * A bump feeds the block through the M9 wires of its own net that lie
   under its pad.
 
-For the first estimate of the outline and for the current one this gives
-twelve bumps, six of each net. The table lists them by their centres in
-um. At the first estimate the pads in the column at x = 100 were clipped
-to about 15 um by the east edge, and at the current outline they are
-whole.
+For the first estimate of the outline, for the frozen one and for release
+2.0's this gives twelve bumps, six of each net. The table lists them by
+their centres in um. At the first estimate the pads in the column at x =
+100 were clipped to about 15 um by the east edge, at the frozen outline
+they are whole, and on release 2.0 they are 13.2 um wide.
 
 =======  ===========  ===========  ===========
 y \\ x   0            50           100
@@ -226,10 +235,13 @@ release 1.1                1.125 GHz   38.51 mW     17.60 mW    1.53 / 1.37%  s1
 1.2 GHz grade of 1.1, A0   1.2 GHz     39.64 mW     18.7 mW     1.97 / 1.42%  s10
 1.2 GHz grade of 1.1, A1   1.2 GHz     39.64 mW     18.7 mW     1.97 / 1.42%  m04
 release 1.2                1.125 GHz   33.52 mW     12.59 mW    1.52 / 1.38%  p04
+release 2.0                1.125 GHz   33.79 mW     12.87 mW    1.77 / 1.40%  d06
 =========================  ==========  ===========  ==========  ============  ======
 
-For a 1.125 GHz slot take release 1.2. It has release 1.1's function,
-ports, pins and outline, draws 5.0 mW less in each engine at peak, and
+For a 1.125 GHz slot of the frozen outline take release 1.2, and for a
+chip that plans the smaller outline take release 2.0. Release 1.2 has
+release 1.1's function, ports, pins and outline, draws 5.0 mW less in
+each engine at peak, and
 about half at idle (6.6 against 12.1 mW of cells in our own idle
 simulation, run p05). Take release 1.1 only where software must read
 0x0000_0101 from ``REVISION``. The 1.2 GHz grade is release 1.1's logic
@@ -275,7 +287,8 @@ Reserved M7 tracks
 
 M7 is vertical on the kit's 64 nm track grid. Every third track, starting
 with the first, is reserved for the top, at ``x = 0.016 + 0.192 k`` um from
-the block's origin. At the frozen outline that is 599 tracks. No shape of
+the block's origin. At the frozen outline that is 599 tracks, and on
+release 2.0 548. No shape of
 any net, power included, lies on a reserved track. The final DEF keeps
 route blockages on them, and they are open in the LEF abstract. The top can
 run vertical buses across the block on them. The other M7 tracks, and M8
@@ -431,6 +444,24 @@ Its netlist, placement, clock tree and chain order are its own, so take all
 its views together from ``build/release_1_2/views/`` (the LEF abstract and
 timing models also in ``views/release_1_2/``). A top that takes release 1.2
 sets ``kalemie_sce_release`` to 1.2 before it reads
+``views/kalemie_sce.top.sdc``.
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.2's logic in a smaller outline, for a chip that
+places four engines in less area. It behaves at the ports and registers
+exactly as release 1.2 does, except that ``REVISION`` reads 0x0000_0200.
+Its die is 105.192 x 168.210 um, 17,694 um² against 21,119 um², with the
+same ports on the same edges in the same order, as sign-off holds against
+release 1.2's final layout. The pins lie at the offsets given under
+Outline and pins, so a slot made for release 1.2 does not take it, and
+the chip's floorplan must place it on its own outline. The bumps follow
+the same 50 um array from its lower-left corner, and its 548 reserved M7
+tracks follow the same rule. Take all its views together from
+``build/release_2_0/views/`` (the LEF abstract and timing models also in
+``views/release_2_0/``). A top that takes release 2.0 sets
+``kalemie_sce_release`` to 2.0 before it reads
 ``views/kalemie_sce.top.sdc``.
 
 Speed grades

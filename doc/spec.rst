@@ -58,7 +58,9 @@ buffer nearest its clock pin, and is clocked near the latency of that
 buffer's flops. A leaf buffer is one that drives flops. A buffer
 that drives only clock gates does not count, because a macro hung there is
 clocked ahead of every gated flop. Each clock gate drives a subtree of its
-own, and there is no clock mux.
+own, and there is no clock mux. Release 2.0 leaves the SRAM clock pins on
+the clock nets, and the tree builder balances them with the registers (see
+Release 2.0).
 
 The skew of a clock is the spread of its rising edge over all its register
 and SRAM clock pins, measured on the finished layout at one corner without
@@ -585,7 +587,8 @@ south  ``u_cand_queue``, ``u_payload_bank[4..7]``, a gap for the register and
        scan pins, ``u_rule_content[2..3]``
 =====  =======================================================================
 
-The payload banks take the west halves of both strips. The arbiter and both
+The payload banks take the west halves of both strips (in release 2.0 the
+west ends, see below). The arbiter and both
 aligners sit mid-band between them, where the 34-bit read buses converge.
 The content macros take the east ends beside the comparator, which keeps
 the 136-bit content bus short. The queue sits at the west end of the south
@@ -904,7 +907,8 @@ Limits checked by the project
 The sign-off command does not measure these targets, and short scripts of
 the project check them: SLVT at most 32% of cells, the outline's aspect
 ratio and starting utilization (at most 52% for a build that keeps the
-frozen outline, whose smaller netlist starts lower), pin sides, macro orientation and keep-outs,
+frozen outline, whose smaller netlist starts lower, and 60% to 60.5% for
+release 2.0), pin sides, macro orientation and keep-outs,
 the free M7 tracks, the scan chains by a shift simulation, unknown control
 outputs after reset in a four-state simulation, the IR map at 1.25 times
 peak power, and the skew and clock transition limits of both clock trees
@@ -966,3 +970,58 @@ out afresh by the same stages in the frozen outline, with the same macros,
 grid, bumps, pins and reserved M7 tracks, and places its spare groups and
 revision tie pairs with the rest of its cells. Its sign-off holds the
 ports, pin shapes, pin order and outline to release 1.1's final layout.
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.2's logic in a smaller outline, for a chip with
+four engines that needs the same function in less area. Its patch on top
+of release 1.2's sources only sets ``REVISION`` to 0x0200, and the
+testbench only expects the new value. It is laid out afresh by the same
+stages with ``RELEASE=2.0``, and the floorplan stage sizes its own outline
+for 60% starting utilization instead of keeping the frozen one. The core
+is 1,868 sites by 607 rows (100.872 x 163.890 um), rounded down so that
+the start is never below 60%. With the 2.16 um margin the die is 105.192
+x 168.210 um, 17,694 um², 16% less than the frozen outline's 21,119 um²,
+and its height is 1.599 times its width.
+
+The strips keep their 42 um macros, so the whole of the lost height comes
+out of the band, which drops from 95.5 to 79.8 um. Release 1.2's layout
+showed the pin channels' band ends as the tightest places, and the
+arbiter's paths into the banks 460 ps inside the period, so the band's
+routing is what binds (run d01). We keep release 1.2's arrangement: the
+same strips, macro order and mirroring, and the west and east pins in the
+same order at the same pitch, centred on the band. The read pins of every
+macro face the band, and mirroring a strip would move the 34-bit read
+buses 40 um up the channels in exchange for the clock and address pins.
+Three things differ from release 1.2, each from a layout that the survey
+judged (runs d02 to d05):
+
+* The descriptor's pins face west, so its back needs only the back gap to
+  content 0's back. The 7.56 um that release 1.2 leaves there widen the
+  channel of banks 2 and 3 to 15.14 um, since that channel's band end was
+  the first compact layout's tightest place.
+* Bank 7's pins face the gap of the register and scan pins, and its
+  channel leaves 10.49 um of the 18.05 um gap. The 99 south pins go there
+  at 0.096 um, two M5 tracks.
+* The first global placement keeps out of the last 6 um of each pin
+  channel at the band, by soft blockages that are removed once it is done,
+  so that the macros' wires can turn into the band there.
+
+The south strip is wider than half the die, so bank 7 reaches 2.5 um past
+the die's middle, and the banks lie west of their strip's content macros
+rather than in its west half. The grid and bumps are built from the new
+outline's lower-left corner, and the twelve bump positions are those of
+release 1.2's die. The 78 spare groups stand on a grid of 13.446 um, which
+the stage shrinks from 15.12 um until the smaller core holds as many
+groups as release 1.2's.
+
+Release 2.0 also leaves the macros' clock pins on the clock nets for the
+tree builder, which balances them with the registers. In release 1.2 a
+macro's own ``BUFx12`` took a slow edge from 40 um of wire up its pin
+channel and clocked it up to 9 ps after the latest register (run d03).
+
+Its sign-off holds the ports and their order on each edge to release 1.2's
+final layout, and the die area to at most 17,750 um². The pins keep their
+pitch on the west and east edges and move with the band, and the
+integration notes give their offsets.

@@ -90,6 +90,18 @@ s12   7503222   make signoff, 1.1,     +31.2  0     +9.6   0         0      6,67
                 A0, A1 and 1.2, A1
 s12   7503222   make signoff, 1.1,     +37.1  0     +8.2   0         0      6,251     `s12 <s12_release.rst>`_
                 A0, A1 and 1.2, 1.2
+d01   989d80a   2.0 plan, survey of    +461   n/a   n/a    0         n/a    6,251     `d01 <d01_compact_plan.rst>`_
+                1.2's layout
+d02   40930fe   2.0 first floorplan,   +43.3  0     +9.1   0         0      6,318     `d02 <d02_first_compact_layout.rst>`_
+                whole sign-off, PASS
+d03   40930fe*  2.0 macro clock        n/a    n/a   n/a    n/a       n/a    n/a       `d03 <d03_macro_clocks.rst>`_
+                trials
+d04   40930fe*  2.0 second             +34.7  0     +9.6   1         0      6,267     `d04 <d04_second_floorplan.rst>`_
+                floorplan, GDS
+d05   ad41e4b   2.0 third floorplan,   +29.0  0     +9.9   0         0      6,261     `d05 <d05_third_floorplan.rst>`_
+                GDS
+d06   ad41e4b   2.0, whole sign-off,   +35.3  0     +9.4   0         0      6,261     `d06 <d06_signoff.rst>`_
+                PASS
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
 Runs e01 to e03 and s09 are release 1.1, the ECO on the finished layout of
@@ -99,7 +111,11 @@ from one clean checkout. Runs p01 to p06 are release 1.2, the power release
 of the 1.125 GHz block, and s11 signs off all three builds from one clean
 checkout. Runs m01 to m05 are stepping A1 of the grade, a metal-only ECO on
 the grade's routed layout, whose m02 slacks are the ECO stage's own, and s12
-signs off all four builds from one clean checkout. The
+signs off all four builds from one clean checkout. Runs d01 to d06 are
+release 2.0, release 1.2's logic in a smaller outline. Run d01's WNS is the
+worst slack of the bank arbiter's paths into the banks, and run d04's
+overflow is that of its global route, which was routed in detail to
+compare it. The slacks of runs d04 and d05 are the finish stage's own. The
 slacks of runs p02 and p03 are the finish stage's own, those of p04
 sign-off's. An asterisk marks a run on changes not yet committed on top of
 that commit, which its record describes. Runs e01 and e02 were stopped
