@@ -301,8 +301,9 @@ ci-last:
 	$(MAKE) GRADE=1125 RELEASE=1.2 ci-grade
 	$(MAKE) GRADE=1200 RELEASE=1.1 STEPPING=A1 ci-a1
 
-# The 1.2 GHz grade and release 1.2 in CI: the bench on their sources, their synthesis and layout through
-# placement with both netlists proved equal to the RTL, their early sign-off and the floorplan checks
+# The 1.2 GHz grade and releases 1.2 and 2.0 in CI: the bench on their sources, their synthesis and layout
+# through placement with both netlists proved equal to the RTL, their early sign-off and the floorplan
+# checks
 .PHONY: ci-grade
 ci-grade: macro-libs src
 	$(SIGNOFF) run $(CONFIG) --only design,bench --out $(BUILD)/signoff-ci
