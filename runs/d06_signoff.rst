@@ -17,7 +17,9 @@ The goals passed: the die at 17,694 um² against at most 17,750 um², and
 33.794 mW at the peak workload against at most 36.75 mW. The rows that
 the run wrote into ``runs/signoff.csv`` are the record that later runs are
 held to. ``make RELEASE=2.0 checks`` passed every project check on the
-same build.
+same build, and ``signoff run signoff/kalemie_sce_r20.toml --release``
+then gave SIGNOFF PASS with 32 checks, the record's 21 figures among
+them.
 
 =====================================  ====================  ====================
 Figure                                 Release 1.2 (p04)     Release 2.0 (d06)
