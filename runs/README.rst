@@ -102,6 +102,16 @@ d05   ad41e4b   2.0 third floorplan,   +29.0  0     +9.9   0         0      6,26
                 GDS
 d06   ad41e4b   2.0, whole sign-off,   +35.3  0     +9.4   0         0      6,261     `d06 <d06_signoff.rst>`_
                 PASS
+s13   ad41e4b   make signoff, five     +31.6  0     +8.0   0         0      6,630     `s13 <s13_release.rst>`_
+                builds, 1.1
+s13   ad41e4b   make signoff, five     +33.3  0     +9.6   0         0      6,678     `s13 <s13_release.rst>`_
+                builds, A0
+s13   ad41e4b   make signoff, five     +31.2  0     +9.6   0         0      6,678     `s13 <s13_release.rst>`_
+                builds, A1
+s13   ad41e4b   make signoff, five     +37.1  0     +8.2   0         0      6,251     `s13 <s13_release.rst>`_
+                builds, 1.2
+s13   ad41e4b   make signoff, five     +35.3  0     +9.4   0         0      6,261     `s13 <s13_release.rst>`_
+                builds, 2.0
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
 Runs e01 to e03 and s09 are release 1.1, the ECO on the finished layout of
@@ -115,7 +125,8 @@ signs off all four builds from one clean checkout. Runs d01 to d06 are
 release 2.0, release 1.2's logic in a smaller outline. Run d01's WNS is the
 worst slack of the bank arbiter's paths into the banks, and run d04's
 overflow is that of its global route, which was routed in detail to
-compare it. The slacks of runs d04 and d05 are the finish stage's own. The
+compare it. The slacks of runs d04 and d05 are the finish stage's own, and
+s13 signs off all five builds from one clean checkout. The
 slacks of runs p02 and p03 are the finish stage's own, those of p04
 sign-off's. An asterisk marks a run on changes not yet committed on top of
 that commit, which its record describes. Runs e01 and e02 were stopped
