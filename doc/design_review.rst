@@ -2,18 +2,23 @@
 Kalemie-SCE design review
 =========================
 
-The plan was reviewed before any design work by reviewers who had no part
-in it and worked only from the requirements and the plan. Each finding came
-with a case that failed, and all were accepted. Rows R1 to R11 are from the
-first review, and rows S1 to S6 from a second review of the revised plan.
-Rows D1 to D9 were found in the implementation, its verification and its sign-off, and rows
-D10 to D12 in a review of release 1.0 read as chip integration reads a block before it accepts
-late changes. Rows D13 and D14 come from a reading of the release 1.1 RTL against the interface
-specification, rows D15 to D17 from a reading of the release 1.2 patch against the
-specification by a reviewer who had no part in it, and row D18 from such a reading of the patch and
-the metal change list of stepping A1 of the 1.2 GHz grade. Rows D19 to D24 come from a review of
-release 2.0's floorplan plan and first layout by a reviewer who had no part in them, who worked
-the plan's figures through against both built layouts. The specification carries all fixes, and no requirement was eased. Bench
+The plan was read before any design work in independent readings that
+worked only from the requirements and the plan. Each finding came with a
+case that failed, and all were accepted. Rows R1 to R11 are from the first
+reading, and rows S1 to S6 from a second reading of the revised plan. Rows
+D1 to D9 were found in the implementation, its verification and its
+sign-off, and rows D10 to D12 in a reading of release 1.0 as chip
+integration reads a block before it accepts late changes. Rows D13 and D14
+come from a reading of the release 1.1 RTL against the interface
+specification. Rows D15 to D17 come from an independent reading of the
+release 1.2 patch against the specification alone, and row D18 from such a
+reading of the patch and the metal change list of stepping A1 of the
+1.2 GHz grade. Rows D19 to D24 come from an independent reading of release
+2.0's floorplan plan and first layout, which worked the plan's figures
+through against both built layouts. Rows D25 on come from an independent
+reading of release 3.0's plan, from the requirements and the plan alone,
+before its RTL was written. The specification carries all fixes, and no
+requirement was eased. Bench
 runs are named by their ``+test`` argument.
 
 .. list-table::

@@ -85,7 +85,8 @@ BIST. The block never back-pressures payload. The ring simply overwrites
 the oldest bytes. Bytes past TKEEP are ignored.
 
 ``cand_ready`` is low during core reset, during BIST, and while the
-candidate queue holds 31 entries or more. ``res_valid`` is low during core
+candidate queue holds 31 entries or more (63 in release 3.0, whose queue
+has 64 entries). ``res_valid`` is low during core
 reset.
 
 Both ready signals rise one cycle after the core reset ends. They fall one
@@ -241,12 +242,17 @@ Release 1.1                           1.125 GHz    1.1          0x0000_0101
 1.2 GHz grade, stepping A1            1.2 GHz      1.1          0x0001_0101
 Release 1.2                           1.125 GHz    1.2          0x0000_0102
 Release 2.0                           1.125 GHz    2.0          0x0000_0200
+Release 3.0                           1.125 GHz    3.0          0x0000_0300
 ====================================  ===========  ===========  ================
 
 Release 1.2, release 2.0 and both steppings of the grade behave at the
 ports and registers exactly as release 1.1 does, apart from ``REVISION``.
 Release 1.2 only draws less power, release 2.0 is release 1.2's logic in a
-smaller outline, and the grade runs at the faster clock. A
+smaller outline, and the grade runs at the faster clock. Release 3.0
+differs from release 2.0 only in its queue of 64 entries, which changes
+when ``cand_ready`` falls (see Handshakes), and in ``REVISION``. Its
+status, counters and BIST results read as in every other release, and
+``BIST_FAIL`` bit 13 covers its 64-entry queue macro. A
 driver reads the speed-grade field to learn the grade. On stepping A0 the
 field reads 0 like the 1.125 GHz builds, so software can't tell A0 from
 release 1.1, and the chip must say which grade it carries by its own

@@ -330,7 +330,8 @@ While BIST holds the macros, March C- takes them for 2,560 cycles. In each
 of these cycles all 13 SRAMs are enabled at the same address, with ``we``
 in the writes. Every address sees ten operations, a write followed by four
 pairs of a read and a write and a last read. The queue macro makes the same
-operation at addresses 0 to 31 and is idle while the SRAMs test the others.
+operation at addresses 0 to 31 (0 to 63 in release 3.0) and is idle while
+the SRAMs test the others.
 
 A core reset drops every access in flight. From the second cycle of the
 reset until the core leaves it, every enable is low. A register access cut
@@ -503,7 +504,8 @@ both, all windows starting in one bank   0.347 + 0.5 in that bank  85%
 The average is not the bound. Nine consecutive words touch their first bank
 twice (words ``off`` and ``off + 8``). If all windows start in the same
 bank, that bank serves two reads in four cycles on top of its writes and is
-85% busy. The remaining 15%, with the 32 queue entries, absorbs bursts.
+85% busy. The remaining 15%, with the 32 queue entries (64 in release 3.0),
+absorbs bursts.
 This depends on reusing the filter words as chunk 0. Reading them again
 would put a bank at three reads per candidate, over 100%. The table counts
 all nine words for every candidate, because candidates that the checksum
@@ -656,7 +658,8 @@ in all cycles on random data. At 16 lanes that is a 32-byte candidate in
 two cycles, which reads 4.5 words a cycle on top of the 2.78 written. At
 7.3 of the 8 bank words a cycle, the load can really occur. Each
 ``fakeram7_256x34`` adds 1.5 mW and the queue macro 1.0 mW, all active in
-each cycle, 20.5 mW of macro power in total. The saturated phase of the
+each cycle, 20.5 mW of macro power in total (release 3.0 books 3.2 mW for
+its larger queue macro, see Release 3.0). The saturated phase of the
 workload run gives the activity for the power and IR checks between
 ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns``. Cell power comes from
 that run and is not estimated here.
@@ -1025,3 +1028,241 @@ Its sign-off holds the ports and their order on each edge to release 1.2's
 final layout, and the die area to at most 17,750 um². The pins keep their
 pitch on the west and east edges and move with the band, and the
 integration notes give their offsets.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.0's block with a candidate queue of 64 entries,
+for a chip whose prefilter reports the candidates of a packet back to back,
+at up to one a cycle. The queue moves from ``fakeregfile_32x46`` (6.08 x
+16.8 um) to the kit's ``fakeregfile_64x64`` (8.36 x 28.0 um), which has the
+same 1R1W ports. Everything else is release 2.0's. Its patch on top of
+release 2.0's sources adds the wrapper ``regfile_64x64_wrap``, with the
+macro inside as ``u_macro`` and a clock gate on each of its clocks, sets
+``QUEUE_DEPTH`` to 64 with the widths that follow from it, and sets
+``REVISION`` to 0x0300. It is laid out afresh with ``RELEASE=3.0``, in an
+outline sized by release 2.0's rule. Where the sections above give the
+queue's depth, its macro or its wrapper, release 3.0 reads 64 entries,
+``fakeregfile_64x64`` and ``regfile_64x64_wrap``.
+
+Queue depth and the ready rule
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An entry keeps release 2.0's 46-bit format and its three parity bits in
+bits 45:0 of a 64-bit word. The write and read indices are 6 bits and the
+level, which counts the entries in the macro, is 7 bits. At each edge the
+ready register is loaded from the level that the edge leaves, after its
+write and its read, and it is high when that level is below
+``QUEUE_DEPTH - 1``, 63 in release 3.0 and 31 before. When it falls, the
+candidate in the intake register and the one taken in the same cycle can
+both still be written, so the level reaches at most ``QUEUE_DEPTH``. It
+never exceeds it, and no write lands on an entry that has not been read.
+
+The bypass is unchanged. The candidate in the intake register goes straight
+to the two-entry head buffer when the macro holds no entry, no read is in
+flight and the buffer has room. Otherwise it is written to the macro at the
+same edge, so the next candidate already sees it in the level and cannot
+pass it. Entries leave oldest first, and results stay in candidate order.
+
+At the ports this reads as follows. With ``res_ready`` held low from an
+idle block and candidates offered on every cycle, ``cand_ready`` stays low
+once the macro is full, after a fixed number of candidates that fill the
+macro, the head buffer, the filter, the comparator and the result queue.
+The ``burst`` run measures that number in each release and prints it as
+``FIGURE stall_candidates``. It then releases ``res_ready`` at each of four
+phases and checks every result.
+
+Bursts
+^^^^^^
+
+Candidates offered on consecutive cycles arrive at one a cycle, and the
+head leaves the queue at the filter's rate, one candidate every ``T``
+cycles. The queue then grows by ``1 - 1/T`` entries a cycle. It holds
+``QUEUE_DEPTH - 1`` entries in the macro before ``cand_ready`` falls, and
+the intake register, the head buffer and the filter hold four more. From an
+idle block with an empty queue, the number of candidates accepted on
+consecutive cycles with ``cand_ready`` high throughout is therefore about
+
+    N = (QUEUE_DEPTH + 3) / (1 - 1/T)
+
+At the sizing rate of one candidate in four cycles this is 47 for 32
+entries and 89 for 64. The block is not held to that rate, and with the
+filter words reused the comparator can take a 32-byte candidate every two
+cycles, which would give 134 for 64 entries. The ``burst`` run measures
+``T`` as the mean interval between candidates leaving the head during a
+burst and prints it as ``FIGURE burst_drain_cycles``, so that each figure
+can be checked against the formula. The target for release 3.0 is at
+least 80 candidates.
+
+The ``burst`` run streams 4,096-byte packets at line rate, long enough for
+the largest ``N`` at any ``T``. Each burst starts from an idle block
+(``STATUS`` bit 3) with an empty queue. Once a packet has been written to
+its TLAST, the run offers candidates for it on consecutive cycles, each with
+a 32-byte rule, at word offsets 0, 4, 8 and so on, and counts the
+candidates accepted from the first one until the first cycle in which
+``cand_ready`` is low. Every one of them must get its correct result. The
+run makes several bursts and prints the smallest count as ``FIGURE
+burst_candidates`` and the longest latency seen as ``FIGURE
+burst_latency_cycles``, which is reported and not held to a bar.
+
+Longest wait and the window's age
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A deeper queue lets a candidate wait longer before its window check, and
+the ring and the packet table move on meanwhile. The last candidate of a
+burst leaves the head about ``N (T - 1)`` cycles after it was accepted, 267
+cycles at ``N`` = 89 and ``T`` = 4, in which line-rate payload writes 742
+words. The window check allows 1,920 words from the window's first word. A
+burst candidate of a 4,096-byte packet at word offset ``4k`` starts
+``1,024 - 4k`` words behind the write pointer at the packet's TLAST, and at
+its check it is at most about 1,410 words behind, so the burst's windows
+stay in the ring. The slowest rules, 64 bytes, take four compare beats at
+16 lanes and read one bank three times at alignment 3. With the writes
+served first we take 8 cycles a candidate as their bound, and a full queue
+then waits about 68 x 8 = 544 cycles, 1,512 words of ingress.
+
+A candidate whose window starts ``A`` words behind the write pointer at
+acceptance loses its window when ``A`` plus the ingress of its wait exceeds
+1,920 words, and it then gets ``ST_NOT_IN_BUFFER``, as in every release. At
+the burst's wait this happens for windows already more than about 1,180
+words old at acceptance, where 32 entries allow about 1,530. The
+prefilter's lag for a guaranteed window is therefore shorter in release 3.0.
+The ``burst`` run ends with such a case. Its last candidate's window is
+between 1,200 and 1,900 words old at acceptance, so that only the wait takes
+it past the check, in a packet that the table still holds. It must get
+``ST_NOT_IN_BUFFER`` while the candidates before it match.
+
+The packet table holds the last 64 packets, and a candidate whose packet
+has 64 newer packets by the time it reaches the head finds no packet and
+also gets ``ST_NOT_IN_BUFFER``. At line rate a packet of ``b`` bytes starts
+every ``0.09 b`` cycles, so a wait of ``W`` cycles can lose the packets of
+candidates in packets shorter than ``W / 5.76`` bytes. For the burst's 267
+cycles that is 46 bytes, and for a full queue of 64-byte rules at 544
+cycles it is 94 bytes. Candidates for 64-byte rules in 64- to 94-byte
+packets can therefore lose their packets in a full 64-entry queue. With 32
+entries the full queue waits about 288 cycles, which reaches only packets
+below 50 bytes, and no 64-byte rule fits in those. The ``burst``
+run includes a full queue of 64-byte-rule candidates in 80-byte packets and
+checks each result against the reference model, which allows
+``ST_NOT_IN_BUFFER`` only where 64 newer packets have started before the
+result.
+
+Latency
+^^^^^^^
+
+The latency bound of 28 cycles applies without contention and is
+unchanged, since a candidate of an idle block takes the bypass. Under a
+full queue a candidate's latency is its wait plus that figure, about 285
+cycles for the last candidate of a 64-entry burst at ``T`` = 4 against
+about 160 with 32 entries.
+
+Reset
+^^^^^
+
+A core reset clears the write and read indices, the level, the read in
+flight and the head buffer's count in one synchronous cycle, as before,
+and it leaves the macro's contents alone. Stale words in the macro are
+never read, because both indices restart at 0 and a read follows a new
+write. The minimum low time of ``rst_n`` stays at 16 ``clk`` cycles, since
+the deeper queue adds no state that takes longer to clear. A full queue at
+reset loses all of its candidates without a result. The ``resets`` run
+asserts ``rst_n`` for 16 cycles with 64 entries in the macro, then offers
+at least five candidates on consecutive cycles from the first cycle of
+``cand_ready``, so that at least two pass through the macro. Their tags and
+rule IDs differ from every stale entry. They must get exactly their own
+results in order, ``ST_NOT_IN_BUFFER`` since the table is empty after a
+reset, and no stale tag may appear.
+
+BIST
+^^^^
+
+March C- takes 2,560 cycles, as before, because the SRAMs' 256 addresses
+set its length. The queue macro makes the same operation at addresses 0 to
+63 and is idle while the SRAMs test addresses 64 to 255. Every word of the
+macro is tested. Word 63, for example, is written or read at cycles 63,
+382 and 383, 894 and 895, 1,664 and 1,665, 2,176 and 2,177, and in the last
+element.
+
+The macro writes bit ``i`` of ``wdata_in`` when bit ``i`` of ``wmask_in``
+is 1, and reads all 64 bits. Of the 64 bits of a word, March C- writes and
+checks bits 0 to 45, which hold the entry and its parity. Bits 46 to 63 are
+never read by the block, so a fault in them cannot change a result, and
+checking them would add 18 comparator bits that serve no function. Their
+write data inputs are tied low, the write mask is tied high on all 64 bits,
+and their read data outputs are left open. Every write therefore stores
+zeros in bits 46 to 63. ``BIST_FAIL`` bit 13 still reports the queue macro.
+The ``bist`` run checks that the queue macro is written and read at
+addresses 0 to 63 in every element of the test, and that a fault injected
+into the queue macro (index 13) is reported there. BIST is also run on the
+final netlist.
+
+The kit's model of ``fakeregfile_64x64`` is not used. The project's own
+model, in the testbench's models, has the ports of the kit's Liberty and
+LEF, applies ``wmask_in`` as above, and returns the old word when a read
+and a write of the same entry meet at one edge, as the 32x46 model does.
+
+Parity and error injection
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Parity is unchanged, three even parity bits over ``d[15:0]``, ``d[31:16]``
+and ``d[42:32]``. It covers the entry's data and not its address, so an
+address fault in the macro would pass parity. Such faults are March C-'s
+to find. Error injection bit 3 marks the entries written while it is set.
+Because a register access has no fixed latency, the ``parity`` run marks
+exactly one entry above 31 as follows. It holds ``res_ready`` low until
+the macro holds more than 32 entries, stops the candidates, sets bit 3 and
+waits for the acknowledge, offers one candidate and checks at the macro's
+pins that it is written at address 40, clears bit 3 and waits for the
+acknowledge, and then resumes the candidates and releases ``res_ready``.
+That candidate alone must get ``ST_PARITY_ERROR``.
+
+Clock gates, macro power and IR
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The kit's typical view of ``fakeregfile_64x64`` gives 1.345 pJ on each
+edge of each of its two clocks, and 0.129 mW of leakage. Left on the free
+clock, both clock pins toggle in every cycle, and the view gives 4 x 1.345
+pJ x 1.125 GHz + 0.129 mW = 6.18 mW whatever the queue does, which with
+the other macros would take the block over its 36.75 mW. The wrapper
+therefore clocks each port through a ``clock_gate`` of its own, opened by
+that port's enable after the BIST multiplexer, so that a clock pin toggles
+only in a cycle in which its port makes an access. The macro samples its
+enables at the same edge as before, so the function is unchanged. In shift
+the gates are open on ``scan_en``.
+
+A gated clock cycle costs 2.69 pJ on that port's clock. At the peak
+workload the comparator is busy in every cycle, so at 16 lanes a 32-byte
+candidate leaves the filter every two cycles. Each such candidate is
+written to the queue and read from it once, which is at most one access a
+cycle. That gives 2.69 pJ x 1.125 GHz = 3.03 mW, and 3.16 mW with the
+leakage. The larger of this and the requirements' 1.0 mW is the Liberty
+figure, and we book 3.2 mW for ``fakeregfile_64x64`` in the power and IR
+checks (``power.macro_mw`` in release 3.0's sign-off configuration). The
+workload's saturated phase makes fewer accesses (583 candidates in 2,600
+cycles in release 2.0, at most 0.45 accesses a cycle), so the figure is a
+bound. Sign-off reads the view with its power tables and leakage set to
+zero, as for every macro, and the 13 SRAMs keep their 1.5 mW each. The
+macro power at peak is then 22.7 mW, against 20.5 mW in release 2.0.
+
+Outline
+^^^^^^^
+
+The floorplan stage sizes the outline as for release 2.0, for 60%
+starting utilization of release 3.0's own netlist, 1.6 times as tall as
+wide, with the 2.16 um core margin, and rounds down to whole sites and
+rows so that the start is never below 60%. The die area must be at most
+18,100 um², which allows release 2.0's 17,694 um² plus the new macro's
+larger area and the wider pointers, each at 60%. The core comes out only
+about 0.7 um wider than release 2.0's, while the queue is 2.28 um wider,
+and release 2.0's south strip had 0.02 um to spare besides 0.99 um in the
+gap of the south pins. Release 3.0 therefore rearranges the south strip
+(see the floorplan run records). The queue's pins face a channel of its own,
+and banks 4 to 7 pair up with their pin edges facing each other, as the
+north banks do. Bank 7's back then faces the gap of the south pins, which
+needs no pin channel and keeps the 99 pins at 0.096 um, and the queue's
+channel takes the width that is left.
+
+Sign-off of release 3.0 holds every limit of release 2.0, the ports and
+their order on each edge to release 2.0's final layout, the die area to
+at most 18,100 um², the burst figure to at least 80 and the power at peak
+to at most 36.75 mW.

@@ -124,3 +124,6 @@ What the proof leaves out
   layout equivalence check in CI.
 
 The target runs on demand and is not part of CI.
+
+The proof joined CI afterwards, in commit 3684ba8, where it runs beside the
+last CI builds.
