@@ -54,6 +54,13 @@ name = "res_pins_swapped"
 build = "python3 tests/faults/res_pins_swapped.py build/release_2_0/pnr/kalemie_sce.final.def"
 fails = "frozen"
 
+# The descriptor moved out of the north strip into the logic band of release 2.0's final DEF: it
+# overlaps the cells there.
+[[fault]]
+name = "descriptor_in_band"
+build = "python3 tests/faults/macro_into_band.py build/release_2_0/pnr/kalemie_sce.final.def u_rule_desc.u_macro"
+fails = "macros"
+
 # Each FIFO entry's clock gate opened by the read index instead of the write index: the bench sees
 # results from stale entries.
 [[fault]]
