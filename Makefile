@@ -14,7 +14,8 @@ SIGNOFF ?= signoff
 # The constraints and the layout scripts read both variables from the environment.
 # STEPPING=A1 with GRADE=1200 builds stepping A1 of the grade, a metal-only change on the routed layout
 # of the first grade build, stepping A0, which REVISION tells apart by its speed-grade field.
-# RELEASE=2.0 builds release 2.0, release 1.2's logic laid out afresh in a smaller outline.
+# RELEASE=2.0 builds release 2.0, release 1.2's logic laid out afresh in a smaller outline, and
+# RELEASE=3.0 builds release 3.0, release 2.0 with a 64-entry candidate queue in an outline of its own.
 GRADE ?= 1125
 RELEASE ?= 1.1
 STEPPING ?= A0
@@ -34,14 +35,20 @@ CONFIG := signoff/kalemie_sce_r12.toml
 else ifeq ($(GRADE)-$(RELEASE)-$(STEPPING),1125-2.0-A0)
 BUILD := build/release_2_0
 CONFIG := signoff/kalemie_sce_r20.toml
+else ifeq ($(GRADE)-$(RELEASE)-$(STEPPING),1125-3.0-A0)
+BUILD := build/release_3_0
+CONFIG := signoff/kalemie_sce_r30.toml
 else
-$(error GRADE=$(GRADE) RELEASE=$(RELEASE) STEPPING=$(STEPPING) is not built, expected 1125 with 1.1, 1.2 or 2.0, or 1200 with 1.1, and stepping A1 only for 1200)
+$(error GRADE=$(GRADE) RELEASE=$(RELEASE) STEPPING=$(STEPPING) is not built, expected 1125 with 1.1, 1.2, 2.0 or 3.0, or 1200 with 1.1, and stepping A1 only for 1200)
 endif
 # Release 1.1 at 1.125 GHz is an ECO on the layout of release 1.0, and stepping A1 of the grade a
 # metal-only ECO on the layout of stepping A0. Every other build is laid out afresh.
 ECO_LAYOUT := $(if $(filter build,$(BUILD)),yes)
 METAL_ECO := $(if $(filter A1,$(STEPPING)),yes)
 CONFIG_NAME := $(basename $(notdir $(CONFIG)))
+
+# Queue macro of the build: release 3.0 has the 64-entry register file
+QUEUE_MACRO := $(if $(filter 3.0,$(RELEASE)),fakeregfile_64x64,fakeregfile_32x46)
 
 # A stage is redone when the content of its inputs changes, not their dates.
 # Each stage depends on a digest file, which is rewritten only when the digest
@@ -93,6 +100,18 @@ R20_RTL_FILES := $(R20_SRC)/rtl/kalemie_pkg.sv $(filter-out %/kalemie_pkg.sv,$(c
 R20_MODELS := $(call r20_files,tb/models/*.v)
 R20_SRC_INPUTS := $(R12_SRC_INPUTS) $(R20_PATCH)
 
+# Release 3.0 is made on top of the sources of release 2.0
+R30_SRC := build/release_3_0/src
+R30_PATCH := eco/release_3_0.patch
+R30_ADDED := $(shell sed -n 's|^+++ b/||p' $(R30_PATCH))
+# The patch removes release 2.0's queue wrapper and macro model
+R30_DELETED := $(shell awk '/^--- a\//{file = substr($$2, 3)} /^\+\+\+ \/dev\/null/{print file}' $(R30_PATCH))
+r30_files = $(filter-out $(addprefix $(R30_SRC)/,$(R30_DELETED)),$(addprefix $(R30_SRC)/,$(sort $(wildcard $(1)) \
+	$(filter $(subst *,%,$(1)),$(ECO_ADDED) $(R12_ADDED) $(R20_ADDED) $(R30_ADDED)))))
+R30_RTL_FILES := $(R30_SRC)/rtl/kalemie_pkg.sv $(filter-out %/kalemie_pkg.sv,$(call r30_files,rtl/*.sv))
+R30_MODELS := $(call r30_files,tb/models/*.v)
+R30_SRC_INPUTS := $(R20_SRC_INPUTS) $(R30_PATCH)
+
 # Stepping A1 of the grade is made on top of the sources of release 1.1
 A1_SRC := build/grade_1200_a1/src
 A1_PATCH := eco/grade_1200_a1.patch
@@ -103,9 +122,15 @@ A1_RTL_FILES := $(A1_SRC)/rtl/kalemie_pkg.sv $(filter-out %/kalemie_pkg.sv,$(cal
 A1_MODELS := $(call a1_files,tb/models/*.v)
 A1_SRC_INPUTS := $(ECO_SRC_INPUTS) $(A1_PATCH)
 
-# Sources of the build: release 1.1's for it and the grade, release 1.2's and 2.0's for those releases,
-# and stepping A1's for it
-ifeq ($(RELEASE),2.0)
+# Sources of the build: release 1.1's for it and the grade, release 1.2's, 2.0's and 3.0's for those
+# releases, and stepping A1's for it
+ifeq ($(RELEASE),3.0)
+SRC_DIR := $(R30_SRC)
+SRC_RTL_FILES := $(R30_RTL_FILES)
+SRC_MODELS := $(R30_MODELS)
+SRC_INPUTS := $(R30_SRC_INPUTS)
+src_files = $(call r30_files,$(1))
+else ifeq ($(RELEASE),2.0)
 SRC_DIR := $(R20_SRC)
 SRC_RTL_FILES := $(R20_RTL_FILES)
 SRC_MODELS := $(R20_MODELS)
@@ -225,6 +250,21 @@ $(R20_SRC)/applied: $(call content,r20_src) | r12-src-build
 	patch -d $(R20_SRC) -p1 -s --no-backup-if-mismatch < $(R20_PATCH)
 	touch $@
 
+# Sources of release 3.0
+.PHONY: r30-src r20-src-build
+r30-src: $(R30_SRC)/applied
+
+r20-src-build:
+	$(MAKE) --no-print-directory GRADE=1125 RELEASE=2.0 r20-src
+
+$(eval $(call content_rule,r30_src,$(R30_SRC_INPUTS)))
+$(R30_SRC)/applied: $(call content,r30_src) | r20-src-build
+	rm -rf $(R30_SRC)
+	mkdir -p $(R30_SRC)
+	cp -r $(R20_SRC)/rtl $(R20_SRC)/model $(R20_SRC)/tb $(R30_SRC)/
+	patch -d $(R30_SRC) -p1 -s --no-backup-if-mismatch < $(R30_PATCH)
+	touch $@
+
 src: $(SRC_APPLIED)
 .PHONY: src
 
@@ -254,17 +294,25 @@ release-1.2:
 release-2.0:
 	$(MAKE) GRADE=1125 RELEASE=2.0 final
 
+# Finished layout and GDS of release 3.0
+release-3.0:
+	$(MAKE) GRADE=1125 RELEASE=3.0 final
+
 release-1.1-layout:
 	$(MAKE) GRADE=1125 RELEASE=1.1 final
 
 release-1.2-layout:
 	$(MAKE) GRADE=1125 RELEASE=1.2 final
 
+release-2.0-layout:
+	$(MAKE) GRADE=1125 RELEASE=2.0 final
+
 # Macro views for sign-off
 # These typical views leave out the kit's clock-pin energy and leakage of the macros, because the
 # limits already add the specification's figure for each macro (power.macro_mw).
 MACRO_LIB_DIR := build/lib
-MACRO_LIBS_SIGNOFF := $(MACRO_LIB_DIR)/fakeram7_256x34.lib $(MACRO_LIB_DIR)/fakeregfile_32x46.lib
+MACRO_LIBS_SIGNOFF := $(MACRO_LIB_DIR)/fakeram7_256x34.lib $(MACRO_LIB_DIR)/fakeregfile_32x46.lib \
+	$(MACRO_LIB_DIR)/fakeregfile_64x64.lib
 
 macro-libs: $(MACRO_LIBS_SIGNOFF)
 
@@ -286,22 +334,26 @@ ci: macro-libs eco-src
 	$(MAKE) GRADE=1200 RELEASE=1.1 STEPPING=A1 src
 	$(MAKE) GRADE=1125 RELEASE=1.2 src
 	$(MAKE) GRADE=1125 RELEASE=2.0 src
-	$(MAKE) -j3 -Otarget ci-parallel
+	$(MAKE) GRADE=1125 RELEASE=3.0 src
+	$(MAKE) -j4 -Otarget ci-parallel
 
-# The proof of release 1.2 against release 1.1 and the checks of release 2.0 run beside the checks of
-# release 1.2 and stepping A1. Every source copy that they read is made above, so no job rewrites one
-# while another reads it.
-.PHONY: ci-parallel ci-last ci-compact
-ci-parallel: equiv-releases ci-last ci-compact
+# The proof of release 1.2 against release 1.1 and the checks of releases 2.0 and 3.0 run beside the
+# checks of release 1.2 and stepping A1. Every source copy that they read is made above, so no job
+# rewrites one while another reads it.
+.PHONY: ci-parallel ci-last ci-compact ci-queue
+ci-parallel: equiv-releases ci-last ci-compact ci-queue
 
 ci-compact:
 	$(MAKE) GRADE=1125 RELEASE=2.0 ci-grade
+
+ci-queue:
+	$(MAKE) GRADE=1125 RELEASE=3.0 ci-grade
 
 ci-last:
 	$(MAKE) GRADE=1125 RELEASE=1.2 ci-grade
 	$(MAKE) GRADE=1200 RELEASE=1.1 STEPPING=A1 ci-a1
 
-# The 1.2 GHz grade and releases 1.2 and 2.0 in CI: the bench on their sources, their synthesis and layout
+# The 1.2 GHz grade and releases 1.2, 2.0 and 3.0 in CI: the bench on their sources, their synthesis and layout
 # through placement with both netlists proved equal to the RTL, their early sign-off and the floorplan
 # checks
 .PHONY: ci-grade
@@ -328,7 +380,8 @@ early: $(PNR_PLACED) macro-libs
 FLOORPLAN_PLACED ?= $(PNR_PLACED:.odb=.def)
 floorplan-check: $(PNR_PLACED)
 	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/1_floorplan.def $(FLOORPLAN_PLACED) \
-		--chains $(PNR_DIR)/scan_chains.txt $(if $(ECO_LAYOUT),,$(if $(filter 2.0,$(RELEASE)),--compact,--frozen-outline))
+		--chains $(PNR_DIR)/scan_chains.txt $(if $(ECO_LAYOUT),,$(if $(filter 2.0 3.0,$(RELEASE)),--compact \
+		--queue-macro $(QUEUE_MACRO),--frozen-outline))
 
 PLACED_DEF ?= $(FINAL_DEF)
 m7-check:
@@ -375,13 +428,14 @@ $(SPARES_PICTURE): $(FINAL_DEF) flow/picture.py
 
 handoff-grade: final views ir-view
 
-# Hand-off views of release 1.1, both steppings of the 1.2 GHz grade, release 1.2 and release 2.0
+# Hand-off views of release 1.1, both steppings of the 1.2 GHz grade and releases 1.2, 2.0 and 3.0
 handoff:
 	$(MAKE) GRADE=1125 RELEASE=1.1 handoff-grade
 	$(MAKE) GRADE=1200 RELEASE=1.1 handoff-grade
 	$(MAKE) GRADE=1200 RELEASE=1.1 STEPPING=A1 handoff-grade
 	$(MAKE) GRADE=1125 RELEASE=1.2 handoff-grade
 	$(MAKE) GRADE=1125 RELEASE=2.0 handoff-grade
+	$(MAKE) GRADE=1125 RELEASE=3.0 handoff-grade
 
 # IR map view at 1.25 times peak power, from a sign-off run of power and IR on
 # the finished layout
@@ -504,7 +558,7 @@ $(VIEWS_PORTS)/passed: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PORTS)/top_$(co
 
 # The committed LEF abstract and timing models, which the sign-off command
 # holds equal to the ones just built
-COMMITTED_VIEWS := $(if $(ECO_LAYOUT),views,$(if $(filter 1.2 2.0,$(RELEASE)),views/release_$(subst .,_,$(RELEASE)),$(if $(METAL_ECO),views/grade_1200_a1,views/grade_1200)))
+COMMITTED_VIEWS := $(if $(ECO_LAYOUT),views,$(if $(filter 1.2 2.0 3.0,$(RELEASE)),views/release_$(subst .,_,$(RELEASE)),$(if $(METAL_ECO),views/grade_1200_a1,views/grade_1200)))
 
 update-views: views
 	mkdir -p $(COMMITTED_VIEWS)
@@ -517,20 +571,51 @@ checks: check-scan check-reset check-slvt check-ir check-clocks floorplan-check 
 
 # Whole sign-off of one build. The frozen checks of the grade and of release 1.2 start from the final
 # layout of release 1.1, that of stepping A1 from the final layout of stepping A0, and that of release
-# 2.0 from the final layout of release 1.2. Stepping A1's equivalence check takes its resynthesized RTL.
+# 2.0 from the final layout of release 1.2, and that of release 3.0 from the final layout of release 2.0.
+# Stepping A1's equivalence check takes its resynthesized RTL.
 .PHONY: signoff-grade handoff-grade release-1.1-layout
-FROZEN_START_LAYOUT := $(if $(filter 2.0,$(RELEASE)),release-1.2-layout,release-1.1-layout)
+FROZEN_START_LAYOUT := $(if $(filter 3.0,$(RELEASE)),release-2.0-layout,$(if $(filter 2.0,$(RELEASE)),release-1.2-layout,release-1.1-layout))
 signoff-grade: sim handoff-grade macro-libs $(if $(ECO_LAYOUT),eco-synth,$(if $(METAL_ECO),synth base-layout,$(FROZEN_START_LAYOUT)))
 	$(SIGNOFF) run $(CONFIG)
 	$(MAKE) checks
 
-# Whole sign-off of release 1.1, the 1.2 GHz grade in both steppings, release 1.2 and release 2.0 from
-# a clean checkout. All five run, and the target fails if any one does.
+# Whole sign-off of release 1.1, the 1.2 GHz grade in both steppings and releases 1.2, 2.0 and 3.0 from
+# a clean checkout. The source copies and macro views come first, one make at a time, because several
+# builds read them. The layouts are then built side by side, and after them each build's views,
+# sign-off run and checks, SIGNOFF_JOBS builds at a time. Each build's own make runs its steps one at
+# a time. All six run, and the target fails if any one does.
+SIGNOFF_JOBS ?= 3
+SIGNOFF_BUILDS := r11 g1200 a1 r12 r20 r30
+build_r11 := GRADE=1125 RELEASE=1.1
+build_g1200 := GRADE=1200 RELEASE=1.1
+build_a1 := GRADE=1200 RELEASE=1.1 STEPPING=A1
+build_r12 := GRADE=1125 RELEASE=1.2
+build_r20 := GRADE=1125 RELEASE=2.0
+build_r30 := GRADE=1125 RELEASE=3.0
+SIGNOFF_LAYOUTS := $(addprefix signoff-layout-,$(SIGNOFF_BUILDS))
+SIGNOFF_RUNS := $(addprefix signoff-run-,$(SIGNOFF_BUILDS))
+.PHONY: signoff-sources signoff-layouts $(SIGNOFF_LAYOUTS) $(SIGNOFF_RUNS)
+
 signoff:
 	status=0; \
-	for build in "GRADE=1125 RELEASE=1.1" "GRADE=1200 RELEASE=1.1" "GRADE=1200 RELEASE=1.1 STEPPING=A1" \
-		"GRADE=1125 RELEASE=1.2" "GRADE=1125 RELEASE=2.0"; do $(MAKE) $$build signoff-grade || status=1; done; \
+	$(MAKE) signoff-sources || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-layouts || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) $(SIGNOFF_RUNS) || status=1; \
 	exit $$status
+
+signoff-sources: macro-libs eco-src
+	$(foreach build,$(SIGNOFF_BUILDS),$(MAKE) -j1 $(build_$(build)) src &&) true
+
+signoff-layouts: $(SIGNOFF_LAYOUTS)
+
+$(SIGNOFF_LAYOUTS): signoff-layout-%:
+	$(MAKE) -j1 $(build_$*) final
+
+# Stepping A1 is a change on the layout of stepping A0
+signoff-layout-a1: signoff-layout-g1200
+
+$(SIGNOFF_RUNS): signoff-run-%:
+	$(MAKE) -j1 $(build_$*) signoff-grade
 
 clean:
 	rm -rf build/*

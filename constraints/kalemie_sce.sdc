@@ -24,8 +24,9 @@ set_load 5 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The two SRAM masters have typical Liberty only, so they get twice the derate.
-set sram_masters [get_lib_cells {*/fakeram7_256x34 */fakeregfile_32x46}]
+# The SRAM masters have typical Liberty only, so they get twice the derate. The queue's register file
+# is the 32x46 or, in release 3.0, the 64x64.
+set sram_masters [get_lib_cells {*/fakeram7_256x34 */fakeregfile_*}]
 set_timing_derate -cell_delay -early 0.90 $sram_masters
 set_timing_derate -cell_delay -late 1.10 $sram_masters
 

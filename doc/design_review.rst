@@ -530,3 +530,98 @@ runs are named by their ``+test`` argument.
      - The run records give each corner's figures and the survey's.
      - ``make RELEASE=2.0 check-clocks`` (run d06).
 
+   * - D25
+     - high
+     - Read literally, the release 3.0 plan loaded the ready register from
+       the level before the coming write. With ``res_ready`` held low the
+       macro then held 64 entries when ``cand_ready`` fell, the candidate
+       in the intake register was written as a 65th over the oldest unread
+       entry, and one candidate lost its result while another got two.
+     - The specification states that the ready register is loaded from the
+       level that the edge leaves, after its write and its read, which is
+       what the queue does, so the level reaches at most 64. A candidate
+       written to the macro counts in the level at the same edge, so the
+       next one cannot pass it by the bypass.
+     - The ``burst`` run's stall phase (``FIGURE stall_candidates``, four
+       release phases) and the macro-pin check of the level and of writes
+       over unread entries in every run. The planted fault
+       ``queue_ready_at_old_depth`` fails the bench.
+   * - D26
+     - high
+     - The plan booked 3.2 mW for the new queue macro at one access a
+       cycle, but both clock pins were on the free clock, and the kit's
+       view charges every edge: 4 x 1.345 pJ x 1.125 GHz + 0.129 mW =
+       6.18 mW, which takes the block over its 36.75 mW at peak.
+     - Each port of the macro is clocked through a ``clock_gate`` opened by
+       that port's enable, so its clock pin toggles only on an access, and
+       3.2 mW is the Liberty figure at the peak workload's access rate.
+     - Sign-off power and IR of release 3.0 with 3.2 mW for the macro, and
+       the equivalence checks of its netlists.
+   * - D27
+     - medium
+     - The burst figure took one candidate in four cycles as the filter's
+       rate, but the comparator can take a 32-byte candidate every two, at
+       which 64 entries give about 134 candidates. Bursts into a 1,500-byte
+       packet would then run past its last offset, and later bursts began
+       with the engine still busy.
+     - The formula counts the four places outside the macro and ``T`` is
+       measured (``FIGURE burst_drain_cycles``). Bursts use 4,096-byte
+       packets and start from an idle block, and the smallest count is the
+       figure.
+     - The ``burst`` run on release 3.0, and the same run on release 2.0
+       for the comparison.
+   * - D28
+     - medium
+     - A full 64-entry queue of 64-byte-rule candidates waits about 544
+       cycles, in which 64 packets of up to 94 bytes start at line rate.
+       The last candidates' packets then leave the packet table while their
+       windows are still in the ring. With 32 entries no 64-byte rule fits
+       a packet short enough.
+     - The specification gives the packet lengths below which a full queue
+       can lose packets, and the status, ``ST_NOT_IN_BUFFER``.
+     - The ``burst`` run's full queue of 64-byte rules in 80-byte packets,
+       against the reference model.
+   * - D29
+     - medium
+     - The new macro is 2.28 um wider, the outline grows by about 0.7 um,
+       and release 2.0's south strip had 0.02 um to spare besides 0.99 um
+       in the gap of the south pins, so the strip does not fit as arranged.
+     - The south strip is rearranged. The queue's pins face a channel of
+       its own, banks 4 to 7 pair up with their pin edges facing, and the
+       gap of the south pins lies between two macro backs and needs no pin
+       channel.
+     - The floorplan runs of release 3.0 and ``make RELEASE=3.0
+       floorplan-check``.
+   * - D30
+     - medium
+     - After a reset from a full queue the plan offered one candidate, which
+       always takes the bypass, so a write index left at its old value
+       would pass unseen.
+     - At least five candidates follow on consecutive cycles, so that two
+       pass through the macro, with tags unlike every stale entry.
+     - The ``resets`` run.
+   * - D31
+     - low
+     - The closing case of the burst run named the packet's first word,
+       where the window check uses the window's, and a window already too
+       old at acceptance does not depend on the wait.
+     - The window is 1,200 to 1,900 words old at acceptance, so that only
+       the wait takes it past the check.
+     - The ``burst`` run.
+   * - D32
+     - low
+     - A register access has no fixed latency, so error injection cannot be
+       switched around exactly one candidate of a stream.
+     - The specification gives the sequence, with the stream stopped and
+       the entry's address checked at the macro's pins.
+     - The ``parity`` run.
+   * - D33
+     - low
+     - The body of the specification stated release 2.0's queue as the
+       block's, for example BIST of addresses 0 to 31 in the macro enables,
+       which the bench checks at the pins, and gave no model or mask
+       polarity for the new macro.
+     - The body names release 3.0's depth where it matters, and release
+       3.0's section gives the model and the mask polarity.
+     - The macro-pin checks in every run, and the ``bist`` run at addresses
+       0 to 63.

@@ -12,7 +12,7 @@ foreach {corner tag} {ss SS ff FF} {
     }
   }
   # The macros have a typical view only, which the SDC derates at both corners
-  lappend corner_libraries($corner) $lib_dir/fakeram7_256x34.lib $lib_dir/fakeregfile_32x46.lib
+  lappend corner_libraries($corner) $lib_dir/fakeram7_256x34.lib $lib_dir/$queue_macro.lib
   foreach file $corner_libraries($corner) {
     read_liberty -corner $corner $file
   }

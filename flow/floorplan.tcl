@@ -8,7 +8,7 @@ foreach vt $vt_tags {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform_dir/lef/fakeram7_256x34.lef
-read_lef $platform_dir/lef/fakeregfile_32x46.lef
+read_lef $platform_dir/lef/$queue_macro.lef
 source $flow_dir/libraries.tcl
 
 read_verilog $netlist_file

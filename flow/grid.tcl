@@ -73,7 +73,7 @@ add_pdn_connect -grid macros -layers {M5 M6}
 # 7.2 mW for the queue, and it stays at the specification's 1.0 mW because the tracks it takes over
 # the macro are not short.
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
+  if {[[$inst getMaster] getName] eq $queue_macro} {
     set queue_box [$inst getBBox]
   }
 }
@@ -86,7 +86,7 @@ foreach position [m7_reserved_tracks] {
 }
 set queue_m7_pitch [ord::dbu_to_microns [expr {$queue_m7_pitch_tracks * $m7_step}]]
 
-define_pdn_grid -name queue -macro -cells fakeregfile_32x46 -voltage_domains CORE \
+define_pdn_grid -name queue -macro -cells $queue_macro -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid queue -layer M5 -width $macro_m5_width -pitch $queue_m5_pitch -offset $queue_m5_offset
 add_pdn_stripe -grid queue -layer M6 -width $m6_width -pitch $queue_m6_pitch -offset $queue_m6_offset

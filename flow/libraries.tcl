@@ -1,4 +1,4 @@
-# Slow-corner Liberty of every threshold flavour and the two macros
+# Slow-corner Liberty of every threshold flavour and the two macros of the build
 
 set lib_dir $platform_dir/lib/NLDM
 foreach vt {RVT LVT SLVT} {
@@ -10,4 +10,4 @@ foreach vt {RVT LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 read_liberty $lib_dir/fakeram7_256x34.lib
-read_liberty $lib_dir/fakeregfile_32x46.lib
+read_liberty $lib_dir/$queue_macro.lib

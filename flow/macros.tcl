@@ -33,7 +33,7 @@ foreach row {0 1 2 3} {
   set macro(content$row) [find_macro fakeram7_256x34 "^u_rule_content\\\[$row\\\]\\.u_wrap\\.u_macro\$"]
 }
 set macro(descriptor) [find_macro fakeram7_256x34 {^u_rule_desc\.u_macro$}]
-set macro(queue) [find_macro fakeregfile_32x46 {^u_cand_queue\.u_wrap\.u_macro$}]
+set macro(queue) [find_macro $queue_macro {^u_cand_queue\.u_wrap\.u_macro$}]
 
 set macro_count 0
 foreach inst [$block getInsts] {
@@ -131,18 +131,34 @@ if {$compact_layout} {
 # pins, and the gap between bank 7 and content row 2 takes the register and scan pins.
 set south_y $core_bottom
 set x $core_left
+set content_left [expr {$core_right - 2 * $content_width - $pin_channel - 0.048}]
 
 # The queue is lifted to the top of the strip, beside the half VSS bump at (0, 50). In the corner its
 # VSS current came from bumps 45 um away and left 17 mV of drop at the macro.
 set queue_y [expr {$south_y + [macro_height $macro(bank4)] - [macro_height $macro(queue)]}]
 set x [place_on_tracks $macro(queue) $x $queue_y R180 -1]
-set x [place_on_tracks $macro(bank4) [expr {$x + $pin_channel}] $south_y MX 1]
-set x [place_on_tracks $macro(bank5) [expr {$x + $macro_back_gap}] $south_y R180 1]
-set x [place_on_tracks $macro(bank6) [expr {$x + $pin_channel}] $south_y MX 1]
-place_on_tracks $macro(bank7) [expr {$x + $macro_back_gap}] $south_y R180 1
+if {$queue_own_channel} {
+  # Release 3.0's queue is 2.28 um wider and the strip has no such room. The queue's channel becomes
+  # its own and the banks pair up as in the north strip, so the pin gap needs no channel for bank 7.
+  # The queue's channel takes what the gap leaves.
+  set banks_width [expr {4 * [macro_width $macro(bank4)] + 2 * $pin_channel + $macro_back_gap + 0.192}]
+  set queue_channel [expr {$content_left - $south_pin_gap - $banks_width - $x}]
+  if {$queue_channel < $queue_pin_channel} {
+    error [format "south strip does not fit: the queue's channel would be %.3f um" $queue_channel]
+  }
+  set x [place_on_tracks $macro(bank4) [expr {$x + $queue_channel}] $south_y R180 1]
+  set x [place_on_tracks $macro(bank5) [expr {$x + $pin_channel}] $south_y MX 1]
+  set x [place_on_tracks $macro(bank6) [expr {$x + $macro_back_gap}] $south_y R180 1]
+  set x [place_on_tracks $macro(bank7) [expr {$x + $pin_channel}] $south_y MX 1]
+  puts [format "macros: queue channel %.3f um, south pin gap %.3f um" $queue_channel [expr {$content_left - $x}]]
+} else {
+  set x [place_on_tracks $macro(bank4) [expr {$x + $pin_channel}] $south_y MX 1]
+  set x [place_on_tracks $macro(bank5) [expr {$x + $macro_back_gap}] $south_y R180 1]
+  set x [place_on_tracks $macro(bank6) [expr {$x + $pin_channel}] $south_y MX 1]
+  place_on_tracks $macro(bank7) [expr {$x + $macro_back_gap}] $south_y R180 1
+}
 
-set x [expr {$core_right - 2 * $content_width - $pin_channel - 0.048}]
-set x [place_on_tracks $macro(content2) $x $south_y R180 1]
+set x [place_on_tracks $macro(content2) $content_left $south_y R180 1]
 set x [place_on_tracks $macro(content3) [expr {$x + $pin_channel}] $south_y MX 1]
 if {$x > $core_right} {
   error "south strip runs past the core: $x um"

@@ -9,7 +9,7 @@ import pya
 TOP = "kalemie_sce"
 PLATFORM = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 LEF_DIR = os.path.join(PLATFORM, "lef")
-MACROS = ("fakeram7_256x34", "fakeregfile_32x46")
+MACROS = ("fakeram7_256x34", "fakeregfile_32x46", "fakeregfile_64x64")
 HEIGHT = 800
 
 # Signal routing from M4 up, the macros and the outline. The supply mesh and the cells are left out,

@@ -16,7 +16,7 @@ set netlist_file [setting_from_env NETLIST $root_dir/build/synth/kalemie_sce.syn
 set sdc_file [setting_from_env SDC $root_dir/constraints/kalemie_sce.sdc]
 set top_module kalemie_sce
 
-# Speed grade, read from the same variable as the constraints: 1125 for releases 1.0 to 2.0, 1200
+# Speed grade, read from the same variable as the constraints: 1125 for releases 1.0 to 3.0, 1200
 # for the 1.2 GHz grade of release 1.1
 set grade [setting_from_env GRADE 1125]
 if {$grade ni {1125 1200}} {
@@ -24,16 +24,19 @@ if {$grade ni {1125 1200}} {
 }
 
 # Release: 1.1 for releases 1.0 and 1.1 and the grade, 1.2 for the power release of the 1.125 GHz block,
-# 2.0 for its compact layout
+# 2.0 for its compact layout, 3.0 for the compact layout with the 64-entry queue
 set release [setting_from_env RELEASE 1.1]
-if {"$grade $release" ni {{1125 1.1} {1200 1.1} {1125 1.2} {1125 2.0}}} {
+if {"$grade $release" ni {{1125 1.1} {1200 1.1} {1125 1.2} {1125 2.0} {1125 3.0}}} {
   error "GRADE $grade with RELEASE $release is not a build of this block"
 }
 
 # Releases 1.0 and 1.1 share one layout, on which 1.1 is an ECO. The others are laid out afresh, and
-# release 2.0 in an outline of its own.
+# releases 2.0 and 3.0 in outlines of their own.
 set eco_layout [expr {$grade eq "1125" && $release eq "1.1"}]
-set compact_layout [expr {$release eq "2.0"}]
+set compact_layout [expr {$release in {2.0 3.0}}]
+
+# Queue macro: release 3.0 has the 64-entry register file
+set queue_macro [expr {$release eq "3.0" ? "fakeregfile_64x64" : "fakeregfile_32x46"}]
 
 # Runs repeat exactly only at a fixed thread count
 set thread_count [setting_from_env PNR_THREADS 4]
@@ -46,7 +49,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Floorplan
 set target_utilization 0.52
-# Release 2.0 sizes its own outline for this starting utilization, rounded down to whole sites and rows
+# Releases 2.0 and 3.0 size their own outlines for this starting utilization, rounded down to whole
+# sites and rows
 set compact_utilization 0.60
 set aspect_ratio 1.6
 set core_margin 2.16
@@ -62,6 +66,11 @@ set pin_channel 7.56
 # Backs of paired macros stand apart by more than the 0.072 um wide-metal spacing of M4, which their
 # full-size obstructions and M4 supply pins would break if abutted.
 set macro_back_gap 0.192
+# Release 3.0 gives the queue a pin channel of its own, at least this wide, and keeps this much of the
+# south strip for the 99 register and scan pins at 0.096 um, with 0.5 um beside each macro back
+set queue_own_channel [expr {$release eq "3.0"}]
+set queue_pin_channel 5.4
+set south_pin_gap 10.5
 set tap_distance 25.0
 
 # Pins
@@ -120,14 +129,14 @@ set scan_band 2.16
 # Placement
 set place_density 0.60
 set place_seed 1
-# Release 2.0 keeps its first placement out of this much of each pin channel's band end
+# Releases 2.0 and 3.0 keep their first placement out of this much of each pin channel's band end
 set channel_end_depth 6.0
 # Release 1.1 added its spare groups and revision tie pairs by ECO, and fresh layouts place them
 # themselves
 set place_spares [expr {!$eco_layout}]
 # Release 1.2 repairs the scan_en tree with the port free. The trees of the older layouts met the
 # limits and are left as they were built.
-set repair_scan_enable [expr {$release in {1.2 2.0}}]
+set repair_scan_enable [expr {$release in {1.2 2.0 3.0}}]
 
 # Clock tree
 # Leaves aim at 37.5 ps. Without an aim the tree builder takes about 80% of the clock transition limit,
@@ -137,13 +146,13 @@ set clock_buffers BUFx12_ASAP7_75t_SL
 set clock_max_slew 37.5
 # Release 1.2 lets the tree builder size its buffers by load and aims its leaves at 45 ps, because
 # BUFx12 leaves drove about 13 registers each and their internal power was 40% of the tree's.
-if {$release in {1.2 2.0}} {
+if {$release in {1.2 2.0 3.0}} {
   set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
   set clock_max_slew 45
 }
 
-# Release 2.0 leaves the macro clock pins to the tree builder
-set macro_clocks_on_tree [expr {$release eq "2.0"}]
+# Releases 2.0 and 3.0 leave the macro clock pins to the tree builder
+set macro_clocks_on_tree [expr {$release in {2.0 3.0}}]
 
 # Timing mode of the constraints
 if {![info exists ::env(SIGNOFF_MODE)]} {

@@ -25,7 +25,7 @@ def main(def_file, gds_file):
     lef_dir = os.path.join(PLATFORM, "lef")
     lefdef.lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")] + \
         [os.path.join(lef_dir, "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in ("R", "L", "SL")] + \
-        [os.path.join(lef_dir, name + ".lef") for name in ("fakeram7_256x34", "fakeregfile_32x46")]
+        [os.path.join(lef_dir, name + ".lef") for name in ("fakeram7_256x34", "fakeregfile_32x46", "fakeregfile_64x64")]
     lefdef.read_lef_with_def = False
 
     layout = pya.Layout()

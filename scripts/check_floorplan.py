@@ -119,7 +119,7 @@ def macro_roles(names):
     return roles
 
 
-def check_macros(report, placed, lef, settings, compact):
+def check_macros(report, placed, lef, settings, compact, queue_macro):
     units = placed.units
     macros = [name for name, component in placed.components.items()
               if (lef.macros[component["master"]]["class"] or "").startswith("BLOCK")]
@@ -177,10 +177,15 @@ def check_macros(report, placed, lef, settings, compact):
     queue = boxes[by_role["queue"]]
     report.check(all(queue[2] <= boxes[by_role["bank%d" % bank]][0] for bank in range(4, 8)),
                  "queue west of banks 4-7, next to the candidate pins")
+    if queue_macro:
+        master = placed.components[by_role["queue"]]["master"]
+        report.check(master == queue_macro, "queue macro is %s, expected %s" % (master, queue_macro))
 
     # Pin edges face channels
     channel = float(settings["pin_channel"]) * units
     snap = 0.048 * units
+    # Release 3.0's queue has a channel of its own, which faces no other macro's pins
+    own_channel = queue_macro == "fakeregfile_64x64"
     for strip in (north, south):
         for name in strip:
             orient = placed.components[name]["orient"]
@@ -195,7 +200,10 @@ def check_macros(report, placed, lef, settings, compact):
             else:
                 facing = [boxes[other][0] for other in strip if other != name and boxes[other][0] >= x2]
                 room = min(facing + [core[2]]) - x2
-            report.check(room >= channel - snap, "%s (%s) has %.2f um free at its pin edge" % (
+            need = channel
+            if own_channel and roles[name] == "queue":
+                need = float(settings["queue_pin_channel"]) * units
+            report.check(room >= need - snap, "%s (%s) has %.2f um free at its pin edge" % (
                 plain(name), orient, room / units))
 
     # Keep-outs
@@ -472,7 +480,8 @@ def main():
     parser.add_argument("--frozen-outline", action="store_true",
                         help="the layout keeps the outline frozen with release 1.0 whatever its netlist's size")
     parser.add_argument("--compact", action="store_true",
-                        help="release 2.0's own outline, sized to start at compact_utilization or above")
+                        help="an outline of the release's own, sized to start at compact_utilization or above")
+    parser.add_argument("--queue-macro", help="master of the queue macro, fakeregfile_64x64 in release 3.0")
     arguments = parser.parse_args()
 
     settings = defparse.read_settings(arguments.settings)
@@ -483,7 +492,7 @@ def main():
 
     report = Report()
     check_outline(report, floorplan, placed, lef, settings, arguments.frozen_outline, arguments.compact)
-    boxes, south = check_macros(report, placed, lef, settings, arguments.compact)
+    boxes, south = check_macros(report, placed, lef, settings, arguments.compact, arguments.queue_macro)
     check_pins(report, placed, lef, settings, boxes, south, arguments.compact)
     check_scan(report, placed, lef, settings, arguments.chains)
     check_layers(report, placed, settings)

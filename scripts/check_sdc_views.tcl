@@ -9,6 +9,7 @@ foreach vt {RVT LVT SLVT} {
 }
 read_liberty $lib_dir/fakeram7_256x34.lib
 read_liberty $lib_dir/fakeregfile_32x46.lib
+read_liberty $lib_dir/fakeregfile_64x64.lib
 read_verilog $::env(NETLIST)
 link_design kalemie_sce
 read_spef $::env(SPEF)

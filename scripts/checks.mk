@@ -36,7 +36,9 @@ ir-map:
 OPENROAD ?= openroad
 IR_DEF ?= $(FINAL_DEF)
 IR_LAYER_DIR ?= $(CHECK_DIR)/ir_layers
-IR_MACRO_MW = $(shell $(PYTHON) -c 'import tomllib; figures = tomllib.load(open("signoff/kalemie_sce.limits.toml", "rb"))["power"]["macro_mw"]; print(" ".join("%s %s" % item for item in figures.items()))')
+IR_MACRO_MW = $(shell $(PYTHON) -c 'import sys, tomllib; figures = {}; \
+	[figures.update(tomllib.load(open(path, "rb")).get("power", {}).get("macro_mw", {})) for path in sys.argv[1:]]; \
+	print(" ".join("%s %s" % item for item in figures.items()))' signoff/kalemie_sce.limits.toml $(CONFIG))
 
 ir-layers:
 	@mkdir -p $(IR_LAYER_DIR)

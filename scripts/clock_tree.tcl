@@ -24,7 +24,7 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 read_liberty $lib_dir/fakeram7_256x34.lib
-read_liberty $lib_dir/fakeregfile_32x46.lib
+read_liberty $lib_dir/$queue_macro.lib
 
 # Finished layout
 read_db [setting_from_env FINAL_DB $pnr_dir/12_finish.odb]

@@ -41,7 +41,7 @@ def kit_lefs():
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     names = ["asap7_tech_1x_201209.lef"]
     names += ["asap7sc7p5t_28_%s_1x_220121a.lef" % vt for vt in ("R", "L", "SL")]
-    names += ["fakeram7_256x34.lef", "fakeregfile_32x46.lef"]
+    names += ["fakeram7_256x34.lef", "fakeregfile_32x46.lef", "fakeregfile_64x64.lef"]
     return [os.path.join(platform, name) for name in names]
 
 

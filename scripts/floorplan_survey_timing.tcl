@@ -13,7 +13,7 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 read_liberty $lib_dir/fakeram7_256x34.lib
-read_liberty $lib_dir/fakeregfile_32x46.lib
+read_liberty $lib_dir/$queue_macro.lib
 
 # Finished layout, or the routed one with wire estimates while the layout is not finished
 set final_db [setting_from_env FINAL_DB $pnr_dir/12_finish.odb]

@@ -22,7 +22,7 @@ foreach vt {RVT LVT SLVT} {
     lappend libraries $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_$release
   }
 }
-lappend libraries $macro_lib_dir/fakeram7_256x34.lib $macro_lib_dir/fakeregfile_32x46.lib
+lappend libraries $macro_lib_dir/fakeram7_256x34.lib $macro_lib_dir/fakeregfile_32x46.lib $macro_lib_dir/fakeregfile_64x64.lib
 foreach file [concat $libraries [list $::env(NETLIST) $::env(SPEF) $::env(VCD) $sdc_file]] {
   if {![file readable $file] || [file size $file] == 0} {
     finish "no file $file"
@@ -80,7 +80,7 @@ if {$share < $minimum_share} {
 }
 
 # The macros on their own
-set macros [get_cells -filter "ref_name =~ fakeram7_256x34 || ref_name =~ fakeregfile_32x46" *]
+set macros [get_cells -filter "ref_name =~ fakeram7_256x34 || ref_name =~ fakeregfile_32x46 || ref_name =~ fakeregfile_64x64" *]
 if {[llength $macros] != 14} {
   finish "found [llength $macros] macros in $::env(NETLIST), expected 14"
 }

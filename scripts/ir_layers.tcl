@@ -15,6 +15,7 @@ foreach vt {R L SL} {
 }
 read_lef $platform_dir/lef/fakeram7_256x34.lef
 read_lef $platform_dir/lef/fakeregfile_32x46.lef
+read_lef $platform_dir/lef/fakeregfile_64x64.lef
 read_def $def_file
 
 set block [ord::get_db_block]

@@ -15,7 +15,7 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 read_liberty $root_dir/build/lib/fakeram7_256x34.lib
-read_liberty $root_dir/build/lib/fakeregfile_32x46.lib
+read_liberty $root_dir/build/lib/$queue_macro.lib
 
 read_db $::env(STAGE_DB)
 set ::SIGNOFF_MODE func
@@ -58,7 +58,7 @@ foreach port [get_ports *] {
 puts "stage power: $annotated of [array size ::so::activity] activity entries found in the stage's netlist"
 
 # Power by group, with the specification's figure for each macro on top of its pins' power
-set macro_mw {fakeram7_256x34 1.5 fakeregfile_32x46 1.0}
+set macro_mw {fakeram7_256x34 1.5 fakeregfile_32x46 1.0 fakeregfile_64x64 3.2}
 set groups {cells 0.0 clock_tree 0.0 clock_gates 0.0 registers 0.0 macros 0.0}
 foreach inst [get_cells *] {
   set cell [get_property $inst ref_name]

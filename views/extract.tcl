@@ -6,7 +6,8 @@ set spef_file $::env(SPEF)
 
 set lef_dir $platform_dir/lef
 foreach lef [list asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
-               asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x34.lef fakeregfile_32x46.lef] {
+               asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x34.lef fakeregfile_32x46.lef \
+               fakeregfile_64x64.lef] {
   read_lef $lef_dir/$lef
 }
 read_def $def_file
