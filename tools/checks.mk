@@ -5,7 +5,7 @@ PYTHON ?= python3
 TOOL_THREADS ?= 4
 CHECK_DIR ?= $(BUILD)/checks
 CHECK_TIMEOUT ?= 600
-CHECK_MACRO_MODELS := $(ECO_SRC)/tb/models/fakeram7_256x34.v $(ECO_SRC)/tb/models/fakeregfile_32x46.v
+CHECK_MACRO_MODELS := $(ECO_SRC)/tb/models/fakeram7_256x34.v $(if $(filter 3.0,$(RELEASE)),$(R30_SRC),$(ECO_SRC))/tb/models/$(QUEUE_MACRO).v
 
 .PHONY: check-scan check-reset
 
@@ -42,7 +42,7 @@ RESET_DIR := $(CHECK_DIR)/reset
 check-reset: $(SRC_APPLIED)
 	@mkdir -p $(RESET_DIR)
 	@timeout $(CHECK_TIMEOUT) $(POPPY) sim --cache $(RESET_DIR)/cache --threads $(TOOL_THREADS) --seed 1 --top xcheck_tb \
-		--two-state=random:1 --two-state-module fakeram7_256x34 --two-state-module fakeregfile_32x46 \
+		--two-state=random:1 --two-state-module fakeram7_256x34 --two-state-module $(QUEUE_MACRO) \
 		$(SRC_RTL_FILES) $(SRC_MODELS) tests/xcheck/xcheck_tb.sv > $(RESET_DIR)/xcheck.log 2>&1; \
 	$(call sim_verdict,$(RESET_DIR)/xcheck.log,four-state reset)
 

@@ -15,8 +15,13 @@ foreach vt {RVT LVT SLVT} {
         read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
     }
 }
+# The queue macro is the build's: QUEUE_MACRO from the Makefile, the 32x46 register file before release 3.0
+set queue_macro fakeregfile_32x46
+if {[info exists env(QUEUE_MACRO)]} {
+    set queue_macro $env(QUEUE_MACRO)
+}
 read_liberty $lib_dir/fakeram7_256x34.lib
-read_liberty $lib_dir/fakeregfile_32x46.lib
+read_liberty $lib_dir/$queue_macro.lib
 
 # The platform's bars, then every flop that has no scan twin. DFFASRHQNx1
 # stays allowed because only the reset synchronizers use it, off the chains.

@@ -17,7 +17,7 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 	$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
-MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram7_256x34.lib $(ASAP7_LIB_DIR)/fakeregfile_32x46.lib
+MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram7_256x34.lib $(ASAP7_LIB_DIR)/$(QUEUE_MACRO).lib
 
 .PHONY: synth pnr route sim equiv equiv-layout
 
@@ -44,7 +44,7 @@ define synthesize
 	rm -rf $(1)/stages $(1)/constraints
 	mkdir -p $(1)/constraints
 	cp $(SDC_FILES) $(1)/constraints/
-	$(GATESYN) --run-record $(1)/run.json tools/synth.tcl $(1) $(2) \
+	QUEUE_MACRO=$(QUEUE_MACRO) $(GATESYN) --run-record $(1)/run.json tools/synth.tcl $(1) $(2) \
 		> $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	grep -h 'FLOW-040\|FLOW-042' $(1)/synth.log || true
 	cat $(1)/vt_share.txt
@@ -161,6 +161,8 @@ SIM_DIR := $(BUILD)/sim
 SIM_FILES := $(SRC_RTL_FILES) $(SRC_MODELS) $(call src_files,model/*.sv) \
 	$(call src_files,tb/*_pkg.sv) $(filter-out %_pkg.sv,$(call src_files,tb/*.sv))
 SIM_RUNS := workload latency random-1 random-2 backpressure rules parity bist resets bankload directed
+# Release 3.0's bench adds the burst run
+SIM_RUNS += $(if $(filter 3.0,$(RELEASE)),burst)
 sim_period = $(if $(filter 1200,$(GRADE)), +period_ns=0.8333)
 sim_plusargs = $(if $(findstring -,$(1)),+test=$(firstword $(subst -, ,$(1))) +seed=$(lastword $(subst -, ,$(1))),+test=$(1))$(sim_period)
 
