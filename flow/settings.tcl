@@ -66,11 +66,12 @@ set pin_channel 7.56
 # Backs of paired macros stand apart by more than the 0.072 um wide-metal spacing of M4, which their
 # full-size obstructions and M4 supply pins would break if abutted.
 set macro_back_gap 0.192
-# Release 3.0 gives the queue a pin channel of its own, at least this wide, and keeps this much of the
-# south strip for the 99 register and scan pins at 0.096 um, with 0.5 um beside each macro back
+# Release 3.0 gives the queue a pin channel of its own, at least wide enough for a spare group between
+# the halos, and keeps this much of the south strip for the 99 register and scan pins at 0.096 um,
+# whose M5 wires may pass close to the macro backs because the macros block only M1 to M4
 set queue_own_channel [expr {$release eq "3.0"}]
-set queue_pin_channel 5.4
-set south_pin_gap 10.5
+set queue_pin_channel 6.9
+set south_pin_gap 9.6
 set tap_distance 25.0
 
 # Pins
