@@ -94,3 +94,25 @@ kalemie_sce_r20,setup_slack_ns,0.035308
 kalemie_sce_r20,synth_cells,30359
 kalemie_sce_r20,timed_endpoints,38558
 kalemie_sce_r20,wire_length_um,296937
+kalemie_sce_r30,bench_backpressure_cycles,0
+kalemie_sce_r30,bench_burst_candidates,93
+kalemie_sce_r30,bench_burst_drain_cycles,3.32
+kalemie_sce_r30,bench_burst_latency_cycles,273
+kalemie_sce_r30,bench_candidates_per_kcycle,250
+kalemie_sce_r30,bench_idle_latency_cycles,17
+kalemie_sce_r30,bench_payload_gbps,100.6
+kalemie_sce_r30,bench_peak_end_ns,19462
+kalemie_sce_r30,bench_peak_start_ns,17150.9
+kalemie_sce_r30,bench_stall_candidates,86
+kalemie_sce_r30,cell_area_um2,6236.07
+kalemie_sce_r30,core_area_um2,16756.7
+kalemie_sce_r30,die_area_um2,17926.8
+kalemie_sce_r30,excepted_endpoints,1060
+kalemie_sce_r30,exceptions,11
+kalemie_sce_r30,hold_slack_ns,0.007493
+kalemie_sce_r30,max_delays_ns,0.8889
+kalemie_sce_r30,period_ns,0.8889
+kalemie_sce_r30,setup_slack_ns,0.039833
+kalemie_sce_r30,synth_cells,30467
+kalemie_sce_r30,timed_endpoints,38578
+kalemie_sce_r30,wire_length_um,296466
