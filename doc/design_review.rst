@@ -555,8 +555,10 @@ runs are named by their ``+test`` argument.
      - Each port of the macro is clocked through a ``clock_gate`` opened by
        that port's enable, so its clock pin toggles only on an access, and
        3.2 mW is the Liberty figure at the peak workload's access rate.
-     - Sign-off power and IR of release 3.0 with 3.2 mW for the macro, and
-       the equivalence checks of its netlists.
+     - Release 3.0's power and IR with 3.2 mW for the macro, from the
+       project's own sum and solve on the sign-off power check's instance
+       table, since sign-off leaves both checks open (run q03), and the
+       equivalence checks of its netlists.
    * - D27
      - medium
      - The burst figure took one candidate in four cycles as the filter's

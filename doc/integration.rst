@@ -16,8 +16,9 @@ Hand-off views
 ``make handoff`` builds every view from a clean checkout, those of the
 1.125 GHz block into ``build/views/``, those of the 1.2 GHz grade into
 ``build/grade_1200/views/`` for stepping A0 and ``build/grade_1200_a1/views/``
-for stepping A1, those of release 1.2 into ``build/release_1_2/views/`` and
-those of release 2.0 into ``build/release_2_0/views/``.
+for stepping A1, those of release 1.2 into ``build/release_1_2/views/``,
+those of release 2.0 into ``build/release_2_0/views/`` and those of release
+3.0 into ``build/release_3_0/views/``.
 Each view is read back by a tool other than the one that
 wrote it, and a view that is missing or can't be read fails the target.
 
@@ -185,6 +186,14 @@ at 0.096 um (two M5 tracks) in the same order, from ``reg_clk`` at x =
 67.644 um to ``scan_out[7]`` at 77.052 um, because the gap in its south
 strip is narrower and bank 7's pin channel takes part of it.
 
+Release 3.0 is 105.894 x 169.290 um, with the same pins on the same edges
+in the same order and of the same size. Its band is 0.528 um higher than
+release 2.0's, so every west and east pin lies 7.296 um lower than the
+tables give, at the same pitch, and its east edge is at x = 105.894 um. Its
+south pins stand at 0.096 um in the same order, from ``reg_clk`` at x =
+68.268 um to ``scan_out[7]`` at 77.676 um, in the gap between the backs of
+bank 7 and content macro 2.
+
 Power and IR drop
 =================
 
@@ -199,11 +208,12 @@ the package bumps, and we assume the following for the package:
 * A bump feeds the block through the M9 wires of its own net that lie
   under its pad.
 
-For the first estimate of the outline, for the frozen one and for release
-2.0's this gives twelve bumps, six of each net. The table lists them by
-their centres in um. At the first estimate the pads in the column at x =
+For the first estimate of the outline, for the frozen one and for releases
+2.0 and 3.0 this gives twelve bumps, six of each net. The table lists them
+by their centres in um. At the first estimate the pads in the column at x =
 100 were clipped to about 15 um by the east edge, at the frozen outline
-they are whole, and on release 2.0 they are 13.2 um wide.
+they are whole, on release 2.0 they are 13.2 um wide and on release 3.0
+13.9 um.
 
 =======  ===========  ===========  ===========
 y \\ x   0            50           100
@@ -236,10 +246,15 @@ release 1.1                1.125 GHz   38.51 mW     17.60 mW    1.53 / 1.37%  s1
 1.2 GHz grade of 1.1, A1   1.2 GHz     39.64 mW     18.7 mW     1.97 / 1.42%  m04
 release 1.2                1.125 GHz   33.52 mW     12.59 mW    1.52 / 1.38%  p04
 release 2.0                1.125 GHz   33.79 mW     12.87 mW    1.77 / 1.40%  d06
+release 3.0                1.125 GHz   35.78 mW     13.08 mW    1.20 / 1.15%  q03
 =========================  ==========  ===========  ==========  ============  ======
 
 For a 1.125 GHz slot of the frozen outline take release 1.2, and for a
-chip that plans the smaller outline take release 2.0. Release 1.2 has
+chip that plans the smaller outline take release 2.0, or release 3.0 where
+the prefilter sends long bursts of candidates. Release 3.0's power and IR
+figures come from the project's own sum and grid solve on the sign-off
+power check's instance table, because its sign-off leaves those checks
+open (its queue macro books 3.2 mW instead of 1.0 mW). Release 1.2 has
 release 1.1's function, ports, pins and outline, draws 5.0 mW less in
 each engine at peak, and
 about half at idle (6.6 against 12.1 mW of cells in our own idle
@@ -287,8 +302,8 @@ Reserved M7 tracks
 
 M7 is vertical on the kit's 64 nm track grid. Every third track, starting
 with the first, is reserved for the top, at ``x = 0.016 + 0.192 k`` um from
-the block's origin. At the frozen outline that is 599 tracks, and on
-release 2.0 548. No shape of
+the block's origin. At the frozen outline that is 599 tracks, on
+release 2.0 548 and on release 3.0 552. No shape of
 any net, power included, lies on a reserved track. The final DEF keeps
 route blockages on them, and they are open in the LEF abstract. The top can
 run vertical buses across the block on them. The other M7 tracks, and M8
@@ -462,6 +477,29 @@ tracks follow the same rule. Take all its views together from
 ``build/release_2_0/views/`` (the LEF abstract and timing models also in
 ``views/release_2_0/``). A top that takes release 2.0 sets
 ``kalemie_sce_release`` to 2.0 before it reads
+``views/kalemie_sce.top.sdc``.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.0 with a candidate queue of 64 entries, for a
+prefilter that reports the candidates of a packet back to back. From an
+idle block it accepts 93 candidates on consecutive cycles with
+``cand_ready`` high, against 49 for release 2.0 (the bench's ``burst``
+run). It behaves at the ports and registers as release 2.0 does, except
+that ``cand_ready`` falls at 63 queued entries instead of 31 and
+``REVISION`` reads 0x0000_0300. A deeper queue lets a candidate wait
+longer, so the prefilter must keep candidates closer behind their payload
+for a guaranteed window. At a full queue a window more than about 1,180
+words old at acceptance can be lost (about 1,530 with 32 entries), and a
+full queue of 64-byte rules in packets of 64 to 94 bytes can lose the
+oldest packets from the packet table. Both give ``ST_NOT_IN_BUFFER``, as
+the specification describes. Its die is 105.894 x 169.290 um, 17,927 um²,
+with the pin offsets given under Outline and pins, so the chip's
+floorplan must place it on its own outline. Take all its views together
+from ``build/release_3_0/views/`` (the LEF abstract and timing models also
+in ``views/release_3_0/``). A top that takes release 3.0 sets
+``kalemie_sce_release`` to 3.0 before it reads
 ``views/kalemie_sce.top.sdc``.
 
 Speed grades

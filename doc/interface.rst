@@ -86,7 +86,11 @@ the oldest bytes. Bytes past TKEEP are ignored.
 
 ``cand_ready`` is low during core reset, during BIST, and while the
 candidate queue holds 31 entries or more (63 in release 3.0, whose queue
-has 64 entries). ``res_valid`` is low during core
+has 64 entries). Seen at the ports, an idle block with ``res_ready`` held
+low, offered a candidate for an already written packet on every cycle,
+accepts 53 of them before ``cand_ready`` stays low, and release 3.0
+accepts 86. Those beyond the queue wait in the head buffer, the filter,
+the comparator and the result queue. ``res_valid`` is low during core
 reset.
 
 Both ready signals rise one cycle after the core reset ends. They fall one

@@ -911,11 +911,15 @@ The sign-off command does not measure these targets, and short scripts of
 the project check them: SLVT at most 32% of cells, the outline's aspect
 ratio and starting utilization (at most 52% for a build that keeps the
 frozen outline, whose smaller netlist starts lower, and 60% to 60.5% for
-release 2.0), pin sides, macro orientation and keep-outs,
+releases 2.0 and 3.0), pin sides, macro orientation and keep-outs,
 the free M7 tracks, the scan chains by a shift simulation, unknown control
 outputs after reset in a four-state simulation, the IR map at 1.25 times
 peak power, and the skew and clock transition limits of both clock trees
-at each corner and mode.
+at each corner and mode. For release 3.0, whose power and ir checks the
+command leaves open, the project's own sum of the power check's instance
+table gives the peak power against 36.75 mW, and the base solve of the
+grid's drop by layer gives the static drop against 2.4% at peak and the IR
+map against 3% at 1.25 times peak.
 
 RTL freeze
 ==========
@@ -1089,14 +1093,20 @@ At the sizing rate of one candidate in four cycles this is 47 for 32
 entries and 89 for 64. The block is not held to that rate, and with the
 filter words reused the comparator can take a 32-byte candidate every two
 cycles, which would give 134 for 64 entries. The ``burst`` run measures
-``T`` as the mean interval between candidates leaving the head during a
-burst and prints it as ``FIGURE burst_drain_cycles``, so that each figure
-can be checked against the formula. The target for release 3.0 is at
-least 80 candidates.
+``T`` as the mean interval between candidates leaving the head while the
+burst is being accepted, from the descriptor reads, and prints it as
+``FIGURE burst_drain_cycles``, so that each figure can be checked against
+the formula. The target for release 3.0 is at least 80 candidates. The run
+measures ``T`` = 3.32 cycles and 93 candidates on release 3.0, where the
+formula gives 96, and ``T`` = 2.90 and 49 candidates on release 2.0, where
+it gives 53 (runs q03 and q04). The head leaves faster once the burst has
+ended, so the formula is an estimate.
 
 The ``burst`` run streams 4,096-byte packets at line rate, long enough for
 the largest ``N`` at any ``T``. Each burst starts from an idle block
-(``STATUS`` bit 3) with an empty queue. Once a packet has been written to
+with an empty queue, which the testbench knows from its own count of
+results and of the macro's writes and reads rather than from ``STATUS``
+bit 3. Once a packet has been written to
 its TLAST, the run offers candidates for it on consecutive cycles, each with
 a 32-byte rule, at word offsets 0, 4, 8 and so on, and counts the
 candidates accepted from the first one until the first cycle in which

@@ -112,6 +112,14 @@ s13   ad41e4b   make signoff, five     +37.1  0     +8.2   0         0      6,25
                 builds, 1.2
 s13   ad41e4b   make signoff, five     +35.3  0     +9.4   0         0      6,261     `s13 <s13_release.rst>`_
                 builds, 2.0
+q01   424c231   3.0 plan, survey of    n/a    n/a   n/a    0         n/a    n/a       `q01 <q01_queue_plan.rst>`_
+                2.0's layout
+q02   cc4707e   3.0 first floorplan,   +32.1  0     +8.2   0         0      n/a       `q02 <q02_first_queue_floorplan.rst>`_
+                GDS, sign-off OPEN
+q03   fb7973e   3.0 second floorplan,  +39.8  0     +7.5   0         0      6,236     `q03 <q03_second_queue_floorplan.rst>`_
+                whole sign-off, OPEN
+q04   fb7973e   3.0 and 2.0 benches,   n/a    n/a   n/a    n/a       n/a    n/a       `q04 <q04_queue_bench.rst>`_
+                burst figures
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
 Runs e01 to e03 and s09 are release 1.1, the ECO on the finished layout of
@@ -126,7 +134,10 @@ release 2.0, release 1.2's logic in a smaller outline. Run d01's WNS is the
 worst slack of the bank arbiter's paths into the banks, and run d04's
 overflow is that of its global route, which was routed in detail to
 compare it. The slacks of runs d04 and d05 are the finish stage's own, and
-s13 signs off all five builds from one clean checkout. The
+s13 signs off all five builds from one clean checkout. Runs q01 to q04 are release 3.0, release 2.0 with a 64-entry queue.
+The slacks of run q02 are the finish stage's own and those of q03
+sign-off's. Its sign-off is OPEN on the power and ir checks, which
+``signoff/pending`` lists with a ``tool:`` reason. The
 slacks of runs p02 and p03 are the finish stage's own, those of p04
 sign-off's. An asterisk marks a run on changes not yet committed on top of
 that commit, which its record describes. Runs e01 and e02 were stopped
