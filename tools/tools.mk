@@ -306,3 +306,19 @@ floorplan-survey:
 	$(PYTHON) scripts/floorplan_survey.py $(SURVEY_DIR) $(PNR_DIR) > $(SURVEY_DIR)/survey.txt
 	sed -n '/worst of each bank/,$$p' $(SURVEY_DIR)/timing.log
 	cat $(SURVEY_DIR)/survey.txt
+
+# Release 2.0's bench with release 3.0's burst run and ready-rule check added, on a copy of release
+# 2.0's sources, for the comparison of the burst figures (run with RELEASE=2.0)
+BURST_COMPARE_DIR := $(BUILD)/burst_compare
+
+.PHONY: burst-compare
+burst-compare: $(SRC_APPLIED)
+	rm -rf $(BURST_COMPARE_DIR)
+	mkdir -p $(BURST_COMPARE_DIR)
+	cp -r $(SRC_DIR)/rtl $(SRC_DIR)/model $(SRC_DIR)/tb $(BURST_COMPARE_DIR)/
+	patch -d $(BURST_COMPARE_DIR) -p1 -s --no-backup-if-mismatch < tests/cases/release_2_0_burst.patch
+	cd $(BURST_COMPARE_DIR) && $(POPPY) sim --cache cache --threads $(TOOL_THREADS) --top tb_$(TOP) \
+		rtl/kalemie_pkg.sv $$(ls rtl/*.sv | grep -v kalemie_pkg) tb/models/*.v model/*.sv tb/*_pkg.sv \
+		tb/tb_$(TOP).sv +test=burst > burst.log 2>&1 || { tail -20 burst.log; exit 1; }
+	tail -1 $(BURST_COMPARE_DIR)/burst.log | grep -qx 'BENCH PASS' || { tail -20 $(BURST_COMPARE_DIR)/burst.log; exit 1; }
+	grep '^FIGURE' $(BURST_COMPARE_DIR)/burst.log
