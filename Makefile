@@ -584,8 +584,10 @@ signoff-grade: sim handoff-grade macro-libs $(if $(ECO_LAYOUT),eco-synth,$(if $(
 # a clean checkout. The source copies and macro views come first, one make at a time, because several
 # builds read them. The layouts are then built side by side, and after them each build's views,
 # sign-off run and checks, SIGNOFF_JOBS builds at a time. Each build's own make runs its steps one at
-# a time. All six run, and the target fails if any one does.
-SIGNOFF_JOBS ?= 3
+# a time. All six run, and the target fails if any one does. Three sign-off runs at once ran the
+# machine's 47 GB out of memory, and two leave room.
+SIGNOFF_LAYOUT_JOBS ?= 3
+SIGNOFF_JOBS ?= 2
 SIGNOFF_BUILDS := r11 g1200 a1 r12 r20 r30
 build_r11 := GRADE=1125 RELEASE=1.1
 build_g1200 := GRADE=1200 RELEASE=1.1
@@ -600,7 +602,7 @@ SIGNOFF_RUNS := $(addprefix signoff-run-,$(SIGNOFF_BUILDS))
 signoff:
 	status=0; \
 	$(MAKE) signoff-sources || status=1; \
-	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-layouts || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_LAYOUT_JOBS) signoff-layouts || status=1; \
 	$(MAKE) -k -j$(SIGNOFF_JOBS) $(SIGNOFF_RUNS) || status=1; \
 	exit $$status
 
