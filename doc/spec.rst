@@ -1275,4 +1275,8 @@ channel takes the width that is left.
 Sign-off of release 3.0 holds every limit of release 2.0, the ports and
 their order on each edge to release 2.0's final layout, the die area to
 at most 18,100 um², the burst figure to at least 80 and the power at peak
-to at most 36.75 mW.
+to at most 36.75 mW. The locked limits book 1.0 mW for
+``fakeregfile_32x46``, which release 3.0 does not have, and the sign-off
+command stops its power and ir checks on that figure. Until that is
+resolved the project's own sum and grid solve (see Limits checked by the
+project) hold release 3.0's power and IR drop to the same limits.
