@@ -8,7 +8,10 @@ instead of 10.5 um. The 99 pins at 0.096 um span 9.41 um, so they now lie
 M5, which the macros leave free (they block M1 to M4 only). The queue's
 channel takes the 0.9 um and is 6.91 um wide, enough for a spare group of
 4.64 um between the 1.08 um halos. Commit fb7973e, built with ``make
-RELEASE=3.0 final``, final DEF d904c27d6ea8.
+RELEASE=3.0 final``, final DEF d904c27d6ea8. The sign-off runs below used
+the patch of commit 9fefc61, whose two loops of the burst run Verilator
+takes. Without it the first run's bench did not build (that patch was left
+out of fb7973e), and the layout is the same with either.
 
 ==========================  ======  =====  ======  ===================================
 Stage                       WNS     TNS    Hold    Other
