@@ -120,6 +120,10 @@ q03   fb7973e   3.0 second floorplan,  +39.8  0     +7.5   0         0      6,23
                 whole sign-off, OPEN
 q04   fb7973e   3.0 and 2.0 benches,   n/a    n/a   n/a    n/a       n/a    n/a       `q04 <q04_queue_bench.rst>`_
                 burst figures
+s14   d061ada   make signoff, five     +31.6  0     +8.0   0         0      6,630     `s14 <s14_release.rst>`_
+                earlier builds, PASS
+s14   4ab8b7c   make signoff-grade,    +39.8  0     +7.5   0         0      6,236     `s14 <s14_release.rst>`_
+                3.0, OPEN (tool rows)
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
 Runs e01 to e03 and s09 are release 1.1, the ECO on the finished layout of
