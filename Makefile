@@ -444,7 +444,7 @@ IR_VIEW_RUN := $(BUILD)/signoff-ir
 .PHONY: ir-view
 
 ir-view: $(IR_VIEW_RUN)/report.json scripts/check_ir_view.tcl
-	$(MAKE) $(if $(OWN_POWER),ir-own) ir-map IR_RUN=$(IR_VIEW_RUN)
+	$(MAKE) ir-map IR_RUN=$(IR_VIEW_RUN)
 	$(TCLSH) scripts/check_ir_view.tcl $(IR_VIEW_DIR)
 
 $(IR_VIEW_RUN)/report.json: $(FINAL_DEF) $(MACRO_LIBS_SIGNOFF) $(SIM_FILES) $(CONFIG)
@@ -566,8 +566,7 @@ update-views: views
 	git status --short $(COMMITTED_VIEWS)/
 
 # The project's own checks beside the sign-off command
-checks: check-scan check-reset check-slvt $(if $(OWN_POWER),check-power check-ir-own,check-ir) check-clocks floorplan-check \
-		m7-check
+checks: check-scan check-reset check-slvt check-ir check-clocks floorplan-check m7-check
 	$(MAKE) floorplan-check FLOORPLAN_PLACED=$(FINAL_DEF)
 
 # Whole sign-off of one build. The frozen checks of the grade and of release 1.2 start from the final

@@ -112,6 +112,7 @@ kalemie_sce_r30,exceptions,11
 kalemie_sce_r30,hold_slack_ns,0.007493
 kalemie_sce_r30,max_delays_ns,0.8889
 kalemie_sce_r30,period_ns,0.8889
+kalemie_sce_r30,power_mw,35.7832
 kalemie_sce_r30,setup_slack_ns,0.039833
 kalemie_sce_r30,synth_cells,30467
 kalemie_sce_r30,timed_endpoints,38578

@@ -3,7 +3,7 @@
 PYTHON ?= python3
 CHECK_DIR ?= $(BUILD)/checks
 
-.PHONY: check-slvt check-ir ir-map ir-layers check-power ir-own check-ir-own
+.PHONY: check-slvt check-ir ir-map ir-layers
 
 # SLVT share of the final layout, or of any flat netlist or DEF given as SLVT_DESIGN
 SLVT_DESIGN ?= $(FINAL_DEF)
@@ -30,16 +30,17 @@ check-clocks: $(CLOCK_REPORTS)
 IR_VIEW_DIR ?= $(BUILD)/views/ir
 
 ir-map:
-	@$(PYTHON) scripts/ir_map.py $(if $(OWN_POWER),$(IR_OWN_DIR) --own $(IR_SUPPLY),$(IR_RUN)) --no-limit \
-		--png $(IR_VIEW_DIR)/ir_map.png --data $(IR_VIEW_DIR)
+	@$(PYTHON) scripts/ir_map.py $(IR_RUN) --no-limit --png $(IR_VIEW_DIR)/ir_map.png --data $(IR_VIEW_DIR)
 
 # Share of each layer in the worst drop, on a layout and the power of a sign-off run
 OPENROAD ?= openroad
 IR_DEF ?= $(FINAL_DEF)
 IR_LAYER_DIR ?= $(CHECK_DIR)/ir_layers
-IR_MACRO_MW = $(shell $(PYTHON) -c 'import sys, tomllib; figures = {}; \
-	[figures.update(tomllib.load(open(path, "rb")).get("power", {}).get("macro_mw", {})) for path in sys.argv[1:]]; \
-	print(" ".join("%s %s" % item for item in figures.items()))' signoff/kalemie_sce.limits.toml $(CONFIG))
+# Macro figures of the configuration and of the files that it includes
+IR_MACRO_MW = $(shell $(PYTHON) -c 'import sys, tomllib; figures = {}; config = tomllib.load(open(sys.argv[1], "rb")); \
+	[figures.update(tomllib.load(open(path, "rb")).get("power", {}).get("macro_mw", {})) for path in config.get("include", [])]; \
+	figures.update(config.get("power", {}).get("macro_mw", {})); \
+	print(" ".join("%s %s" % item for item in figures.items()))' $(CONFIG))
 
 ir-layers:
 	@mkdir -p $(IR_LAYER_DIR)
@@ -53,26 +54,3 @@ ir-layers:
 
 spare-report: $(FINAL_DEF)
 	@$(PYTHON) scripts/spare_report.py $(FINAL_DEF)
-
-# Release 3.0's power and IR
-# The sign-off command stops the power and ir checks of release 3.0 on the locked figure of the 32x46
-# queue macro, which release 3.0 no longer has (signoff/pending). Its power run has written each
-# instance's power by then. The project's own sum and solve stand in, on that table, with the macro
-# figures of the build's configuration. The solve is the base case of ir-layers, at the typical supply.
-OWN_POWER := $(if $(filter 3.0,$(RELEASE)),yes)
-IR_OWN_DIR ?= $(CHECK_DIR)/ir_own
-IR_SUPPLY := 0.7
-
-check-power:
-	@$(PYTHON) scripts/check_peak_power.py $(CONFIG) $(IR_RUN) $(FINAL_DEF)
-
-ir-own:
-	@rm -rf $(IR_OWN_DIR)
-	@mkdir -p $(IR_OWN_DIR)
-	@IR_BASE_ONLY=1 IR_DEF=$(IR_DEF) IR_POWER=$(IR_RUN)/power/instances.tsv IR_MACRO_MW="$(IR_MACRO_MW)" \
-		IR_REPORT=$(IR_OWN_DIR)/drop.tsv $(OPENROAD) -no_splash -no_init -threads 4 -exit \
-		scripts/ir_layers.tcl > $(IR_OWN_DIR)/ir_own.log 2>&1 || { tail -5 $(IR_OWN_DIR)/ir_own.log; exit 1; }
-	@cat $(IR_OWN_DIR)/drop.tsv
-
-check-ir-own: ir-own
-	@$(PYTHON) scripts/ir_map.py $(IR_OWN_DIR) --own $(IR_SUPPLY) --png $(CHECK_DIR)/ir/ir_map.png

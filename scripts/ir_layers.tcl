@@ -1,4 +1,4 @@
-# Share of each metal and via layer in the worst static drop of each rail, or the drop alone
+# Share of each metal and via layer in the worst static drop of each rail
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set def_file $::env(IR_DEF)
@@ -6,8 +6,6 @@ set power_file $::env(IR_POWER)
 set macro_mw $::env(IR_MACRO_MW)
 set report_file $::env(IR_REPORT)
 set step [expr {[info exists ::env(IR_STEP)] ? $::env(IR_STEP) : 0.2}]
-# With IR_BASE_ONLY=1 only the drop itself is solved and kept, without the shares of the layers
-set base_only [expr {[info exists ::env(IR_BASE_ONLY)] && $::env(IR_BASE_ONLY) eq "1"}]
 set work_dir [file dirname $report_file]
 set_thread_count 4
 
@@ -123,7 +121,6 @@ foreach net_name {VDD VSS} {
   set base [solve $net_name $work_dir/$net_name.base.csv]
   lassign [worst $base] key base_drop
   puts $report [format "%s\tall\t-\t%.3f\t100.0\t%s" $net_name [expr {1000.0 * $base_drop}] $key]
-  if {$base_only} continue
   set summed 0.0
   dict for {name ohms} $sheet {
     set_resistances [dict replace $sheet $name [expr {$ohms * (1.0 + $step)}]]

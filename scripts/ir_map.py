@@ -187,21 +187,18 @@ def main():
     parser.add_argument("--png", default="build/checks/ir/ir_map.png")
     parser.add_argument("--data", help="folder for a CSV of the binned drop of each rail")
     parser.add_argument("--no-limit", action="store_true", help="write the map without judging it")
-    parser.add_argument("--own", metavar="SUPPLY",
-                        help="read NET.base.csv of the project's own solve in RUN (make ir-own) at this supply in V")
     arguments = parser.parse_args()
 
-    folder = arguments.run if arguments.own else os.path.join(arguments.run, "ir")
-    suffix = ".base.csv" if arguments.own else ".voltage.csv"
-    files = sorted(glob.glob(os.path.join(folder, "*" + suffix)))
+    folder = os.path.join(arguments.run, "ir")
+    files = sorted(glob.glob(os.path.join(folder, "*.voltage.csv")))
     if not files:
-        fail("no IR report in %s (%s writes it)" % (folder, "make ir-own" if arguments.own else "the sign-off ir check"))
+        fail("no IR report in %s (the sign-off ir check writes it)" % folder)
 
     rails = []
     supplies = set()
     for path in files:
-        net = os.path.basename(path)[: -len(suffix)]
-        supply = float(arguments.own) if arguments.own else read_supply(os.path.join(folder, net + ".tcl"))
+        net = os.path.basename(path)[: -len(".voltage.csv")]
+        supply = read_supply(os.path.join(folder, net + ".tcl"))
         supplies.add(supply)
         nodes = read_voltages(path)
 

@@ -1,4 +1,4 @@
-include = ["signoff/kalemie_sce.limits.toml", "signoff/kalemie_sce.design.toml"]
+include = ["signoff/kalemie_sce_r30.limits.toml", "signoff/kalemie_sce.design.toml"]
 design = "design_r30.json"
 
 # Release 3.0: release 2.0 with a 64-entry candidate queue in the kit's 64x64 register file, laid out
@@ -26,11 +26,6 @@ keep = ["ports", "pin_order"]
 name = "fakeregfile_64x64"
 lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", typical = "build/lib/fakeregfile_64x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["build/release_3_0/src/tb/models/fakeregfile_64x64.v"]
-
-# The larger of the requirements' 1.0 mW for the queue and the macro's Liberty figure at the peak
-# workload's access rate, one access a cycle at 2.69 pJ with 0.129 mW of leakage
-[power]
-macro_mw.fakeregfile_64x64 = 3.2
 
 [[mode]]
 name = "func"
