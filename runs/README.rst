@@ -124,6 +124,13 @@ s14   d061ada   make signoff, five     +31.6  0     +8.0   0         0      6,63
                 earlier builds, PASS
 s14   4ab8b7c   make signoff-grade,    +39.8  0     +7.5   0         0      6,236     `s14 <s14_release.rst>`_
                 3.0, OPEN (tool rows)
+q05   b315190*  3.0 own limits, whole  +39.8  0     +7.5   0         0      6,236     `q05 <q05_own_limits_signoff.rst>`_
+                sign-off, FAIL
+                (record)
+q05   b315190*  3.0 own limits, whole  +39.8  0     +7.5   0         0      6,236     `q05 <q05_own_limits_signoff.rst>`_
+                sign-off, record
+                written, PASS
+q05   b315190*  3.0, --release, PASS   +39.8  0     +7.5   0         0      6,236     `q05 <q05_own_limits_signoff.rst>`_
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
 Runs e01 to e03 and s09 are release 1.1, the ECO on the finished layout of
@@ -138,10 +145,12 @@ release 2.0, release 1.2's logic in a smaller outline. Run d01's WNS is the
 worst slack of the bank arbiter's paths into the banks, and run d04's
 overflow is that of its global route, which was routed in detail to
 compare it. The slacks of runs d04 and d05 are the finish stage's own, and
-s13 signs off all five builds from one clean checkout. Runs q01 to q04 are release 3.0, release 2.0 with a 64-entry queue.
-The slacks of run q02 are the finish stage's own and those of q03
-sign-off's. Its sign-off is OPEN on the power and ir checks, which
-``signoff/pending`` lists with a ``tool:`` reason. The
+s13 signs off all five builds from one clean checkout. Runs q01 to q05 are
+release 3.0, release 2.0 with a 64-entry queue. The slacks of run q02 are
+the finish stage's own and those of q03 sign-off's. Run q03's sign-off was
+OPEN on the power and ir checks, because the block's locked limits booked
+the old queue macro, although ``signoff/pending`` gave them a ``tool:``
+reason. Run q05 signs release 3.0 off on its own locked limits. The
 slacks of runs p02 and p03 are the finish stage's own, those of p04
 sign-off's. An asterisk marks a run on changes not yet committed on top of
 that commit, which its record describes. Runs e01 and e02 were stopped

@@ -1,6 +1,6 @@
-=================================================
+==================================================
 q02: release 3.0's first floorplan, and its spares
-=================================================
+==================================================
 
 The first floorplan is run q01's plan: the queue at the top of the south
 strip with a pin channel of its own, banks 4 to 7 paired with their pin
@@ -52,6 +52,7 @@ every earlier release, and release 3.0 has none. The command's power run
 had written each instance's power before it stopped. ``signoff/pending``
 lists the two checks and the power goal with a reason that starts with
 ``tool:``, and the project's own sum and grid solve stand in (run q03).
+The fault was in the limits, not in the command (run q05).
 
 The spare report found the fault that made us lay out again. The queue's
 channel, 6.05 um wide, holds no spare group, because a group is 4.64 um

@@ -108,3 +108,8 @@ SLVT share                  5.1%             4.6%
 wire length                 296,937 um       296,466 um
 burst candidates            49 (q04)         93
 ==========================  ===============  ===============
+
+The open rows of this run came from the block's locked limits naming
+``fakeregfile_32x46``, the queue macro of the earlier releases, not from a
+fault of the sign-off command, and run q05 followed on release 3.0's own
+locked limits.

@@ -44,7 +44,9 @@ It took 41 minutes, with the synthesis and layout redone because the
 patch had changed, to the same final DEF d904c27d6ea8. The record check
 found its 24 figures within 2% of ``runs/signoff.csv``. The open items are
 the three rows of ``signoff/pending``, and the project's own power sum and
-grid solve stand in for them. Every other check of the project passed: scan
+grid solve stand in for them. Those rows came from the block's locked
+limits, which booked the queue macro of the earlier releases, and not from
+a fault of the sign-off command, as their ``tool:`` reason said (run q05). Every other check of the project passed: scan
 shift, four-state reset, SLVT 4.6%, clock skew 14.2 ps and slew 55.5 ps,
 the floorplan and scan targets on the placed and final DEFs, and the free
 M7 tracks.
