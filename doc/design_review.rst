@@ -555,10 +555,9 @@ runs are named by their ``+test`` argument.
      - Each port of the macro is clocked through a ``clock_gate`` opened by
        that port's enable, so its clock pin toggles only on an access, and
        3.2 mW is the Liberty figure at the peak workload's access rate.
-     - Release 3.0's power and IR with 3.2 mW for the macro, from the
-       project's own sum and solve on the sign-off power check's instance
-       table, since sign-off leaves both checks open (run q03), and the
-       equivalence checks of its netlists.
+     - Release 3.0's power and ir checks in sign-off, with 3.2 mW for the
+       macro in its locked limits (run q05), and the equivalence checks of
+       its netlists.
    * - D27
      - medium
      - The burst figure took one candidate in four cycles as the filter's

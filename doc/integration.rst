@@ -246,24 +246,28 @@ release 1.1                1.125 GHz   38.51 mW     17.60 mW    1.53 / 1.37%  s1
 1.2 GHz grade of 1.1, A1   1.2 GHz     39.64 mW     18.7 mW     1.97 / 1.42%  m04
 release 1.2                1.125 GHz   33.52 mW     12.59 mW    1.52 / 1.38%  p04
 release 2.0                1.125 GHz   33.79 mW     12.87 mW    1.77 / 1.40%  d06
-release 3.0                1.125 GHz   35.78 mW     13.08 mW    1.20 / 1.15%  q03
+release 3.0                1.125 GHz   35.78 mW     12.64 mW    1.20 / 1.15%  q05
 =========================  ==========  ===========  ==========  ============  ======
 
 For a 1.125 GHz slot of the frozen outline take release 1.2, and for a
 chip that plans the smaller outline take release 2.0, or release 3.0 where
-the prefilter sends long bursts of candidates. Release 3.0's power and IR
-figures come from the project's own sum and grid solve on the sign-off
-power check's instance table, because its sign-off leaves those checks
-open (its queue macro books 3.2 mW instead of 1.0 mW). Release 1.2 has
-release 1.1's function, ports, pins and outline, draws 5.0 mW less in
-each engine at peak, and
-about half at idle (6.6 against 12.1 mW of cells in our own idle
+the prefilter sends long bursts of candidates. Release 3.0 books 3.2 mW
+for its queue macro instead of 1.0 mW. Release 1.2 has release 1.1's
+function, ports, pins and outline, draws 5.0 mW less in each engine at
+peak, and about half at idle (6.6 against 12.1 mW of cells in our own idle
 simulation, run p05). Take release 1.1 only where software must read
 0x0000_0101 from ``REVISION``. The 1.2 GHz grade is release 1.1's logic
 and the only build for a 1.2 GHz slot. Take its stepping A1, whose
 ``REVISION`` tells software the grade, and A0 only for chips already
-built with it. There is no power release of the grade. The IR drop differs little between the builds, because the
-macros' fixed figures draw most of the current at the worst pins.
+built with it. There is no power release of the grade.
+
+The worst drop of a rail sits where the grid's own drop is largest, or at
+clock leaf buffers, the standard cells that draw the most current, at the
+end of a short row fed along its rails from one strap. It therefore moves
+with the clock tree from build to build. Release 3.0 draws 2.0 mW more than
+release 2.0 and has the higher drop over most of the block, yet the lower
+worst drop, because release 2.0's worst VDD pins are two leaf buffers on
+one rail 3.5 um from their strap (run q05).
 
 =============================  ===========  ===========
 Rail current                   VDD          VSS

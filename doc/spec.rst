@@ -915,11 +915,7 @@ releases 2.0 and 3.0), pin sides, macro orientation and keep-outs,
 the free M7 tracks, the scan chains by a shift simulation, unknown control
 outputs after reset in a four-state simulation, the IR map at 1.25 times
 peak power, and the skew and clock transition limits of both clock trees
-at each corner and mode. For release 3.0, whose power and ir checks the
-command leaves open, the project's own sum of the power check's instance
-table gives the peak power against 36.75 mW, and the base solve of the
-grid's drop by layer gives the static drop against 2.4% at peak and the IR
-map against 3% at 1.25 times peak.
+at each corner and mode.
 
 RTL freeze
 ==========
@@ -1275,8 +1271,6 @@ channel takes the width that is left.
 Sign-off of release 3.0 holds every limit of release 2.0, the ports and
 their order on each edge to release 2.0's final layout, the die area to
 at most 18,100 um², the burst figure to at least 80 and the power at peak
-to at most 36.75 mW. The locked limits book 1.0 mW for
-``fakeregfile_32x46``, which release 3.0 does not have, and the sign-off
-command stops its power and ir checks on that figure. Until that is
-resolved the project's own sum and grid solve (see Limits checked by the
-project) hold release 3.0's power and IR drop to the same limits.
+to at most 36.75 mW. Its locked limits are the block's, with the queue
+macro booked at 3.2 mW in ``fakeregfile_64x64`` in place of 1.0 mW in
+``fakeregfile_32x46``.
