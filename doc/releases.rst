@@ -366,7 +366,9 @@ sign-off gave SIGNOFF PASS with 32 checks (run q05, commit 1fa6528), with
 35.78 mW at peak against the goal of 36.75 mW, a worst drop of 0.96% on
 VDD and 0.92% on VSS at peak, and 1.20% and 1.15% in the IR map at 1.25
 times peak. ``signoff run signoff/kalemie_sce_r30.toml --release`` passed
-on the same build, and every check of the project passed. Release 3.0
+on the same build, and every check of the project passed. ``make signoff``
+on a clean checkout of commit 1fa6528 (run s15) signed it off again with
+the other five builds and rebuilt its final DEF byte for byte. Release 3.0
 is closed. Nothing is open for it, so there is neither a ``tb/pending``
 nor a ``signoff/pending``.
 
@@ -535,7 +537,9 @@ What the runs leave unchecked or weak:
   keeps leaf buffers neither apart nor near a strap. In release 2.0 two
   leaf buffers on one rail, 3.5 um from their strap, set the worst VDD
   drop, 9.91 mV against 2.5 mV around them, half of it in M1 and M2 (run
-  q05). Every build meets the limit, and the grid was not changed for it.
+  q05). The grade's worst VDD pin is a leaf buffer at the same row end
+  (run s15). Every build meets the limit, and the grid was not changed for
+  it.
 * Release 3.0's queue channel is single-sided and 6.91 um wide, and its 99
   south pins lie 0.15 um from the macro backs beside them. The tightest
   area of its last global route is 91%, at the band end of the north
@@ -583,8 +587,8 @@ STEPPING=A1 ci-a1``), and the same as for release 1.2 on release 2.0
 (``make RELEASE=2.0 ci-grade``), with the floorplan check of its own
 outline, and on release 3.0 (``make RELEASE=3.0 ci-grade``), with the
 burst run in its bench. The proof and the checks of releases 2.0 and 3.0
-run beside the checks of release 1.2 and stepping A1. CI took 17.8 minutes
-on a clean clone of commit 9fefc61 (run s14).
+run beside the checks of release 1.2 and stepping A1. CI took 15.9 minutes
+on a clean clone of commit c37d4e0 (run s15).
 
 ``make signoff`` rebuilds everything from a clean checkout, the layout of
 release 1.0 and the ECO of release 1.1 to GDS and the hand-off views, then
@@ -599,9 +603,8 @@ with ``signoff/kalemie_sce_r12.toml``, for release 2.0 with
 side by side and runs the builds' views, sign-off and checks
 ``SIGNOFF_JOBS`` (2) at a time, each build's steps one after another,
 because three sign-off runs at once ran the machine out of memory. On a
-clean clone of commit d061ada it signed off the five earlier builds in 88
-minutes and rebuilt every final DEF byte for byte, and release 3.0 then
-ran on the same clone updated to commit 4ab8b7c (run s14).
+clean checkout of commit 1fa6528 it signed off all six builds in 141
+minutes and rebuilt every final DEF byte for byte (run s15).
 ``GRADE=1200`` runs any target below for the grade,
 with its build in ``build/grade_1200/``, ``GRADE=1200 STEPPING=A1`` for
 stepping A1, with its build in ``build/grade_1200_a1/``, and

@@ -131,6 +131,18 @@ q05   b315190*  3.0 own limits, whole  +39.8  0     +7.5   0         0      6,23
                 sign-off, record
                 written, PASS
 q05   b315190*  3.0, --release, PASS   +39.8  0     +7.5   0         0      6,236     `q05 <q05_own_limits_signoff.rst>`_
+s15   1fa6528   make signoff, six      +31.6  0     +8.0   0         0      6,630     `s15 <s15_release.rst>`_
+                builds, 1.1
+s15   1fa6528   make signoff, six      +33.3  0     +9.6   0         0      6,678     `s15 <s15_release.rst>`_
+                builds, A0
+s15   1fa6528   make signoff, six      +31.2  0     +9.6   0         0      6,678     `s15 <s15_release.rst>`_
+                builds, A1
+s15   1fa6528   make signoff, six      +37.1  0     +8.2   0         0      6,251     `s15 <s15_release.rst>`_
+                builds, 1.2
+s15   1fa6528   make signoff, six      +35.3  0     +9.4   0         0      6,261     `s15 <s15_release.rst>`_
+                builds, 2.0
+s15   1fa6528   make signoff, six      +39.8  0     +7.5   0         0      6,236     `s15 <s15_release.rst>`_
+                builds, 3.0
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
 Runs e01 to e03 and s09 are release 1.1, the ECO on the finished layout of
@@ -150,8 +162,9 @@ release 3.0, release 2.0 with a 64-entry queue. The slacks of run q02 are
 the finish stage's own and those of q03 sign-off's. Run q03's sign-off was
 OPEN on the power and ir checks, because the block's locked limits booked
 the old queue macro, although ``signoff/pending`` gave them a ``tool:``
-reason. Run q05 signs release 3.0 off on its own locked limits. The
-slacks of runs p02 and p03 are the finish stage's own, those of p04
+reason. Run q05 signs release 3.0 off on its own locked limits, and s15
+signs off all six builds from one clean checkout. The slacks of runs p02
+and p03 are the finish stage's own, those of p04
 sign-off's. An asterisk marks a run on changes not yet committed on top of
 that commit, which its record describes. Runs e01 and e02 were stopped
 before their last checks, so their slacks were not kept.

@@ -169,5 +169,6 @@ Not run here
 ============
 
 The layout was not rebuilt, so this run shows no repeat of release 3.0's
-flow. The figures of release
+flow. Run s15 rebuilt it from a clean checkout of commit 1fa6528, byte for
+byte. The figures of release
 2.0 above come from its sign-off run of run s14 on the same final DEF.
