@@ -5,7 +5,7 @@ PYTHON ?= python3
 TOOL_THREADS ?= 4
 CHECK_DIR ?= $(BUILD)/checks
 CHECK_TIMEOUT ?= 600
-CHECK_MACRO_MODELS := $(ECO_SRC)/tb/models/fakeram7_256x34.v $(if $(filter 3.0,$(RELEASE)),$(R30_SRC),$(ECO_SRC))/tb/models/$(QUEUE_MACRO).v
+CHECK_MACRO_MODELS := $(ECO_SRC)/tb/models/fakeram7_256x34.v $(if $(filter 3.0 3.1,$(RELEASE)),$(R30_SRC),$(ECO_SRC))/tb/models/$(QUEUE_MACRO).v
 
 .PHONY: check-scan check-reset
 

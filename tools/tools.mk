@@ -161,8 +161,8 @@ SIM_DIR := $(BUILD)/sim
 SIM_FILES := $(SRC_RTL_FILES) $(SRC_MODELS) $(call src_files,model/*.sv) \
 	$(call src_files,tb/*_pkg.sv) $(filter-out %_pkg.sv,$(call src_files,tb/*.sv))
 SIM_RUNS := workload latency random-1 random-2 backpressure rules parity bist resets bankload directed
-# Release 3.0's bench adds the burst run
-SIM_RUNS += $(if $(filter 3.0,$(RELEASE)),burst)
+# Releases 3.0 and 3.1 add the burst run to the bench
+SIM_RUNS += $(if $(filter 3.0 3.1,$(RELEASE)),burst)
 sim_period = $(if $(filter 1200,$(GRADE)), +period_ns=0.8333)
 sim_plusargs = $(if $(findstring -,$(1)),+test=$(firstword $(subst -, ,$(1))) +seed=$(lastword $(subst -, ,$(1))),+test=$(1))$(sim_period)
 
@@ -238,8 +238,9 @@ $(EQ_DIR)/layout/passed: $(PNR_PLACED) $(SYNTH_NETLIST) $(call content,eqcheck_l
 	touch $@
 
 # Hand-off views
-# Each corner's timing model is written in a laypnr session of its own, and
-# the slow session also writes the LEF abstract. The
+# Each timing model, one for each corner and in release 3.1 for each mode and
+# corner, is written in a laypnr session of its own, and the slow func session
+# also writes the LEF abstract. The
 # sessions read the SPEF view, which OpenROAD extracts as sign-off does,
 # because laypnr's own extraction gives other figures (logs/extraction.txt).
 # The Makefile reads the views back with the open tools.
@@ -247,7 +248,11 @@ $(EQ_DIR)/layout/passed: $(PNR_PLACED) $(SYNTH_NETLIST) $(call content,eqcheck_l
 VIEWS_DIR := $(BUILD)/views
 VIEWS_RUN := $(VIEWS_DIR)/run
 VIEWS_CORNERS := ss tt ff
-VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+# A func model is named by its corner, and a shift model by shift_ and its corner
+VIEWS_MODEL_NAMES := $(VIEWS_CORNERS) $(if $(filter 3.1,$(RELEASE)),$(addprefix shift_,$(VIEWS_CORNERS)))
+VIEWS_MODELS := $(foreach name,$(VIEWS_MODEL_NAMES),$(VIEWS_DIR)/$(TOP)_$(name).lib)
+view_mode = $(if $(filter shift_%,$(1)),shift,func)
+view_corner = $(patsubst shift_%,%,$(1))
 VIEWS_LEF := $(VIEWS_DIR)/$(TOP).lef
 VIEWS_FLAT_SDC := $(VIEWS_DIR)/$(TOP).func.sdc $(VIEWS_DIR)/$(TOP).shift.sdc
 VIEWS_SPEF := $(VIEWS_DIR)/$(TOP).spef
@@ -256,12 +261,13 @@ VIEWS_SDC := $(VIEWS_RUN)/constraints/$(TOP).sdc
 $(eval $(call content_rule,views,views/views.tcl flow/settings.tcl flow/m7_tracks.tcl))
 $(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DB) $(VIEWS_SDC) $(VIEWS_SPEF) $(call content,views)
 	mkdir -p $(VIEWS_RUN)
-	FINAL_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$* SDC=$(VIEWS_SDC) SPEF=$(VIEWS_SPEF) \
-		PNR_THREADS=$(TOOL_THREADS) $(LAYPNR) -no_init -no_splash -exit -threads $(TOOL_THREADS) \
+	FINAL_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$(call view_corner,$*) VIEWS_MODE=$(call view_mode,$*) \
+		SDC=$(VIEWS_SDC) SPEF=$(VIEWS_SPEF) PNR_THREADS=$(TOOL_THREADS) \
+		$(LAYPNR) -no_init -no_splash -exit -threads $(TOOL_THREADS) \
 		-log $(VIEWS_RUN)/views_$*.log views/views.tcl > /dev/null || { tail -20 $(VIEWS_RUN)/views_$*.log; exit 1; }
 	grep -h 'LPN-0006' $(VIEWS_RUN)/views_$*.log | sort -u
 
-# The slow session writes the LEF abstract as well. The flat constraints come from
+# The slow func session writes the LEF abstract as well. The flat constraints come from
 # OpenSTA (Makefile), because laypnr's views count the port delays from another
 # reference register than OpenSTA finds on read-back (logs/shift_sdc_view.txt,
 # logs/func_sdc_view.txt).
@@ -322,3 +328,18 @@ burst-compare: $(SRC_APPLIED)
 		tb/tb_$(TOP).sv +test=burst > burst.log 2>&1 || { tail -20 burst.log; exit 1; }
 	tail -1 $(BURST_COMPARE_DIR)/burst.log | grep -qx 'BENCH PASS' || { tail -20 $(BURST_COMPARE_DIR)/burst.log; exit 1; }
 	grep '^FIGURE' $(BURST_COMPARE_DIR)/burst.log
+
+# Release 3.0's sources with release 3.1's bench and reference model, for the comparison of the
+# candidates lost from the packet table in the burst run (run with RELEASE=3.1)
+TABLE_COMPARE_DIR := $(BUILD)/table_compare
+
+.PHONY: table-compare
+table-compare: $(SRC_APPLIED)
+	rm -rf $(TABLE_COMPARE_DIR)
+	mkdir -p $(TABLE_COMPARE_DIR)
+	cp -r $(R30_SRC)/rtl $(SRC_DIR)/model $(SRC_DIR)/tb $(TABLE_COMPARE_DIR)/
+	cd $(TABLE_COMPARE_DIR) && $(POPPY) sim --cache cache --threads $(TOOL_THREADS) --top tb_$(TOP) \
+		rtl/kalemie_pkg.sv $$(ls rtl/*.sv | grep -v kalemie_pkg) tb/models/*.v model/*.sv tb/*_pkg.sv \
+		tb/tb_$(TOP).sv +test=burst > burst.log 2>&1 || { tail -20 burst.log; exit 1; }
+	tail -1 $(TABLE_COMPARE_DIR)/burst.log | grep -qx 'BENCH PASS' || { tail -20 $(TABLE_COMPARE_DIR)/burst.log; exit 1; }
+	grep '^FIGURE table_lost' $(TABLE_COMPARE_DIR)/burst.log
