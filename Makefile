@@ -15,7 +15,8 @@ SIGNOFF ?= signoff
 # STEPPING=A1 with GRADE=1200 builds stepping A1 of the grade, a metal-only change on the routed layout
 # of the first grade build, stepping A0, which REVISION tells apart by its speed-grade field.
 # RELEASE=2.0 builds release 2.0, release 1.2's logic laid out afresh in a smaller outline, and
-# RELEASE=3.0 builds release 3.0, release 2.0 with a 64-entry candidate queue in an outline of its own.
+# RELEASE=3.0 builds release 3.0, release 2.0 with a 64-entry candidate queue in an outline of its own,
+# and RELEASE=3.1 release 3.1, release 3.0 with a 128-entry packet table in an outline of its own.
 GRADE ?= 1125
 RELEASE ?= 1.1
 STEPPING ?= A0
@@ -38,8 +39,11 @@ CONFIG := signoff/kalemie_sce_r20.toml
 else ifeq ($(GRADE)-$(RELEASE)-$(STEPPING),1125-3.0-A0)
 BUILD := build/release_3_0
 CONFIG := signoff/kalemie_sce_r30.toml
+else ifeq ($(GRADE)-$(RELEASE)-$(STEPPING),1125-3.1-A0)
+BUILD := build/release_3_1
+CONFIG := signoff/kalemie_sce_r31.toml
 else
-$(error GRADE=$(GRADE) RELEASE=$(RELEASE) STEPPING=$(STEPPING) is not built, expected 1125 with 1.1, 1.2, 2.0 or 3.0, or 1200 with 1.1, and stepping A1 only for 1200)
+$(error GRADE=$(GRADE) RELEASE=$(RELEASE) STEPPING=$(STEPPING) is not built, expected 1125 with 1.1, 1.2, 2.0, 3.0 or 3.1, or 1200 with 1.1, and stepping A1 only for 1200)
 endif
 # Release 1.1 at 1.125 GHz is an ECO on the layout of release 1.0, and stepping A1 of the grade a
 # metal-only ECO on the layout of stepping A0. Every other build is laid out afresh.
@@ -47,8 +51,8 @@ ECO_LAYOUT := $(if $(filter build,$(BUILD)),yes)
 METAL_ECO := $(if $(filter A1,$(STEPPING)),yes)
 CONFIG_NAME := $(basename $(notdir $(CONFIG)))
 
-# Queue macro of the build: release 3.0 has the 64-entry register file
-QUEUE_MACRO := $(if $(filter 3.0,$(RELEASE)),fakeregfile_64x64,fakeregfile_32x46)
+# Queue macro of the build: releases 3.0 and 3.1 have the 64-entry register file
+QUEUE_MACRO := $(if $(filter 3.0 3.1,$(RELEASE)),fakeregfile_64x64,fakeregfile_32x46)
 
 # A stage is redone when the content of its inputs changes, not their dates.
 # Each stage depends on a digest file, which is rewritten only when the digest
@@ -112,6 +116,16 @@ R30_RTL_FILES := $(R30_SRC)/rtl/kalemie_pkg.sv $(filter-out %/kalemie_pkg.sv,$(c
 R30_MODELS := $(call r30_files,tb/models/*.v)
 R30_SRC_INPUTS := $(R20_SRC_INPUTS) $(R30_PATCH)
 
+# Release 3.1 is made on top of the sources of release 3.0
+R31_SRC := build/release_3_1/src
+R31_PATCH := eco/release_3_1.patch
+R31_ADDED := $(shell sed -n 's|^+++ b/||p' $(R31_PATCH))
+r31_files = $(filter-out $(addprefix $(R31_SRC)/,$(R30_DELETED)),$(addprefix $(R31_SRC)/,$(sort $(wildcard $(1)) \
+	$(filter $(subst *,%,$(1)),$(ECO_ADDED) $(R12_ADDED) $(R20_ADDED) $(R30_ADDED) $(R31_ADDED)))))
+R31_RTL_FILES := $(R31_SRC)/rtl/kalemie_pkg.sv $(filter-out %/kalemie_pkg.sv,$(call r31_files,rtl/*.sv))
+R31_MODELS := $(call r31_files,tb/models/*.v)
+R31_SRC_INPUTS := $(R30_SRC_INPUTS) $(R31_PATCH)
+
 # Stepping A1 of the grade is made on top of the sources of release 1.1
 A1_SRC := build/grade_1200_a1/src
 A1_PATCH := eco/grade_1200_a1.patch
@@ -122,9 +136,15 @@ A1_RTL_FILES := $(A1_SRC)/rtl/kalemie_pkg.sv $(filter-out %/kalemie_pkg.sv,$(cal
 A1_MODELS := $(call a1_files,tb/models/*.v)
 A1_SRC_INPUTS := $(ECO_SRC_INPUTS) $(A1_PATCH)
 
-# Sources of the build: release 1.1's for it and the grade, release 1.2's, 2.0's and 3.0's for those
-# releases, and stepping A1's for it
-ifeq ($(RELEASE),3.0)
+# Sources of the build: release 1.1's for it and the grade, release 1.2's, 2.0's, 3.0's and 3.1's for
+# those releases, and stepping A1's for it
+ifeq ($(RELEASE),3.1)
+SRC_DIR := $(R31_SRC)
+SRC_RTL_FILES := $(R31_RTL_FILES)
+SRC_MODELS := $(R31_MODELS)
+SRC_INPUTS := $(R31_SRC_INPUTS)
+src_files = $(call r31_files,$(1))
+else ifeq ($(RELEASE),3.0)
 SRC_DIR := $(R30_SRC)
 SRC_RTL_FILES := $(R30_RTL_FILES)
 SRC_MODELS := $(R30_MODELS)
@@ -265,6 +285,21 @@ $(R30_SRC)/applied: $(call content,r30_src) | r20-src-build
 	patch -d $(R30_SRC) -p1 -s --no-backup-if-mismatch < $(R30_PATCH)
 	touch $@
 
+# Sources of release 3.1
+.PHONY: r31-src r30-src-build
+r31-src: $(R31_SRC)/applied
+
+r30-src-build:
+	$(MAKE) --no-print-directory GRADE=1125 RELEASE=3.0 r30-src
+
+$(eval $(call content_rule,r31_src,$(R31_SRC_INPUTS)))
+$(R31_SRC)/applied: $(call content,r31_src) | r30-src-build
+	rm -rf $(R31_SRC)
+	mkdir -p $(R31_SRC)
+	cp -r $(R30_SRC)/rtl $(R30_SRC)/model $(R30_SRC)/tb $(R31_SRC)/
+	patch -d $(R31_SRC) -p1 -s --no-backup-if-mismatch < $(R31_PATCH)
+	touch $@
+
 src: $(SRC_APPLIED)
 .PHONY: src
 
@@ -298,6 +333,10 @@ release-2.0:
 release-3.0:
 	$(MAKE) GRADE=1125 RELEASE=3.0 final
 
+# Finished layout and GDS of release 3.1
+release-3.1:
+	$(MAKE) GRADE=1125 RELEASE=3.1 final
+
 release-1.1-layout:
 	$(MAKE) GRADE=1125 RELEASE=1.1 final
 
@@ -306,6 +345,9 @@ release-1.2-layout:
 
 release-2.0-layout:
 	$(MAKE) GRADE=1125 RELEASE=2.0 final
+
+release-3.0-layout:
+	$(MAKE) GRADE=1125 RELEASE=3.0 final
 
 # Macro views for sign-off
 # These typical views leave out the kit's clock-pin energy and leakage of the macros, because the
@@ -335,13 +377,14 @@ ci: macro-libs eco-src
 	$(MAKE) GRADE=1125 RELEASE=1.2 src
 	$(MAKE) GRADE=1125 RELEASE=2.0 src
 	$(MAKE) GRADE=1125 RELEASE=3.0 src
-	$(MAKE) -j4 -Otarget ci-parallel
+	$(MAKE) GRADE=1125 RELEASE=3.1 src
+	$(MAKE) -j5 -Otarget ci-parallel
 
-# The proof of release 1.2 against release 1.1 and the checks of releases 2.0 and 3.0 run beside the
-# checks of release 1.2 and stepping A1. Every source copy that they read is made above, so no job
+# The proof of release 1.2 against release 1.1 and the checks of releases 2.0, 3.0 and 3.1 run beside
+# the checks of release 1.2 and stepping A1. Every source copy that they read is made above, so no job
 # rewrites one while another reads it.
-.PHONY: ci-parallel ci-last ci-compact ci-queue
-ci-parallel: equiv-releases ci-last ci-compact ci-queue
+.PHONY: ci-parallel ci-last ci-compact ci-queue ci-table
+ci-parallel: equiv-releases ci-last ci-compact ci-queue ci-table
 
 ci-compact:
 	$(MAKE) GRADE=1125 RELEASE=2.0 ci-grade
@@ -349,11 +392,14 @@ ci-compact:
 ci-queue:
 	$(MAKE) GRADE=1125 RELEASE=3.0 ci-grade
 
+ci-table:
+	$(MAKE) GRADE=1125 RELEASE=3.1 ci-grade
+
 ci-last:
 	$(MAKE) GRADE=1125 RELEASE=1.2 ci-grade
 	$(MAKE) GRADE=1200 RELEASE=1.1 STEPPING=A1 ci-a1
 
-# The 1.2 GHz grade and releases 1.2, 2.0 and 3.0 in CI: the bench on their sources, their synthesis and layout
+# The 1.2 GHz grade and releases 1.2, 2.0, 3.0 and 3.1 in CI: the bench on their sources, their synthesis and layout
 # through placement with both netlists proved equal to the RTL, their early sign-off and the floorplan
 # checks
 .PHONY: ci-grade
@@ -380,7 +426,7 @@ early: $(PNR_PLACED) macro-libs
 FLOORPLAN_PLACED ?= $(PNR_PLACED:.odb=.def)
 floorplan-check: $(PNR_PLACED)
 	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/1_floorplan.def $(FLOORPLAN_PLACED) \
-		--chains $(PNR_DIR)/scan_chains.txt $(if $(ECO_LAYOUT),,$(if $(filter 2.0 3.0,$(RELEASE)),--compact \
+		--chains $(PNR_DIR)/scan_chains.txt $(if $(ECO_LAYOUT),,$(if $(filter 2.0 3.0 3.1,$(RELEASE)),--compact \
 		--queue-macro $(QUEUE_MACRO),--frozen-outline))
 
 PLACED_DEF ?= $(FINAL_DEF)
@@ -428,7 +474,7 @@ $(SPARES_PICTURE): $(FINAL_DEF) flow/picture.py
 
 handoff-grade: final views ir-view
 
-# Hand-off views of release 1.1, both steppings of the 1.2 GHz grade and releases 1.2, 2.0 and 3.0
+# Hand-off views of release 1.1, both steppings of the 1.2 GHz grade and releases 1.2, 2.0, 3.0 and 3.1
 handoff:
 	$(MAKE) GRADE=1125 RELEASE=1.1 handoff-grade
 	$(MAKE) GRADE=1200 RELEASE=1.1 handoff-grade
@@ -436,6 +482,7 @@ handoff:
 	$(MAKE) GRADE=1125 RELEASE=1.2 handoff-grade
 	$(MAKE) GRADE=1125 RELEASE=2.0 handoff-grade
 	$(MAKE) GRADE=1125 RELEASE=3.0 handoff-grade
+	$(MAKE) GRADE=1125 RELEASE=3.1 handoff-grade
 
 # IR map view at 1.25 times peak power, from a sign-off run of power and IR on
 # the finished layout
@@ -528,37 +575,38 @@ $(VIEWS_RUN)/checked: $(VIEWS_CHECKED) scripts/check_abstract.tcl scripts/check_
 	touch $@
 
 # Port timing of the flat block, of each model alone and of each model with the
-# constraints that the top adds, corner by corner
+# constraints that the top adds, corner by corner and, for the shift models, in shift
 check-timing-models: $(VIEWS_PORTS)/passed
 
-.SECONDARY: $(foreach role,block model top,$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PORTS)/$(role)_$(corner).tsv))
+.SECONDARY: $(foreach role,block model top,$(foreach name,$(VIEWS_MODEL_NAMES),$(VIEWS_PORTS)/$(role)_$(name).tsv))
 
 $(VIEWS_PORTS)/block_%.tsv: $(VIEWS_NETLIST) $(VIEWS_SPEF) $(SDC_FILES) scripts/port_timing.tcl
 	mkdir -p $(VIEWS_PORTS)
-	ROLE=block CORNER=$* TABLE=$@ NETLIST=$(VIEWS_NETLIST) SPEF=$(VIEWS_SPEF) SDC=constraints/$(TOP).sdc \
-		RUN_DIR=$(VIEWS_PORTS) WRAPPER_SDC=$(VIEWS_PORTS)/wrapper_$*.sdc \
+	ROLE=block CORNER=$(call view_corner,$*) MODE=$(call view_mode,$*) TABLE=$@ NETLIST=$(VIEWS_NETLIST) \
+		SPEF=$(VIEWS_SPEF) SDC=constraints/$(TOP).sdc RUN_DIR=$(VIEWS_PORTS) WRAPPER_SDC=$(VIEWS_PORTS)/wrapper_$*.sdc \
 		$(STA) -no_init -no_splash -exit -threads $(TOOL_THREADS) scripts/port_timing.tcl \
 		> $(VIEWS_PORTS)/block_$*.log 2>&1 || { rm -f $@; tail -20 $(VIEWS_PORTS)/block_$*.log; exit 1; }
 
 $(VIEWS_PORTS)/model_%.tsv $(VIEWS_PORTS)/top_%.tsv: $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_PORTS)/block_%.tsv \
 		views/$(TOP).top.sdc scripts/port_timing.tcl
 	for role in model top; do \
-		ROLE=model CORNER=$* TABLE=$(VIEWS_PORTS)/$${role}_$*.tsv MODEL=$< RUN_DIR=$(VIEWS_PORTS) \
+		ROLE=model CORNER=$(call view_corner,$*) MODE=$(call view_mode,$*) TABLE=$(VIEWS_PORTS)/$${role}_$*.tsv \
+			MODEL=$< RUN_DIR=$(VIEWS_PORTS) \
 			WRAPPER_SDC=$(VIEWS_PORTS)/wrapper_$*.sdc TOP_SDC=$$([ $$role = top ] && echo views/$(TOP).top.sdc) \
 			$(STA) -no_init -no_splash -exit scripts/port_timing.tcl > $(VIEWS_PORTS)/$${role}_$*.log 2>&1 \
 			|| { rm -f $(VIEWS_PORTS)/$${role}_$*.tsv; tail -20 $(VIEWS_PORTS)/$${role}_$*.log; exit 1; }; \
 	done
 
-$(VIEWS_PORTS)/passed: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PORTS)/top_$(corner).tsv) \
+$(VIEWS_PORTS)/passed: $(foreach name,$(VIEWS_MODEL_NAMES),$(VIEWS_PORTS)/top_$(name).tsv) \
 		scripts/compare_port_timing.py doc/integration.rst
-	$(PYTHON) scripts/compare_port_timing.py $(VIEWS_PORTS) $(VIEWS_CORNERS) --top-sdc views/$(TOP).top.sdc \
+	$(PYTHON) scripts/compare_port_timing.py $(VIEWS_PORTS) $(VIEWS_MODEL_NAMES) --top-sdc views/$(TOP).top.sdc \
 		--doc doc/integration.rst > $(VIEWS_PORTS)/compare.log 2>&1 || { cat $(VIEWS_PORTS)/compare.log; exit 1; }
 	cat $(VIEWS_PORTS)/compare.log
 	touch $@
 
 # The committed LEF abstract and timing models, which the sign-off command
 # holds equal to the ones just built
-COMMITTED_VIEWS := $(if $(ECO_LAYOUT),views,$(if $(filter 1.2 2.0 3.0,$(RELEASE)),views/release_$(subst .,_,$(RELEASE)),$(if $(METAL_ECO),views/grade_1200_a1,views/grade_1200)))
+COMMITTED_VIEWS := $(if $(ECO_LAYOUT),views,$(if $(filter 1.2 2.0 3.0 3.1,$(RELEASE)),views/release_$(subst .,_,$(RELEASE)),$(if $(METAL_ECO),views/grade_1200_a1,views/grade_1200)))
 
 update-views: views
 	mkdir -p $(COMMITTED_VIEWS)
@@ -571,29 +619,31 @@ checks: check-scan check-reset check-slvt check-ir check-clocks floorplan-check 
 
 # Whole sign-off of one build. The frozen checks of the grade and of release 1.2 start from the final
 # layout of release 1.1, that of stepping A1 from the final layout of stepping A0, and that of release
-# 2.0 from the final layout of release 1.2, and that of release 3.0 from the final layout of release 2.0.
+# 2.0 from the final layout of release 1.2, that of release 3.0 from the final layout of release 2.0,
+# and that of release 3.1 from the final layout of release 3.0.
 # Stepping A1's equivalence check takes its resynthesized RTL.
 .PHONY: signoff-grade handoff-grade release-1.1-layout
-FROZEN_START_LAYOUT := $(if $(filter 3.0,$(RELEASE)),release-2.0-layout,$(if $(filter 2.0,$(RELEASE)),release-1.2-layout,release-1.1-layout))
+FROZEN_START_LAYOUT := $(if $(filter 3.1,$(RELEASE)),release-3.0-layout,$(if $(filter 3.0,$(RELEASE)),release-2.0-layout,$(if $(filter 2.0,$(RELEASE)),release-1.2-layout,release-1.1-layout)))
 signoff-grade: sim handoff-grade macro-libs $(if $(ECO_LAYOUT),eco-synth,$(if $(METAL_ECO),synth base-layout,$(FROZEN_START_LAYOUT)))
 	$(SIGNOFF) run $(CONFIG)
 	$(MAKE) checks
 
-# Whole sign-off of release 1.1, the 1.2 GHz grade in both steppings and releases 1.2, 2.0 and 3.0 from
+# Whole sign-off of release 1.1, the 1.2 GHz grade in both steppings and releases 1.2, 2.0, 3.0 and 3.1 from
 # a clean checkout. The source copies and macro views come first, one make at a time, because several
 # builds read them. The layouts are then built side by side, and after them each build's views,
 # sign-off run and checks, SIGNOFF_JOBS builds at a time. Each build's own make runs its steps one at
-# a time. All six run, and the target fails if any one does. Three sign-off runs at once ran the
+# a time. All seven run, and the target fails if any one does. Three sign-off runs at once ran the
 # machine's 47 GB out of memory, and two leave room.
 SIGNOFF_LAYOUT_JOBS ?= 3
 SIGNOFF_JOBS ?= 2
-SIGNOFF_BUILDS := r11 g1200 a1 r12 r20 r30
+SIGNOFF_BUILDS := r11 g1200 a1 r12 r20 r30 r31
 build_r11 := GRADE=1125 RELEASE=1.1
 build_g1200 := GRADE=1200 RELEASE=1.1
 build_a1 := GRADE=1200 RELEASE=1.1 STEPPING=A1
 build_r12 := GRADE=1125 RELEASE=1.2
 build_r20 := GRADE=1125 RELEASE=2.0
 build_r30 := GRADE=1125 RELEASE=3.0
+build_r31 := GRADE=1125 RELEASE=3.1
 SIGNOFF_LAYOUTS := $(addprefix signoff-layout-,$(SIGNOFF_BUILDS))
 SIGNOFF_RUNS := $(addprefix signoff-run-,$(SIGNOFF_BUILDS))
 .PHONY: signoff-sources signoff-layouts $(SIGNOFF_LAYOUTS) $(SIGNOFF_RUNS)

@@ -15,9 +15,10 @@ release 1.2 patch against the specification alone, and row D18 from such a
 reading of the patch and the metal change list of stepping A1 of the
 1.2 GHz grade. Rows D19 to D24 come from an independent reading of release
 2.0's floorplan plan and first layout, which worked the plan's figures
-through against both built layouts. Rows D25 on come from an independent
-reading of release 3.0's plan, from the requirements and the plan alone,
-before its RTL was written. The specification carries all fixes, and no
+through against both built layouts. Rows D25 to D33 come from an
+independent reading of release 3.0's plan, from the requirements and the
+plan alone, before its RTL was written, and rows D34 on from such a reading
+of release 3.1's plan. The specification carries all fixes, and no
 requirement was eased. Bench
 runs are named by their ``+test`` argument.
 
@@ -626,3 +627,88 @@ runs are named by their ``+test`` argument.
        3.0's section gives the model and the mask polarity.
      - The macro-pin checks in every run, and the ``bist`` run at addresses
        0 to 63.
+   * - D34
+     - medium
+     - A tag reused every 128 packets meets its own entry at the wrap. The
+       129th packet with P0's tag is written over P0's entry, so a same-tag
+       drop that matched the entry being written would drop the new packet,
+       and every later candidate would get ``ST_NOT_IN_BUFFER``. The plan
+       also left the replaced flag's value after an insert open.
+     - The specification states that the entry being written is never the
+       one dropped and that an insert clears its aged and replaced flags,
+       as the RTL does.
+     - The ``table`` run, with tags that repeat every 128 packets.
+   * - D35
+     - medium
+     - The interface specification allowed ``ST_NOT_IN_BUFFER`` only after
+       newer packets or the ring's 1,920 words. A candidate for a packet
+       received before BIST, or before a core reset, finds the table
+       cleared with no newer packet and the write pointer unmoved, so a
+       correct block would fail a bench written from it.
+     - The bound and its release 3.1 statement also allow a clear of the
+       table by a core reset or the end of BIST since the packet's first
+       beat.
+     - The ``table`` run's case of a core reset with a full table, and the
+       ``bist`` run.
+   * - D36
+     - low
+     - The plan listed a tag reused for a newer packet as a source of
+       ``ST_NOT_IN_BUFFER``. A lookup after the newer packet's insert finds
+       that packet and can report a match from its bytes.
+     - Such a reuse is outside the interface specification and its result
+       is not defined. It is no longer listed as a source.
+     - The ``table`` run's case of a tag reused after its older packet's
+       candidates have their results.
+   * - D37
+     - medium
+     - The plan weighed the 128-entry table's die, 20,746 um², against the
+       frozen outline's 21,119 um², while release 3.0 holds its own die to
+       18,100 um², so the slot was unstated.
+     - The specification states that release 3.1 is meant for the slot of
+       the frozen outline and holds its die within the locked 21,119 um².
+     - The die-area goal of release 3.1's sign-off, 20,746 um².
+   * - D38
+     - medium
+     - The plan promised a power estimate and gave none. Its own figures
+       leave about 1 mW under the 36.75 mW goal, and the new entries add
+       384 free-running clock sinks, their tree and 64 tag comparators.
+       The first routed layout drew 37.80 mW at peak (run t02).
+     - The entries' flags share one clock gate and the entries' own gates
+       sit behind one gate per group of eight entries, so no register or
+       gate of an entry is on the free clock. The specification gives the
+       estimate of the routed layout.
+     - The power goal of release 3.1's sign-off, at most 36.75 mW.
+   * - D39
+     - low
+     - The argument against holding ``cand_ready`` low counted 64 packets of
+       64 bytes in 400 cycles, where 69 start.
+     - Corrected.
+     - None needed.
+   * - D40
+     - low
+     - Under a sustained stream of candidates that the queue drains more
+       slowly than packets arrive, late candidates pass 128 newer packets,
+       after the ring has lost their windows. Counting every table miss as
+       lost would then raise the figure above 0 on a correct block.
+     - A candidate counts as lost from the table only when its packet has
+       128 newer packets while its window's first word is at most 1,920
+       words behind the write pointer, for a packet that is neither
+       head-lost nor cleared since its first beat.
+     - The ``table`` run's figure, on releases 3.1 and 3.0.
+   * - D41
+     - low
+     - With packets of 48 bytes or less, a closed entry's index comes round
+       again within about 553 cycles, so a close notice could reach a copy
+       of an older, closed entry with the same index.
+     - Only a copy that is still open takes a notice, as the RTL's filter
+       does. The specification states it.
+     - The ``table`` run's stream of short packets behind a stalled result
+       link.
+   * - D42
+     - low
+     - The project's utilization limit named releases 2.0 and 3.0 only, and
+       the plan's die column did not follow from the synthesis area.
+     - The limits name release 3.1, on the cell and macro area that the
+       floorplan reads, and the plan's table names the synthesis area as
+       such.
+     - ``make RELEASE=3.1 floorplan-check``.

@@ -17,8 +17,9 @@ Hand-off views
 1.125 GHz block into ``build/views/``, those of the 1.2 GHz grade into
 ``build/grade_1200/views/`` for stepping A0 and ``build/grade_1200_a1/views/``
 for stepping A1, those of release 1.2 into ``build/release_1_2/views/``,
-those of release 2.0 into ``build/release_2_0/views/`` and those of release
-3.0 into ``build/release_3_0/views/``.
+those of release 2.0 into ``build/release_2_0/views/``, those of release
+3.0 into ``build/release_3_0/views/`` and those of release 3.1 into
+``build/release_3_1/views/``.
 Each view is read back by a tool other than the one that
 wrote it, and a view that is missing or can't be read fails the target.
 
@@ -41,8 +42,10 @@ wrote it, and a view that is missing or can't be read fails the target.
      - OpenROAD, and the check of the reserved M7 tracks
    * - Liberty timing models
      - ``kalemie_sce_ss.lib``, ``kalemie_sce_tt.lib``,
-       ``kalemie_sce_ff.lib``
-     - the layout tool, one session per corner
+       ``kalemie_sce_ff.lib``, and from release 3.1 on also
+       ``kalemie_sce_shift_ss.lib``, ``kalemie_sce_shift_tt.lib``,
+       ``kalemie_sce_shift_ff.lib``
+     - the layout tool, one session per mode and corner
      - OpenSTA, port by port against the flat block
    * - netlist
      - ``kalemie_sce.v``
@@ -79,21 +82,32 @@ merges the macro layouts when it streams out the chip.
 The LEF abstract contains the outline, the signal pins, obstructions on M1
 to M9 with the reserved M7 tracks left open, and the VDD and VSS pins on M9
 under each bump pad, which are the only supply pins. The abstract and the
-three timing models are also committed in ``views/``, and sign-off holds the
+timing models (three, and six from release 3.1 on) are also committed in
+``views/``, and sign-off holds the
 committed files equal to the ones just built. After a new layout,
 ``make update-views`` rebuilds the views and copies them there, and the
 copies are committed with the layout.
 
-The timing models describe ``func`` with ``scan_en`` and ``test_mode`` held
+The func models describe ``func`` with ``scan_en`` and ``test_mode`` held
 low, one corner each. Their delays carry no OCV derate, so the top's 5%
-derate must reach the instance. A model has no arc at ``scan_out``, because
-the block's constraints make those paths false in ``func``, and the arcs of
-``rst_n``, ``reg_rst_n`` and ``scan_in`` count no clock latency, because the
-block bounds them by a core period without it. The section on constraints
-below gives what the top adds for them. Timing through the SRAM macros rests
-on their typical Liberty with a 10% derate and is an estimate. Shift is not
-modeled. A top that times shift reads the netlist, the SPEF and the shift
-SDC.
+derate must reach the instance. A func model has no arc at ``scan_out``,
+because the block's constraints make those paths false in ``func``, and the
+arcs of ``rst_n``, ``reg_rst_n`` and ``scan_in`` count no clock latency,
+because the block bounds them by a core period without it. The section on
+constraints below gives what the top adds for them. Timing through the SRAM
+macros rests on their typical Liberty with a 10% derate and is an estimate.
+
+From release 3.1 on, a shift model stands beside each func model. It
+describes ``shift`` with ``scan_en`` and ``test_mode`` held high and the
+tester's 10 ns clock on both ``clk`` and ``reg_clk``. In ``shift`` every
+port is timed on the tester's clock, the reset pins and the scan ports
+included, so the shift model has arcs at ``scan_out`` and counts the clock
+latency in every arc like the block does. The cell is ``kalemie_sce`` in
+both models, and a top reads the models of the mode that it times. Neither
+model has arcs at ``scan_en`` or ``test_mode``, because both are held
+constant, so the top must hold them at the mode's level. Releases before
+3.1 have no shift model, and a top that times their shift reads the
+netlist, the SPEF and the shift SDC.
 
 ASAP7 has one set of extraction rules, so sign-off extracts the layout once
 and times the slow, typical and fast corners on the same parasitics. The
@@ -608,12 +622,31 @@ slow model read the clock to ``cand_ready`` and ``s_axis_tready`` 2.3 ps
 earlier than the block did, on paths with slow edges inside the block. The
 final layout's model reads at most 0.7 ps early, and the margin stays,
 because that error depends on the layout. A top sets
-``kalemie_sce_release`` to 1.2 when it takes release 1.2. The lines are
-those of ``views/kalemie_sce.top.sdc``, for ``func``:
+``kalemie_sce_release`` to 1.2 when it takes release 1.2.
+
+In ``shift`` the top adds derates only. The tester's clock reaches every
+pin, ``test_mode`` passes the reset pins straight to the logic, and the
+scan ports have their 3.0 ns budgets, so the shift model times every port
+with the clock latency as the block does and no pin needs a bound of its
+own. The reset pins there drive long reset trees with slow edges, on which
+release 3.1's slow shift model read up to 5.3 ps early, so in ``shift`` the
+instance takes 1% more late derate on its delays and on its checks. The
+top drives ``clk`` and ``reg_clk`` of each instance from the
+one tester clock, in phase. A top that times ``shift`` on the shift models
+sets ``kalemie_sce_mode`` to ``shift`` before it reads the lines, and the
+default is ``func``. The lines are those of ``views/kalemie_sce.top.sdc``:
 
 .. code-block:: tcl
 
-   # Constraints that a top adds in func for every kalemie_sce instance, beside its own derates
+   # Constraints that a top adds for every kalemie_sce instance, beside its own derates
+
+   # Mode of the top's run. A top that times scan shift on the shift models sets it to shift first.
+   if {![info exists ::kalemie_sce_mode]} {
+     set ::kalemie_sce_mode func
+   }
+   if {$::kalemie_sce_mode ni {func shift}} {
+     error "kalemie_sce_mode is '$::kalemie_sce_mode', expected func or shift"
+   }
 
    # One core period of the grade in the slot. A top that takes the 1.2 GHz grade sets it to 833.3 first.
    if {![info exists ::kalemie_sce_period]} {
@@ -628,7 +661,11 @@ those of ``views/kalemie_sce.top.sdc``, for ``func``:
    # On a first layout of release 1.2 the slow timing model read the clock to two outputs 2.3 ps early,
    # against arcs of about 550 ps. The error follows slow edges inside the block, so release 1.2's
    # outputs take 1% more late derate.
-   set kalemie_sce_late_derate [expr {$::kalemie_sce_release eq "1.2" ? 1.06 : 1.05}]
+   # In shift the reset pins reach the logic through the bypass of their synchronizers and through reset
+   # trees with edges of up to 136 ps. On the first layouts of release 3.1 the slow shift models read the
+   # paths from rst_n to outputs up to 3.7 ps early and the check at reg_rst_n up to 5.3 ps early, so in
+   # shift the delays and the checks of the instance take 1% more late derate.
+   set kalemie_sce_late_derate [expr {$::kalemie_sce_release eq "1.2" || $::kalemie_sce_mode eq "shift" ? 1.06 : 1.05}]
 
    foreach sce [get_cells -hierarchical -filter "ref_name == kalemie_sce" *] {
      set name [get_full_name $sce]
@@ -636,16 +673,23 @@ those of ``views/kalemie_sce.top.sdc``, for ``func``:
      # The timing model holds delays without OCV derate
      set_timing_derate -cell_delay -early 0.95 $sce
      set_timing_derate -cell_delay -late $kalemie_sce_late_derate $sce
+     if {$::kalemie_sce_mode eq "shift"} {
+       set_timing_derate -cell_check -late 1.01 $sce
+     }
 
-     # Reset pins reach their synchronizers within one core period, with no hold check
-     set reset_pins [get_pins [list $name/rst_n $name/reg_rst_n]]
-     set_max_delay -ignore_clock_latency $::kalemie_sce_period -to $reset_pins
-     set_false_path -hold -to $reset_pins
+     # In shift the reset and scan pins are timed on the tester's clock like every other pin, and the
+     # shift model carries their arcs with the clock tree. The bounds below belong to func alone.
+     if {$::kalemie_sce_mode eq "func"} {
+       # Reset pins reach their synchronizers within one core period, with no hold check
+       set reset_pins [get_pins [list $name/rst_n $name/reg_rst_n]]
+       set_max_delay -ignore_clock_latency $::kalemie_sce_period -to $reset_pins
+       set_false_path -hold -to $reset_pins
 
-     # Scan inputs are idle in func and bounded like a crossing
-     set scan_pins [get_pins $name/scan_in*]
-     set_max_delay -ignore_clock_latency $::kalemie_sce_period -to $scan_pins
-     set_false_path -hold -to $scan_pins
+       # Scan inputs are idle in func and bounded like a crossing
+       set scan_pins [get_pins $name/scan_in*]
+       set_max_delay -ignore_clock_latency $::kalemie_sce_period -to $scan_pins
+       set_false_path -hold -to $scan_pins
+     }
    }
 
 The check of the timing models (``make check-timing-models``) times the
@@ -694,6 +738,59 @@ the block in setup and 25 ps better in hold at SS. The ports where the model
 is tighter need nothing, since it errs on the safe side there. The crossings
 between ``clk`` and ``reg_clk`` lie inside the block, so no port arc depends
 on them.
+
+For release 3.1 the check also times the block flat in ``shift`` and
+compares it with the shift models, alone and with the lines above read in
+``shift``, at the same three corners. OpenSTA passes no rising edge through
+a clock gate whose test enable is held high, so on its own it leaves every
+register behind the block's clock gates unclocked in ``shift``. On release
+3.0's layout that took the first flops of three chains and the last flops
+of six out of the timing. The check therefore times the flat block in ``shift`` on copies of
+the register libraries in which the gate's arc from ``CLK`` to ``GCLK`` has
+no condition. The layout tool, which writes the models, times these
+registers as they are. Port by port at SS in ``shift``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Port
+     - Block
+     - Model alone
+     - With the lines above
+   * - ``scan_in[7:0]``
+     - timed, 6.74 to 6.81 ns of setup slack and 25 to 124 ps of hold
+     - within 2 ps
+     - within 2 ps
+   * - ``scan_out[7:0]``
+     - timed, 6.58 to 6.75 ns of setup slack and 184 to 331 ps of hold
+     - within 2 ps
+     - 5 to 7 ps tighter in setup
+   * - ``rst_n``, ``reg_rst_n``
+     - timed, with hold
+     - up to 3.5 ps better in setup
+     - ``reg_rst_n`` 2.6 ps tighter, ``rst_n`` within 2 ps
+   * - ``res_valid``, ``cand_ready``, ``s_axis_tready``
+     - timed, worst path from ``rst_n``
+     - up to 3.7 ps better in setup
+     - within 2 ps
+   * - register port, ``res_data``
+     - timed
+     - within 2 ps, ``reg_write`` 6 ps tighter
+     - 4 to 10 ps tighter in setup
+   * - ``s_axis_tuser``, ``cand_valid``
+     - timed
+     - up to 6 ps tighter in setup and 23 ps in hold
+     - the same
+   * - all other ports
+     - timed
+     - within 2 ps
+     - within 2 ps
+
+Without the extra 1% the shift models read the paths from the reset pins
+up to 3.7 ps better than the block at SS, which the check rejects. The
+figures are those of one layout of release 3.1 and move with every new
+layout.
 
 What the neighbours must do
 ===========================

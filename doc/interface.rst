@@ -247,6 +247,7 @@ Release 1.1                           1.125 GHz    1.1          0x0000_0101
 Release 1.2                           1.125 GHz    1.2          0x0000_0102
 Release 2.0                           1.125 GHz    2.0          0x0000_0200
 Release 3.0                           1.125 GHz    3.0          0x0000_0300
+Release 3.1                           1.125 GHz    3.1          0x0000_0301
 ====================================  ===========  ===========  ================
 
 Release 1.2, release 2.0 and both steppings of the grade behave at the
@@ -256,7 +257,9 @@ smaller outline, and the grade runs at the faster clock. Release 3.0
 differs from release 2.0 only in its queue of 64 entries, which changes
 when ``cand_ready`` falls (see Handshakes), and in ``REVISION``. Its
 status, counters and BIST results read as in every other release, and
-``BIST_FAIL`` bit 13 covers its 64-entry queue macro. A
+``BIST_FAIL`` bit 13 covers its 64-entry queue macro. Release 3.1 is
+release 3.0 with a packet table of 128 entries, which changes only which
+candidates get ``ST_NOT_IN_BUFFER`` (see Candidates and their windows), and ``REVISION``. A
 driver reads the speed-grade field to learn the grade. On stepping A0 the
 field reads 0 like the 1.125 GHz builds, so software can't tell A0 from
 release 1.1, and the chip must say which grade it carries by its own
@@ -392,6 +395,16 @@ After any reset, a transfer offered in the first cycle in which the ready
 signal is high, or a register access raised in the first ``reg_clk`` cycle
 after the register side leaves reset, is served normally.
 
+The register side leaves reset at a fixed edge after ``reg_rst_n`` rises.
+Call edge 1 the first rising edge of ``reg_clk`` at which the pin is
+sampled high, which in simulation is the first edge after the pin rises.
+The synchronizer's output rises after edge 4, so edge 5 is the first edge
+at which the port accepts a request. A request for an address of 0x000 to
+0x00F that is high from before the pin rises is therefore acknowledged at
+edge 5, with ``reg_ack`` high after it, and never at an earlier edge. In
+silicon a pin that rises inside an edge's setup window may be sampled one
+edge later.
+
 Concurrent requests
 ===================
 
@@ -446,26 +459,38 @@ wait. A candidate accepted before its packet's first beat may find no
 packet or an older packet, and its result is not defined.
 
 A late candidate can lose its window in three ways. Its packet may have
-been pushed out of the 64-entry packet table by newer packets, expired one
+been pushed out of the packet table by newer packets, expired one
 to two laps after its end, or had its bytes overwritten by the ring while
 the candidate waited behind a stalled result link. Payload is never held
 back, so 1,000 cycles of ``res_ready`` low at line rate overwrite more than
 the whole ring. A candidate that has passed its window check keeps its
-result however long the result link stalls. The outcome is bounded as
-follows:
+result however long the result link stalls. The table holds the last
+``P`` packets, where ``P`` is 64, and 128 in release 3.1. The outcome is
+bounded as follows:
 
 * A status other than ``ST_NOT_IN_BUFFER``, ``ST_INVALID_RULE`` and
   ``ST_PARITY_ERROR`` is always the one computed from the packet's
   bytes.
 * ``ST_NOT_IN_BUFFER``, or a status that takes precedence over it, is
-  certain if, when the candidate was accepted, 64 newer packets had
+  certain if, when the candidate was accepted, ``P`` newer packets had
   already started or the ring had already overwritten
   the window's first word (word ``offset`` of the packet).
 * Otherwise, for a packet that is neither head-lost nor too short,
   ``ST_NOT_IN_BUFFER`` is allowed only if, by the time the result is
-  delivered, 64 newer packets have started or the write pointer has moved
-  more than 1,920 words past the window's first word. That is one lap
-  (2,048 words) less a 128-word margin.
+  delivered, ``P`` newer packets have started, the write pointer has moved
+  more than 1,920 words past the window's first word, or a core reset or
+  the end of BIST has cleared the table since the packet's first beat.
+  1,920 words is one lap (2,048 words) less a 128-word margin.
+
+In release 3.1 the table outlasts the ring for packets of 49 bytes or
+more. Each such packet takes at least four beats, 16 ring words. When 128
+newer packets of that size have started, 127 of them have been written
+whole, so the write pointer is at least 2,036 words past the end of the
+older packet and more than 1,920 words past any window in it. The window
+is then lost to the ring in any case, however long the candidate waited.
+A candidate can therefore lose its packet from the table, with its window
+still in the ring, only when packets of 48 bytes or less follow its own, or
+when a core reset or BIST has cleared the table.
 
 While a candidate waits ahead of its window check, the filter counts the
 lap boundaries (multiples of 2,048 words) that the write pointer crosses.

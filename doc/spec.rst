@@ -911,7 +911,8 @@ The sign-off command does not measure these targets, and short scripts of
 the project check them: SLVT at most 32% of cells, the outline's aspect
 ratio and starting utilization (at most 52% for a build that keeps the
 frozen outline, whose smaller netlist starts lower, and 60% to 60.5% for
-releases 2.0 and 3.0), pin sides, macro orientation and keep-outs,
+releases 2.0, 3.0 and 3.1, of the cell and macro area that the floorplan
+stage reads from the netlist), pin sides, macro orientation and keep-outs,
 the free M7 tracks, the scan chains by a shift simulation, unknown control
 outputs after reset in a four-state simulation, the IR map at 1.25 times
 peak power, and the skew and clock transition limits of both clock trees
@@ -1274,3 +1275,178 @@ at most 18,100 um², the burst figure to at least 80 and the power at peak
 to at most 36.75 mW. Its locked limits are the block's, with the queue
 macro booked at 3.2 mW in ``fakeregfile_64x64`` in place of 1.0 mW in
 ``fakeregfile_32x46``.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with a packet table of 128 entries. In release
+3.0 a full queue of candidates for 64-byte rules waits about 544 cycles,
+and at line rate 64 newer packets of 64 to 94 bytes start in that time
+(see Longest wait and the window's age). The oldest queued candidates then
+find no packet and get ``ST_NOT_IN_BUFFER``, although their windows are
+still in the ring. Release 3.1 removes that loss. Its patch on top of
+release 3.0's sources sets ``PACKETS`` to 128 with the widths that follow
+from it and sets ``REVISION`` to 0x0301. The ports, the macros, the queue
+and every other unit are release 3.0's. It is laid out afresh with
+``RELEASE=3.1``, in an outline sized by release 2.0's rule. Where the
+sections above give the table's depth, release 3.1 reads 128 entries.
+
+Choice of the fix
+^^^^^^^^^^^^^^^^^
+
+We compared two fixes, each synthesized on release 3.0's sources (run
+t01):
+
+* A, a table of 128 entries, each behind its two clock gates as in
+  release 1.2;
+* B, a 64-entry table with ``cand_ready`` held low on table pressure. The
+  trial counts the packets that start while a candidate waits in the
+  queue macro, with a 7-bit stamp per queue entry, and stops accepting
+  candidates while the oldest entry's count plus the level reaches 48.
+
+=======================  ========  =========  =============  =====================
+Netlist                  Cells     Registers  Synthesis      Die at 60% (um²)
+                                              area (um²)
+=======================  ========  =========  =============  =====================
+Release 3.0              30,481    9,190      9,935          17,927
+A, 128 entries           40,201    12,461     11,565         20,746
+B, ready on pressure     32,402    9,645      10,206         about 18,400
+=======================  ========  =========  =============  =====================
+
+B is smaller, but it cannot keep a queued candidate's packet. Holding
+``cand_ready`` low stops new candidates and does nothing for those already
+queued, whose wait depends on ``res_ready`` and on the banks. With
+``res_ready`` low for 400 cycles at line rate, 69 packets of 64 bytes start
+(one every 5.76 cycles) while the windows of the oldest stay in the ring
+for about 120 packets, so even one queued candidate loses its packet.
+B also changes the ready rule of the interface specification and would
+have to be shown to keep the burst of at least 80.
+
+A fits. Release 3.1 is meant for the slot of the frozen outline, so its die
+of 20,746 um² must stay within the 21,119 um² of the locked limits, not
+within release 3.0's own goal of 18,100 um². Its power at peak is estimated
+below from the placed layout. Its bound is plain arithmetic
+on the ring and does not depend on any wait, and the ready rule does not
+change. Release 3.1 therefore takes A.
+
+Depth and widths
+^^^^^^^^^^^^^^^^
+
+An entry keeps its fields: the valid, aged and replaced flags, and the tag
+(16 bits), the start word (14 bits), the closed flag and the length (16
+bits) behind its two gates. The insert and open indices,
+the index that a lookup returns, the index of a close notice and the
+index that a candidate carries in the filter's front buffer and decision
+stage are 7 bits (``PACKET_INDEX_W``). The hit vector and the read select
+are 128 bits.
+
+Lookup, insert, same-tag drop and aging
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+These work as before, at the new depth. A lookup compares the head's tag
+with all 128 entries in the cycle that the head is taken and registers the
+hit vector. The next cycle reads the hit entry through a 128-way AND-OR.
+An insert writes the entry at the insert index, which wraps at 128, so the
+129th packet overwrites the entry of the first. That entry is hidden from
+lookups in the cycle of the insert. An insert also drops any older entry
+with the same tag one cycle later and hides it meanwhile, so a lookup hits
+at most one entry, the newest. The entry being written is never the one
+dropped, even when it held the same tag before (a tag reused every 128
+packets), and an insert clears its entry's aged and replaced flags. A
+close notice names the open entry by its 7-bit index, and only a copy that
+is still open takes it. Only the newest entry can be open, so the index
+that an open copy holds cannot be reused before its close. Closed entries age at every lap
+of the write pointer and expire at the second, one to two laps after their
+end, as before.
+
+Bound
+^^^^^
+
+A packet of 49 bytes or more takes at least four beats, or 16 ring words.
+When 128 newer packets of that size have started, 127 of them have been
+written whole, so the write pointer is at least 127 x 16 + 4 = 2,036 words
+past the end of the older packet. The window check allows 1,920 words from
+the window's first word, so any window of the older packet is by then lost
+to the ring, whatever the candidate's wait. A candidate in a stream of
+such packets therefore never loses its packet from the table while its
+window is in the ring.
+
+The margin, in packets, is the table's 128 less the newer packets after
+which the ring loses the window. It is smallest for 49- to 64-byte packets.
+Taking a window that starts at the packet's first word, the ring loses it
+after 120 packets of 64 bytes (16 words each), 96 of 80 bytes (20 words)
+and 80 of 94 bytes (24 words), so the margin is 8, 32 and 48 packets. In
+time, a full queue of 64-byte-rule candidates waits about 544 cycles, in
+which 94 packets of 64 bytes start, 34 fewer than the table holds.
+
+``ST_NOT_IN_BUFFER`` still comes from the table in these cases:
+
+* packets of 48 bytes or less follow the candidate's packet, since 128
+  packets of three beats take only 1,536 words of the ring;
+* the packet is head-lost, after a core reset or BIST;
+* the table is empty after a core reset or BIST;
+* the entry has expired, one to two laps after the packet's end, when the
+  window is lost to the ring as well.
+
+A tag reused for a newer packet before the candidate's result is outside
+the interface specification, and such a candidate's result is not
+defined.
+
+Reset and BIST
+^^^^^^^^^^^^^^
+
+A core reset clears valid and aged in all 128 entries and both indices in
+one synchronous cycle, as before, so the minimum low time of ``rst_n``
+stays at 16 ``clk`` cycles. The end of BIST clears the table in one cycle.
+The entries are flops, so March C- does not cover them. They are on the
+scan chains like every other flop.
+
+Power of the table
+^^^^^^^^^^^^^^^^^^
+
+Without further gating the 64 new entries add 192 flags on the free clock,
+128 clock gates whose clock pins toggle in every cycle, the clock tree that
+reaches them across the band, and 64 more tag comparators. The first
+routed layout of release 3.1 drew 37.80 mW at peak against release 3.0's
+35.78 mW, 1.05 mW over the goal (run t02). The table's registers took
+0.97 mW, of which the 384 flags took 0.52 mW, and the clock tree grew by
+1.00 mW.
+
+Release 3.1 therefore gates every register and gate of the entries. The
+flags of all 128 entries share one clock gate, which opens in reset, at a
+clear, at an insert, in the cycle after an insert while any replaced flag
+is set, and at a lap tick. In every other cycle no flag can change: valid
+and aged change only at an insert, a replaced flag or a lap tick, and a
+replaced flag is loaded from the insert and is already 0 when no insert
+came. The entries' own insert and update gates sit behind one gate per
+group of eight entries, which opens only for an insert or a close in that
+group. The peak workload's packets are 64 to 1,518 bytes long, so a packet
+starts about every 70 cycles and the table's gates are mostly shut. The estimate of the routed layout
+is given with the layout runs, and sign-off holds the power at peak to at
+most 36.75 mW.
+
+Outline
+^^^^^^^
+
+The floorplan stage sizes the outline as for releases 2.0 and 3.0, for
+60% starting utilization of release 3.1's own netlist, 1.6 times as tall
+as wide, with the 2.16 um core margin. The trial synthesis gives a die of
+113.832 x 182.250 um, 20,746 um², which sign-off holds as the die area's
+goal. The core is 8 um wider and 13 um taller than release 3.0's. The north
+strip's room beyond its channels is split between the channel of banks 2
+and 3, as in release 3.0, and the channel of content macros 0 and 1, the
+tightest place of release 3.0's global route (91% at its band end, run
+q03). In the south strip the queue's channel takes the room, and the south
+pins stay in the gap between the backs of bank 7 and content macro 2.
+Release 3.1 keeps release 3.0's share of spare cells, 1.60% of the other
+cells' area, with more spare groups on a finer grid.
+
+Sign-off of release 3.1 includes release 3.0's locked limits unchanged,
+holds the ports and their order on each edge to release 3.0's final
+layout, and adds goals for the die area, the power at peak, the burst of
+at least 80 and the table's lost candidates. The ``table`` run of the
+testbench fills the 64-entry queue with candidates for 64-byte rules, each
+accepted once its packet has closed, in packets of 64, 80 and 94 bytes at
+line rate, and checks every result against the reference model. It prints
+``FIGURE table_lost_candidates``, the candidates that the model marks as
+lost from the table, which must be 0.

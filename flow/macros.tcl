@@ -113,6 +113,16 @@ set x [place_on_tracks $macro(content1) [expr {$x + $pin_channel}] $north_y R0 -
 if {$compact_layout} {
   set content_left [ord::dbu_to_microns [[$macro(content0) getBBox] xMin]]
   set spare [expr {$content_left - $descriptor_end - $macro_back_gap - 0.096}]
+  # Release 3.1 gives part of it to the channel of content macros 0 and 1, the tightest place of
+  # release 3.0's global route (91% at its band end, run q03), by moving content macro 0 west.
+  set content_shift [expr {floor($spare * $content_channel_share / 0.048) * 0.048}]
+  if {$content_shift > 0} {
+    $macro(content0) setPlacementStatus PLACED
+    place_on_tracks $macro(content0) [expr {$content_left - $content_shift}] $north_y MY -1
+    set content_left [ord::dbu_to_microns [[$macro(content0) getBBox] xMin]]
+    set spare [expr {$content_left - $descriptor_end - $macro_back_gap - 0.096}]
+    puts [format "macros: channel of content macros 0 and 1 widened by %.3f um" $content_shift]
+  }
   if {$spare > 0} {
     foreach name {descriptor bank3} {
       set left [ord::dbu_to_microns [[$macro($name) getBBox] xMin]]

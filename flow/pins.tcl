@@ -84,13 +84,17 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   if {[ord::dbu_to_microns [$box yMax]] < $middle} {
-    lappend edges [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+    lappend edges [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
+      [expr {[$inst getOrient] in {R0 MX}}]]
   }
 }
 set edges [lsort -real -index 0 $edges]
 set gap_width 0
 foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
   set width [expr {[lindex $right 0] - [lindex $left 1]}]
+  # With the queue in a channel of its own, the pins take the gap between two macro backs, east of
+  # bank 7, even where the queue's channel is wider (release 3.1).
+  if {$queue_own_channel && !([lindex $left 2] && ![lindex $right 2])} continue
   if {$width > $gap_width} {
     set gap_width $width
     set gap_middle [expr {([lindex $right 0] + [lindex $left 1]) / 2}]

@@ -16,7 +16,7 @@ set netlist_file [setting_from_env NETLIST $root_dir/build/synth/kalemie_sce.syn
 set sdc_file [setting_from_env SDC $root_dir/constraints/kalemie_sce.sdc]
 set top_module kalemie_sce
 
-# Speed grade, read from the same variable as the constraints: 1125 for releases 1.0 to 3.0, 1200
+# Speed grade, read from the same variable as the constraints: 1125 for releases 1.0 to 3.1, 1200
 # for the 1.2 GHz grade of release 1.1
 set grade [setting_from_env GRADE 1125]
 if {$grade ni {1125 1200}} {
@@ -24,19 +24,20 @@ if {$grade ni {1125 1200}} {
 }
 
 # Release: 1.1 for releases 1.0 and 1.1 and the grade, 1.2 for the power release of the 1.125 GHz block,
-# 2.0 for its compact layout, 3.0 for the compact layout with the 64-entry queue
+# 2.0 for its compact layout, 3.0 for the compact layout with the 64-entry queue, 3.1 for that with the
+# 128-entry packet table as well
 set release [setting_from_env RELEASE 1.1]
-if {"$grade $release" ni {{1125 1.1} {1200 1.1} {1125 1.2} {1125 2.0} {1125 3.0}}} {
+if {"$grade $release" ni {{1125 1.1} {1200 1.1} {1125 1.2} {1125 2.0} {1125 3.0} {1125 3.1}}} {
   error "GRADE $grade with RELEASE $release is not a build of this block"
 }
 
 # Releases 1.0 and 1.1 share one layout, on which 1.1 is an ECO. The others are laid out afresh, and
-# releases 2.0 and 3.0 in outlines of their own.
+# releases 2.0, 3.0 and 3.1 in outlines of their own.
 set eco_layout [expr {$grade eq "1125" && $release eq "1.1"}]
-set compact_layout [expr {$release in {2.0 3.0}}]
+set compact_layout [expr {$release in {2.0 3.0 3.1}}]
 
-# Queue macro: release 3.0 has the 64-entry register file
-set queue_macro [expr {$release eq "3.0" ? "fakeregfile_64x64" : "fakeregfile_32x46"}]
+# Queue macro: releases 3.0 and 3.1 have the 64-entry register file
+set queue_macro [expr {$release in {3.0 3.1} ? "fakeregfile_64x64" : "fakeregfile_32x46"}]
 
 # Runs repeat exactly only at a fixed thread count
 set thread_count [setting_from_env PNR_THREADS 4]
@@ -69,9 +70,11 @@ set macro_back_gap 0.192
 # Release 3.0 gives the queue a pin channel of its own, at least wide enough for a spare group between
 # the halos, and keeps this much of the south strip for the 99 register and scan pins at 0.096 um,
 # whose M5 wires may pass close to the macro backs because the macros block only M1 to M4
-set queue_own_channel [expr {$release eq "3.0"}]
+set queue_own_channel [expr {$release in {3.0 3.1}}]
 set queue_pin_channel 6.9
 set south_pin_gap 9.6
+# Share of the north strip's spare width that release 3.1 gives to the channel of content macros 0 and 1
+set content_channel_share [expr {$release eq "3.1" ? 0.5 : 0.0}]
 set tap_distance 25.0
 
 # Pins
@@ -135,9 +138,11 @@ set channel_end_depth 6.0
 # Release 1.1 added its spare groups and revision tie pairs by ECO, and fresh layouts place them
 # themselves
 set place_spares [expr {!$eco_layout}]
+# Release 3.1 sets its spare pitch by this share of the cell area at placement
+set spare_share [expr {$release eq "3.1" ? 0.0165 : 0}]
 # Release 1.2 repairs the scan_en tree with the port free. The trees of the older layouts met the
 # limits and are left as they were built.
-set repair_scan_enable [expr {$release in {1.2 2.0 3.0}}]
+set repair_scan_enable [expr {$release in {1.2 2.0 3.0 3.1}}]
 
 # Clock tree
 # Leaves aim at 37.5 ps. Without an aim the tree builder takes about 80% of the clock transition limit,
@@ -147,13 +152,13 @@ set clock_buffers BUFx12_ASAP7_75t_SL
 set clock_max_slew 37.5
 # Release 1.2 lets the tree builder size its buffers by load and aims its leaves at 45 ps, because
 # BUFx12 leaves drove about 13 registers each and their internal power was 40% of the tree's.
-if {$release in {1.2 2.0 3.0}} {
+if {$release in {1.2 2.0 3.0 3.1}} {
   set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
   set clock_max_slew 45
 }
 
-# Releases 2.0 and 3.0 leave the macro clock pins to the tree builder
-set macro_clocks_on_tree [expr {$release in {2.0 3.0}}]
+# Releases 2.0, 3.0 and 3.1 leave the macro clock pins to the tree builder
+set macro_clocks_on_tree [expr {$release in {2.0 3.0 3.1}}]
 
 # Timing mode of the constraints
 if {![info exists ::env(SIGNOFF_MODE)]} {

@@ -103,3 +103,25 @@ if {$compact_layout} {
     set spare_pitch [expr {round(($spare_pitch - $site_width) / $site_width) * $site_width}]
   }
 }
+
+# Pitch of release 3.1
+# Its table adds a third to the cells in about the same core, so the pitch shrinks on, a site at a time,
+# until the groups hold spare_share of the cell area. The share aims above release 3.0's 1.60% of the
+# finished layout, because the clock tree and the hold repair add cells after this stage.
+if {$spare_share > 0} {
+  set db [ord::get_db]
+  set group_area 0.0
+  foreach {kind master} $spare_cells {
+    set cell [$db findMaster $master]
+    set group_area [expr {$group_area + [ord::dbu_to_microns [$cell getWidth]] * [ord::dbu_to_microns [$cell getHeight]]}]
+  }
+  set cell_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  while {[llength [spare_group_sites [ord::get_db_block]]] * $group_area < $spare_share * $cell_area} {
+    set spare_pitch [expr {round(($spare_pitch - $site_width) / $site_width) * $site_width}]
+  }
+}

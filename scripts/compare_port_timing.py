@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Port slacks of the timing models against the flat block, corner by corner."""
+"""Port slacks of the timing models against the flat block, model by model."""
 
 import argparse
 import math
@@ -96,8 +96,8 @@ def summary(differences):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("folder", help="folder with block_C.tsv, model_C.tsv, top_C.tsv and wrapper_C.sdc")
-    parser.add_argument("corners", nargs="+")
+    parser.add_argument("folder", help="folder with block_M.tsv, model_M.tsv, top_M.tsv and wrapper_M.sdc")
+    parser.add_argument("models", nargs="+", help="model names: the corner in func, shift_ and the corner in shift")
     parser.add_argument("--top-sdc", required=True, help="constraints that the top adds")
     parser.add_argument("--doc", required=True, help="integration notes that must quote them")
     parser.add_argument("--tolerance", type=float, default=2.0,
@@ -116,20 +116,20 @@ def main():
         fail("%s does not quote the line '%s' of %s" % (arguments.doc, missing[0], arguments.top_sdc))
 
     failures = 0
-    for corner in arguments.corners:
+    for model in arguments.models:
         tables = {}
         for role in ("block", "model", "top"):
-            tables[role] = read_table(os.path.join(arguments.folder, "%s_%s.tsv" % (role, corner)))
-        clocks = clock_ports(os.path.join(arguments.folder, "wrapper_%s.sdc" % corner))
+            tables[role] = read_table(os.path.join(arguments.folder, "%s_%s.tsv" % (role, model)))
+        clocks = clock_ports(os.path.join(arguments.folder, "wrapper_%s.sdc" % model))
         if not clocks:
-            fail("no clock in the wrapper constraints of " + corner)
+            fail("no clock in the wrapper constraints of " + model)
         block = {port: entry for port, entry in tables["block"].items() if port not in clocks}
 
         alone = compare(block, tables["model"], arguments.tolerance)
         added = compare(block, tables["top"], arguments.tolerance)
         wrong = [entry for entry in added if entry[4] != "pessimistic"]
         agree = len(block) - len({port for port, *_ in added})
-        print("%s: %d ports, clocks %s left out" % (corner, len(block), ", ".join(sorted(clocks))))
+        print("%s: %d ports, clocks %s left out" % (model, len(block), ", ".join(sorted(clocks))))
         print(" model alone against the block:")
         print("\n".join(summary(alone)) or "  no difference")
         print(" model with the top's constraints against the block (%d ports within %.1f ps):"
@@ -140,7 +140,7 @@ def main():
     if failures:
         fail("%d port checks differ from the block with the top's constraints applied" % failures)
     print("PASS: timing models: with the top's constraints no port reads better than the block by more than "
-          "%.1f ps, at %s" % (arguments.tolerance, ", ".join(arguments.corners)))
+          "%.1f ps, at %s" % (arguments.tolerance, ", ".join(arguments.models)))
 
 
 if __name__ == "__main__":

@@ -2,6 +2,10 @@
 
 set role $::env(ROLE)
 set corner $::env(CORNER)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+if {$mode ni {func shift}} {
+  error "MODE is '$mode', expected func or shift"
+}
 set table_file $::env(TABLE)
 set tag [string toupper $corner]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -56,10 +60,35 @@ proc check_slacks {port} {
   return $checked
 }
 
+# Clock gates held open
+# In shift scan_en holds every ICG open. The condition on the ICG's falling arc from CLK to GCLK then
+# disables its default arc in OpenSTA, which passes no rising edge and leaves every register behind a
+# gate unclocked, while the layout tool, and so the model, times them. The flat block is therefore
+# timed in shift on a copy of each register library without that condition.
+proc opened_clock_gates {file} {
+  set input [open $file]
+  set text [read $input]
+  close $input
+  set count [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {!$count} {
+    finish "$file has no conditional arc from CLK to GCLK"
+  }
+  set copy $::env(RUN_DIR)/[file tail $file]
+  set output [open $copy w]
+  puts -nonewline $output $text
+  close $output
+  puts "clock gates: $count arcs from CLK to GCLK made unconditional in [file tail $file]"
+  return $copy
+}
+
 if {$role eq "block"} {
   foreach vt {RVT LVT SLVT} {
     foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
-      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
+      set file $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
+      if {$mode eq "shift" && $group eq "SEQ"} {
+        set file [opened_clock_gates $file]
+      }
+      read_liberty $file
     }
   }
   read_liberty $lib_dir/fakeram7_256x34.lib
@@ -92,7 +121,7 @@ if {$role eq "block"} {
   puts "spef: every loaded net annotated, $unannotated drivers without loads left out"
 
   set ::clock_tree_built 1
-  set ::SIGNOFF_MODE func
+  set ::SIGNOFF_MODE $mode
   read_sdc $::env(SDC)
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
@@ -103,7 +132,7 @@ if {$role eq "block"} {
   # The block's port delays count from a register's clock pin. The wrapper has no registers, so each
   # delay moves by that pin's arrival: later for inputs, earlier for outputs. Exceptions and the
   # derates of the SRAM masters stay behind.
-  set written $::env(RUN_DIR)/block_$corner.sdc
+  set written [file rootname $table_file].sdc
   write_sdc -no_timestamp $written
   set input [open $written]
   set text [string map [list "\\\n" " "] [read $input]]
@@ -149,7 +178,7 @@ if {$role eq "block"} {
 } elseif {$role eq "model"} {
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
   read_liberty $::env(MODEL)
-  set library kalemie_sce_$corner
+  set library [file rootname [file tail $::env(MODEL)]]
   if {[get_lib_cells -quiet $library/kalemie_sce] eq ""} {
     finish "$::env(MODEL) has no cell $library/kalemie_sce"
   }
@@ -178,7 +207,7 @@ if {$role eq "block"} {
   }
   append text "  kalemie_sce u_sce ([join [lmap name $names { string cat . $name ( $name ) }] {, }]);\n"
   append text "endmodule\n"
-  set wrapper_file $::env(RUN_DIR)/wrapper_$corner.v
+  set wrapper_file [file rootname $::env(WRAPPER_SDC)].v
   set output [open $wrapper_file w]
   puts -nonewline $output $text
   close $output
@@ -187,9 +216,12 @@ if {$role eq "block"} {
 
   read_sdc $::env(WRAPPER_SDC)
   if {[info exists ::env(TOP_SDC)] && $::env(TOP_SDC) ne ""} {
-    # The top's lines take the core period of the grade that the wrapper's constraints give, and the
-    # release of the build
-    set ::kalemie_sce_period [get_property [get_clocks clk] period]
+    # The top's lines take the mode and release of the build, and in func the core period of the grade
+    # that the wrapper's constraints give
+    set ::kalemie_sce_mode $mode
+    if {$mode eq "func"} {
+      set ::kalemie_sce_period [get_property [get_clocks clk] period]
+    }
     if {[info exists ::env(RELEASE)]} {
       set ::kalemie_sce_release $::env(RELEASE)
     }

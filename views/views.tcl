@@ -5,6 +5,10 @@ source $flow_dir/m7_tracks.tcl
 set_thread_count $thread_count
 
 set corner [setting_from_env VIEWS_CORNER ss]
+set mode [setting_from_env VIEWS_MODE func]
+if {$mode ni {func shift}} {
+  error "VIEWS_MODE is '$mode', expected func or shift"
+}
 set views_dir [setting_from_env VIEWS_DIR $root_dir/build/views]
 set run_dir $views_dir/run
 set spef_file [setting_from_env SPEF $views_dir/kalemie_sce.spef]
@@ -33,9 +37,10 @@ proc restamp {file comment_start comment_end extra_lines} {
   close $output
 }
 
+# Release 3.0 takes the last line, as its committed views do, so that they rebuild to the same bytes
 if {$eco_layout} {
   set committed_note "'make update-views' refreshes the copy committed in views/."
-} elseif {$release in {1.2 2.0}} {
+} elseif {$release in {1.2 2.0 3.1}} {
   set committed_note "'make RELEASE=$release update-views' refreshes the copy committed in views/release_[string map {. _} $release]/."
 } else {
   set committed_note "'make GRADE=$grade update-views' refreshes the copy committed in views/grade_$grade/."
@@ -52,12 +57,15 @@ set tag [dict get $corner_tags $corner]
 set lib_dir $platform_dir/lib/NLDM
 set libraries {}
 foreach vt {RVT LVT SLVT} {
-  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
-    lappend libraries $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
+  foreach {group version} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+    lappend libraries $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$version
   }
 }
-# The SRAMs have a typical view only, which the constraints derate at every corner
-lappend libraries $lib_dir/fakeram7_256x34.lib $lib_dir/fakeregfile_32x46.lib
+# The SRAMs have a typical view only, which the constraints derate at every corner. Release 3.0's
+# committed models were written with the 32x46 view in place of its 64x64 queue macro's, which leaves
+# the macro's area out of the cell. They keep that, so that they rebuild to the same bytes.
+set queue_view [expr {$release eq "3.0" ? "fakeregfile_32x46" : $queue_macro}]
+lappend libraries $lib_dir/fakeram7_256x34.lib $lib_dir/$queue_view.lib
 foreach file $libraries {
   read_liberty $file
 }
@@ -66,7 +74,7 @@ foreach file $libraries {
 read_db [setting_from_env FINAL_DB $pnr_dir/12_finish.odb]
 read_spef $spef_file
 set ::clock_tree_built 1
-set ::SIGNOFF_MODE func
+set ::SIGNOFF_MODE $mode
 read_sdc $sdc_file
 
 report_worst_slack -max -digits 1
@@ -75,33 +83,27 @@ report_worst_slack -min -digits 1
 # Scan outputs cut
 # The constraints make every path to scan_out false in func, but the writer drops exceptions given
 # with -to. The port buffers are disabled instead, so that the model has no arc to these pins.
-foreach port [get_ports scan_out*] {
-  set drivers [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
-  if {[llength $drivers] != 1} {
-    error "[get_full_name $port] has [llength $drivers] drivers"
+# In shift scan_out is timed and keeps its arcs.
+if {$mode eq "func"} {
+  foreach port [get_ports scan_out*] {
+    set drivers [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      error "[get_full_name $port] has [llength $drivers] drivers"
+    }
+    set buffer [get_cells -of_objects $drivers]
+    if {[llength [get_pins -of_objects [get_nets -of_objects $drivers]]] != 1} {
+      error "[get_full_name $buffer] drives more than [get_full_name $port]"
+    }
+    set_disable_timing $buffer
   }
-  set buffer [get_cells -of_objects $drivers]
-  if {[llength [get_pins -of_objects [get_nets -of_objects $drivers]]] != 1} {
-    error "[get_full_name $buffer] drives more than [get_full_name $port]"
-  }
-  set_disable_timing $buffer
 }
 
 # Timing model with the clock tree
-set model_file $views_dir/kalemie_sce_$corner.lib
-set tree_model $run_dir/kalemie_sce_$corner.tree.lib
-write_timing_model -library_name kalemie_sce_$corner -cell_name kalemie_sce $tree_model
-
-# Arcs without clock latency
-# The reset pins and, in func, the scan inputs are bounded by one core period without clock latency.
-# With the tree in their setup arcs, a top that applies that bound at the pin would gain the latency
-# (about 220 ps at the slow corner). Their arcs are therefore taken from a second model written with
-# ideal clocks.
-set latency_free_pins {{^rst_n$} {^reg_rst_n$} {^scan_in\[\d+\]$}}
-set ideal_model $run_dir/kalemie_sce_$corner.ideal.lib
-unset_propagated_clock [all_clocks]
-write_timing_model -library_name kalemie_sce_$corner -cell_name kalemie_sce $ideal_model
-set_propagated_clock [all_clocks]
+# Shift models take the mode into their name, so that one glob of the committed views covers both modes.
+set model_name [expr {$mode eq "func" ? "kalemie_sce_$corner" : "kalemie_sce_shift_$corner"}]
+set model_file $views_dir/$model_name.lib
+set tree_model $run_dir/$model_name.tree.lib
+write_timing_model -library_name $model_name -cell_name kalemie_sce $tree_model
 
 proc read_lines {file} {
   set input [open $file]
@@ -135,56 +137,77 @@ proc liberty_groups {lines kind} {
 }
 
 set tree_lines [read_lines $tree_model]
-set ideal_lines [read_lines $ideal_model]
-set tree_groups [liberty_groups $tree_lines pin]
-set ideal_groups [liberty_groups $ideal_lines pin]
-set ideal_templates [liberty_groups $ideal_lines lu_table_template]
-set replaced {}
-foreach pattern $latency_free_pins {
-  set names [lsearch -all -inline -regexp [dict keys $tree_groups] $pattern]
-  if {![llength $names]} {
-    error "the timing model has no pin $pattern"
-  }
-  foreach name $names {
-    lappend replaced [list $name {*}[dict get $tree_groups $name]]
-  }
-}
 
-# Each file numbers its own table templates, so those of the pins taken over are renamed
-set used_templates {}
-foreach entry [lsort -integer -decreasing -index 1 $replaced] {
-  lassign $entry name first last
-  lassign [dict get $ideal_groups $name] ideal_first ideal_last
-  set taken {}
-  foreach line [lrange $ideal_lines $ideal_first $ideal_last] {
-    if {[regexp {\((template_\d+)\)} $line -> template]} {
-      dict set used_templates $template 1
+# Arcs without clock latency
+# The reset pins and, in func, the scan inputs are bounded by one core period without clock latency.
+# With the tree in their setup arcs, a top that applies that bound at the pin would gain the latency
+# (about 220 ps at the slow corner). Their arcs are therefore taken from a second model written with
+# ideal clocks. In shift these pins are timed on the tester's clock like every other input, and the
+# shift model keeps the arcs with the tree.
+if {$mode eq "func"} {
+  set latency_free_pins {{^rst_n$} {^reg_rst_n$} {^scan_in\[\d+\]$}}
+  set ideal_model $run_dir/kalemie_sce_$corner.ideal.lib
+  unset_propagated_clock [all_clocks]
+  write_timing_model -library_name kalemie_sce_$corner -cell_name kalemie_sce $ideal_model
+  set_propagated_clock [all_clocks]
+
+  set ideal_lines [read_lines $ideal_model]
+  set tree_groups [liberty_groups $tree_lines pin]
+  set ideal_groups [liberty_groups $ideal_lines pin]
+  set ideal_templates [liberty_groups $ideal_lines lu_table_template]
+  set replaced {}
+  foreach pattern $latency_free_pins {
+    set names [lsearch -all -inline -regexp [dict keys $tree_groups] $pattern]
+    if {![llength $names]} {
+      error "the timing model has no pin $pattern"
     }
-    lappend taken [regsub {\((template_\d+)\)} $line {(ideal_\1)}]
+    foreach name $names {
+      lappend replaced [list $name {*}[dict get $tree_groups $name]]
+    }
   }
-  set tree_lines [lreplace $tree_lines $first $last {*}$taken]
-}
-set definitions {}
-foreach template [dict keys $used_templates] {
-  lassign [dict get $ideal_templates $template] first last
-  foreach line [lrange $ideal_lines $first $last] {
-    lappend definitions [regsub {\((template_\d+)\)} $line {(ideal_\1)}]
+
+  # Each file numbers its own table templates, so those of the pins taken over are renamed
+  set used_templates {}
+  foreach entry [lsort -integer -decreasing -index 1 $replaced] {
+    lassign $entry name first last
+    lassign [dict get $ideal_groups $name] ideal_first ideal_last
+    set taken {}
+    foreach line [lrange $ideal_lines $ideal_first $ideal_last] {
+      if {[regexp {\((template_\d+)\)} $line -> template]} {
+        dict set used_templates $template 1
+      }
+      lappend taken [regsub {\((template_\d+)\)} $line {(ideal_\1)}]
+    }
+    set tree_lines [lreplace $tree_lines $first $last {*}$taken]
   }
+  set definitions {}
+  foreach template [dict keys $used_templates] {
+    lassign [dict get $ideal_templates $template] first last
+    foreach line [lrange $ideal_lines $first $last] {
+      lappend definitions [regsub {\((template_\d+)\)} $line {(ideal_\1)}]
+    }
+  }
+  set last_template [lindex [lsort -integer -index 1 [dict values [liberty_groups $tree_lines lu_table_template]]] end 1]
+  set tree_lines [linsert $tree_lines [expr {$last_template + 1}] {*}$definitions]
 }
-set last_template [lindex [lsort -integer -index 1 [dict values [liberty_groups $tree_lines lu_table_template]]] end 1]
-set tree_lines [linsert $tree_lines [expr {$last_template + 1}] {*}$definitions]
 
 # The writer's note on early times goes, and the header says it in its place
 set output [open $model_file w]
 puts -nonewline $output [join [lsearch -all -inline -not -regexp $tree_lines {^\s*/\*.*sdf_cond.*\*/\s*$}] \n]
 close $output
-restamp $model_file "/*" " */" [list $committed_note \
-  "Func mode at the $tag corner. Each arc has a second timing group with an sdf_cond that holds its early delays." \
-  "Delays carry no OCV derate. Arcs of rst_n, reg_rst_n and scan_in count no clock latency."]
-puts "views: [llength $replaced] pins with arcs without clock latency"
+if {$mode eq "func"} {
+  restamp $model_file "/*" " */" [list $committed_note \
+    "Func mode at the $tag corner. Each arc has a second timing group with an sdf_cond that holds its early delays." \
+    "Delays carry no OCV derate. Arcs of rst_n, reg_rst_n and scan_in count no clock latency."]
+  puts "views: [llength $replaced] pins with arcs without clock latency"
+} else {
+  restamp $model_file "/*" " */" [list $committed_note \
+    "Shift mode at the $tag corner, with scan_en and test_mode at 1 and the tester's clock on clk and reg_clk." \
+    "Each arc has a second timing group with an sdf_cond that holds its early delays. Delays carry no OCV derate."]
+}
 
 # The abstract is the same at every corner and comes from the slow session
-if {$corner eq "ss"} {
+if {$corner eq "ss" && $mode eq "func"} {
   # Supply pins at the bumps only
   # pdngen also pins each strap where it meets the die edge. These edge pins are dropped in this
   # session, because the bumps are the only feed points and the abstract must offer the pads alone.
