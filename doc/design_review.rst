@@ -637,7 +637,8 @@ runs are named by their ``+test`` argument.
      - The specification states that the entry being written is never the
        one dropped and that an insert clears its aged and replaced flags,
        as the RTL does.
-     - The ``table`` run, with tags that repeat every 128 packets.
+     - The ``directed`` run's 129th packet, which reuses the oldest
+       packet's tag at the wrap and must be found.
    * - D35
      - medium
      - The interface specification allowed ``ST_NOT_IN_BUFFER`` only after
@@ -648,7 +649,7 @@ runs are named by their ``+test`` argument.
      - The bound and its release 3.1 statement also allow a clear of the
        table by a core reset or the end of BIST since the packet's first
        beat.
-     - The ``table`` run's case of a core reset with a full table, and the
+     - The ``directed`` run's core reset with a full table, and the
        ``bist`` run.
    * - D36
      - low
@@ -657,8 +658,8 @@ runs are named by their ``+test`` argument.
        that packet and can report a match from its bytes.
      - Such a reuse is outside the interface specification and its result
        is not defined. It is no longer listed as a source.
-     - The ``table`` run's case of a tag reused after its older packet's
-       candidates have their results.
+     - The ``directed`` run's tag reused in the first cycle after its older
+       packet's last result.
    * - D37
      - medium
      - The plan weighed the 128-entry table's die, 20,746 um², against the
@@ -666,7 +667,8 @@ runs are named by their ``+test`` argument.
        18,100 um², so the slot was unstated.
      - The specification states that release 3.1 is meant for the slot of
        the frozen outline and holds its die within the locked 21,119 um².
-     - The die-area goal of release 3.1's sign-off, 20,746 um².
+     - The die-area goal of release 3.1's sign-off, 20,806 um² for the
+       netlist as built.
    * - D38
      - medium
      - The plan promised a power estimate and gave none. Its own figures
@@ -694,7 +696,8 @@ runs are named by their ``+test`` argument.
        128 newer packets while its window's first word is at most 1,920
        words behind the write pointer, for a packet that is neither
        head-lost nor cleared since its first beat.
-     - The ``table`` run's figure, on releases 3.1 and 3.0.
+     - The ``burst`` run's figure, on release 3.1 and, by ``make
+       RELEASE=3.1 table-compare``, on release 3.0.
    * - D41
      - low
      - With packets of 48 bytes or less, a closed entry's index comes round
@@ -702,8 +705,9 @@ runs are named by their ``+test`` argument.
        of an older, closed entry with the same index.
      - Only a copy that is still open takes a notice, as the RTL's filter
        does. The specification states it.
-     - The ``table`` run's stream of short packets behind a stalled result
-       link.
+     - The ``directed`` run's case of two candidates holding closed copies
+       while 128 short packets reuse their indices behind a stalled result
+       link. It fails with the filter's open test removed.
    * - D42
      - low
      - The project's utilization limit named releases 2.0 and 3.0 only, and

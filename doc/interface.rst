@@ -492,6 +492,11 @@ A candidate can therefore lose its packet from the table, with its window
 still in the ring, only when packets of 48 bytes or less follow its own, or
 when a core reset or BIST has cleared the table.
 
+A candidate's lookup takes a copy of its packet's entry. If the packet is
+still open, the copy takes the packet's length when it closes. A copy of a
+closed packet keeps its length, whatever packets later take the same
+entry, so a candidate past its lookup is judged against its own packet.
+
 While a candidate waits ahead of its window check, the filter counts the
 lap boundaries (multiples of 2,048 words) that the write pointer crosses.
 A candidate whose count has reached seven at its check reports

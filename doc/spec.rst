@@ -1310,6 +1310,7 @@ Netlist                  Cells     Registers  Synthesis      Die at 60% (um²)
 =======================  ========  =========  =============  =====================
 Release 3.0              30,481    9,190      9,935          17,927
 A, 128 entries           40,201    12,461     11,565         20,746
+A, entries gated         40,688    12,461     11,600         20,806
 B, ready on pressure     32,402    9,645      10,206         about 18,400
 =======================  ========  =========  =============  =====================
 
@@ -1323,8 +1324,10 @@ B also changes the ready rule of the interface specification and would
 have to be shown to keep the burst of at least 80.
 
 A fits. Release 3.1 is meant for the slot of the frozen outline, so its die
-of 20,746 um² must stay within the 21,119 um² of the locked limits, not
-within release 3.0's own goal of 18,100 um². Its power at peak is estimated
+must stay within the 21,119 um² of the locked limits, not within release
+3.0's own goal of 18,100 um². The row of A with its entries gated is the
+netlist as built, after the first layout showed the need (see Power of the
+table). Its power at peak is estimated
 below from the placed layout. Its bound is plain arithmetic
 on the ring and does not depend on any wait, and the ready rule does not
 change. Release 3.1 therefore takes A.
@@ -1430,9 +1433,10 @@ Outline
 
 The floorplan stage sizes the outline as for releases 2.0 and 3.0, for
 60% starting utilization of release 3.1's own netlist, 1.6 times as tall
-as wide, with the 2.16 um core margin. The trial synthesis gives a die of
-113.832 x 182.250 um, 20,746 um², which sign-off holds as the die area's
-goal. The core is 8 um wider and 13 um taller than release 3.0's. The north
+as wide, with the 2.16 um core margin. The synthesis of the gated table
+gives a die of 113.994 x 182.520 um, 20,806 um², which sign-off holds as
+the die area's goal (the ungated trial gave 20,746 um²). The core is 8 um
+wider and 13 um taller than release 3.0's. The north
 strip's room beyond its channels is split between the channel of banks 2
 and 3, as in release 3.0, and the channel of content macros 0 and 1, the
 tightest place of release 3.0's global route (91% at its band end, run
@@ -1444,9 +1448,14 @@ cells' area, with more spare groups on a finer grid.
 Sign-off of release 3.1 includes release 3.0's locked limits unchanged,
 holds the ports and their order on each edge to release 3.0's final
 layout, and adds goals for the die area, the power at peak, the burst of
-at least 80 and the table's lost candidates. The ``table`` run of the
+at least 80 and the table's lost candidates. The ``burst`` run of the
 testbench fills the 64-entry queue with candidates for 64-byte rules, each
 accepted once its packet has closed, in packets of 64, 80 and 94 bytes at
 line rate, and checks every result against the reference model. It prints
 ``FIGURE table_lost_candidates``, the candidates that the model marks as
-lost from the table, which must be 0.
+lost from the table, which must be 0. The model marks a candidate as lost
+from the table when it gets ``ST_NOT_IN_BUFFER`` although its packet is
+neither head-lost nor cleared since its first beat, its window is still in
+the ring, and fewer newer packets than the table holds would have kept it.
+The same run on release 3.0's RTL (``make RELEASE=3.1 table-compare``)
+loses candidates.

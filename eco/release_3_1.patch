@@ -339,12 +339,14 @@ index 411b090..976e2b3 100644
            end
            break;
 diff --git a/tb/tb_kalemie_sce.sv b/tb/tb_kalemie_sce.sv
-index 55e7914..b48b163 100644
+index 55e7914..067c5fa 100644
 --- a/tb/tb_kalemie_sce.sv
 +++ b/tb/tb_kalemie_sce.sv
-@@ -49,6 +49,25 @@ module tb_kalemie_sce;
+@@ -47,8 +47,32 @@ module tb_kalemie_sce;
+   // stall rounds and the packet-table case
+   localparam int STALL_ROUNDS = 4;
    localparam int STALL_QUIET = 64;
-   localparam int TABLE_PACKET_BYTES = 80;
+-  localparam int TABLE_PACKET_BYTES = 80;
    localparam int TABLE_FULL_CYCLES = 600;
 +  localparam int TABLE_RULE_BYTES = 64;
 +  localparam int TABLE_LENGTHS[3] = '{64, 80, 94};
@@ -358,6 +360,12 @@ index 55e7914..b48b163 100644
 +  localparam int AGING_OPEN_OFFSET = 4400;
 +  localparam int AGING_LAST_OFFSET = 6100;
 +
++  // closed copies of a reused table index
++  localparam int REUSE_SHORT_BYTES = 32;
++  localparam int REUSE_LONG_BYTES = 64;
++  localparam int REUSE_FIT_OFFSET = 8;
++  localparam int REUSE_PAST_OFFSET = 6;
++
 +  // packet-table depth of each release, as REVISION tells it
 +  localparam logic [15:0] REVISION_3_1 = 16'h0301;
 +  localparam int PACKETS_3_1 = 128;
@@ -368,7 +376,7 @@ index 55e7914..b48b163 100644
  
    // ports
    logic clk = 0;
-@@ -203,6 +222,12 @@ module tb_kalemie_sce;
+@@ -203,6 +227,12 @@ module tb_kalemie_sce;
    int ready_low_run = 0;
    int longest_latency = 0;
  
@@ -381,7 +389,7 @@ index 55e7914..b48b163 100644
    // measurements
    longint measure_from = -1;
    longint measure_to = -1;
-@@ -246,8 +271,8 @@ module tb_kalemie_sce;
+@@ -246,8 +276,8 @@ module tb_kalemie_sce;
               model.status_count[ST_NO_MATCH], model.status_count[ST_CHECKSUM_DROP],
               model.status_count[ST_NOT_IN_BUFFER], model.status_count[ST_INVALID_RULE],
               model.status_count[ST_PARITY_ERROR]);
@@ -392,7 +400,7 @@ index 55e7914..b48b163 100644
      $display("SUMMARY %s macro pins: %s", test_name, macro_check.summary());
      if (errors == 0) begin
        $display("BENCH PASS");
-@@ -315,6 +340,10 @@ module tb_kalemie_sce;
+@@ -315,6 +345,10 @@ module tb_kalemie_sce;
          old_window_status = int'(res_sampled[26:24]);
          old_window_result_age = model.words_written - owed.packet.start_word - owed.offset;
        end
@@ -403,7 +411,7 @@ index 55e7914..b48b163 100644
        macro_check.deliver(owed, res_sampled[26:24]);
        last_delivery_cycle = cycle;
        if (verbose)
-@@ -351,8 +380,9 @@ module tb_kalemie_sce;
+@@ -351,8 +385,9 @@ module tb_kalemie_sce;
            flood_mode = FLOOD_OFF;
        end
        FLOOD_TABLE: begin
@@ -414,7 +422,7 @@ index 55e7914..b48b163 100644
            traffic.aim_at(packet, table_rule[packet.serial], table_offset[packet.serial], 0);
        end
        default: ;
-@@ -463,6 +493,8 @@ module tb_kalemie_sce;
+@@ -463,6 +498,8 @@ module tb_kalemie_sce;
      end
  
      macro_check.clock_edge(cycle, macro_edge_mode(), bist_requested);
@@ -423,7 +431,7 @@ index 55e7914..b48b163 100644
      macro_check.check_ready(cand_ready, rst_n === 1'b1 && cycle >= rst_rise_cycle + READY_LATEST &&
                                          !bist_requested && macro_edge_mode() == EDGE_CHECK);
      if (cand_ready === 1'b1 && previous_cand_ready !== 1'b1)
-@@ -605,6 +637,9 @@ module tb_kalemie_sce;
+@@ -605,6 +642,9 @@ module tb_kalemie_sce;
          read_data = reg_rdata;
          last_ack_cycle = cycle;
          completed = 1;
@@ -433,7 +441,7 @@ index 55e7914..b48b163 100644
          break;
        end
        if (++waited > REG_TIMEOUT) begin
-@@ -782,6 +817,60 @@ module tb_kalemie_sce;
+@@ -782,6 +822,60 @@ module tb_kalemie_sce;
      send_head_lost_packet();
    endtask
  
@@ -494,7 +502,7 @@ index 55e7914..b48b163 100644
    // The first packet after a core reset or BIST is head-lost, so a short one is spent on it.
    task automatic send_head_lost_packet();
      sce_packet packet = traffic.random_packet(64);
-@@ -789,6 +878,25 @@ module tb_kalemie_sce;
+@@ -789,6 +883,25 @@ module tb_kalemie_sce;
      wait_sent(200);
    endtask
  
@@ -520,7 +528,7 @@ index 55e7914..b48b163 100644
    // waiting
  
    task automatic wait_cycles(int count);
-@@ -1359,7 +1467,7 @@ module tb_kalemie_sce;
+@@ -1359,7 +1472,7 @@ module tb_kalemie_sce;
      // register basics
      check_read(A_ID, ID_VALUE, "ID");
      check_read(A_SCRATCH, 32'h0, "SCRATCH after reset");
@@ -529,7 +537,7 @@ index 55e7914..b48b163 100644
      check_local_registers("after reset");
      foreach (unmapped[k])
        check_read(unmapped[k], 32'h0, "unmapped address");
-@@ -1952,6 +2060,12 @@ module tb_kalemie_sce;
+@@ -1952,6 +2065,12 @@ module tb_kalemie_sce;
      join
      drain(20000);
  
@@ -542,10 +550,175 @@ index 55e7914..b48b163 100644
      // long core reset
      fork
        core_reset(400);
-@@ -2107,6 +2221,96 @@ module tb_kalemie_sce;
+@@ -2107,6 +2226,335 @@ module tb_kalemie_sce;
  
    // directed cases
  
++  // one candidate, returned once accepted
++  task automatic offer(sce_packet packet, int rule, int offset, longint not_before, output sce_candidate candidate);
++    int waited = 0;
++    traffic.aim_at(packet, rule, offset, not_before);
++    while ((traffic.cands.size() > 0 || cand_presented) && waited < 40000) begin
++      @(posedge clk);
++      waited++;
++    end
++    candidate = last_accepted;
++  endtask
++
++  task automatic expect_status(sce_candidate candidate, int status, string what);
++    if (candidate == null || candidate.status != status)
++      report_error($sformatf("%s: %s got %s, expected %s", what, candidate == null ? "no candidate" : candidate.describe(),
++                             candidate == null || candidate.status < 0 ? "no result" : status_name(3'(candidate.status)),
++                             status_name(3'(status))));
++  endtask
++
++  // filler packets of whole beats, up to 1,024 bytes each
++  task automatic fill_words(longint words);
++    while (words > 0) begin
++      longint part = words > 256 ? 256 : words;
++      traffic.schedule(traffic.random_packet(int'(4 * part)));
++      words -= part;
++    end
++  endtask
++
++  // Packets of three beats: a full table of them spans less than a lap, so no entry has expired.
++  // The last ones carry rule 1 at word offset 2.
++  function automatic void short_packets(int count, int planted, ref sce_packet packets[$]);
++    for (int k = 0; k < count; k++) begin
++      sce_packet packet = traffic.random_packet(SHORT_PACKET_BYTES);
++      if (k >= count - planted)
++        traffic.plant(packet, traffic.rule(1), 8 + k % 4, 0);
++      traffic.schedule(packet);
++      packets.push_back(packet);
++    end
++  endfunction
++
++  // A closed entry survives its first lap boundary and is gone after the second. An open
++  // one never expires, however many boundaries it spans.
++  task automatic table_aging();
++    sce_packet packet;
++    sce_candidate first_lap;
++    sce_candidate second_lap;
++    sce_candidate open_window;
++    sce_candidate closed_window;
++    sce_packet earlier[$];
++    longint words;
++    longint boundary;
++    longint gap;
++    bit open_at_accept;
++
++    // a full table of short packets, then the packet, ending just before a boundary
++    read_release();
++    wait_sent(4000);
++    words = model.words_written - macro_check.ring_base;
++    boundary = (words / RING_WORDS + 1) * RING_WORDS;
++    gap = boundary - AGING_LEAD_WORDS - AGING_PACKET_BYTES / 4 - words - (release_packets - 1) * SHORT_PACKET_BYTES / 4;
++    if (gap < 0) begin
++      gap += RING_WORDS;
++      boundary += RING_WORDS;
++    end
++    fill_words(gap);
++    short_packets(release_packets - 1, 0, earlier);
++    packet = traffic.random_packet(AGING_PACKET_BYTES);
++    traffic.plant(packet, traffic.rule(1), 4 * AGING_OFFSET + 1, 0);
++    traffic.schedule(packet);
++
++    // one boundary behind it
++    fill_words(1280);
++    offer(packet, 1, AGING_OFFSET, traffic.plan_cycle + 2, first_lap);
++    wait_result(2000);
++
++    // two boundaries
++    fill_words(boundary + RING_WORDS + 256 - (model.words_written - macro_check.ring_base));
++    offer(packet, 1, AGING_OFFSET, traffic.plan_cycle + 2, second_lap);
++    wait_result(2000);
++    $display("table aging: packet %0d ended %0d words before a lap boundary, found %0d words after its end, %s after two boundaries",
++             packet.serial, AGING_LEAD_WORDS, first_lap.words_at_accept - packet.start_word - packet.length / 4,
++             second_lap.status < 0 ? "no result" : status_name(3'(second_lap.status)));
++    if (first_lap.words_at_accept - macro_check.ring_base <= boundary ||
++        second_lap.words_at_accept - macro_check.ring_base <= boundary + RING_WORDS)
++      report_error("table aging: the candidates were not accepted past the lap boundaries");
++    expect_status(first_lap, ST_MATCH, "closed packet one lap boundary later");
++    expect_status(second_lap, ST_NOT_IN_BUFFER, "closed packet two lap boundaries later");
++
++    // open over two boundaries
++    packet = traffic.random_packet(AGING_OPEN_BYTES);
++    traffic.plant(packet, traffic.rule(1), 4 * AGING_OPEN_OFFSET + 2, 0);
++    traffic.plant(packet, traffic.rule(1), 4 * AGING_LAST_OFFSET + 3, 0);
++    traffic.schedule(packet);
++    offer(packet, 1, AGING_OPEN_OFFSET, traffic.ready_cycle(packet, traffic.rule(1).length, AGING_OPEN_OFFSET) + 2,
++          open_window);
++    open_at_accept = !packet.closed;
++    offer(packet, 1, AGING_LAST_OFFSET, packet.planned_cycle[packet.beats() - 1] + 2, closed_window);
++    wait_result(4000);
++    $display("table aging: open packet %0d found %0d words after its start, and again after its end",
++             packet.serial, open_window.words_at_accept - packet.start_word);
++    if (!open_at_accept)
++      report_error("open-packet aging case: the packet had closed when the candidate was accepted");
++    expect_status(open_window, ST_MATCH, "open packet across two lap boundaries");
++    expect_status(closed_window, ST_MATCH, "packet closed after three lap boundaries");
++  endtask
++
++  // A core reset empties a full table. The next packet is head-lost and the one after it is found.
++  task automatic table_reset();
++    sce_packet old_packets[$];
++    sce_packet packet;
++    sce_candidate found[$];
++    sce_candidate old_candidates[$];
++    sce_candidate head_lost;
++    sce_candidate after;
++    sce_candidate candidate;
++
++    // A tag of the old packets taken again after the reset would be found, so they are held.
++    read_release();
++    short_packets(release_packets, 8, old_packets);
++    foreach (old_packets[k])
++      traffic.phantom[old_packets[k].tag] = 1;
++    wait_sent(2000);
++    for (int k = release_packets - 8; k < release_packets; k++) begin
++      offer(old_packets[k], 1, 2, 0, candidate);
++      found.push_back(candidate);
++    end
++    offer(old_packets[0], 1, 0, 0, candidate);
++    wait_result(2000);
++    if (candidate.status == ST_NOT_IN_BUFFER)
++      report_error($sformatf("table reset: the oldest of %0d short packets is not found before the reset",
++                             release_packets));
++    foreach (found[k])
++      expect_status(found[k], ST_MATCH, "short packet before a core reset");
++    core_reset(16);
++
++    for (int k = release_packets - 8; k < release_packets; k++) begin
++      offer(old_packets[k], 1, 2, 0, candidate);
++      old_candidates.push_back(candidate);
++    end
++    offer(old_packets[0], 1, 0, 0, candidate);
++    old_candidates.push_back(candidate);
++    wait_result(2000);
++
++    packet = traffic.random_packet(128);
++    traffic.plant(packet, traffic.rule(1), 40, 0);
++    traffic.schedule(packet);
++    offer(packet, 1, 10, packet.planned_cycle[packet.beats() - 1] + 2, head_lost);
++    packet = traffic.random_packet(128);
++    traffic.plant(packet, traffic.rule(1), 41, 0);
++    traffic.schedule(packet);
++    offer(packet, 1, 10, packet.planned_cycle[packet.beats() - 1] + 2, after);
++    offer(old_packets[release_packets - 1], 1, 2, 0, candidate);
++    old_candidates.push_back(candidate);
++    wait_result(2000);
++    foreach (old_packets[k])
++      traffic.phantom.delete(old_packets[k].tag);
++
++    $display("table reset: %0d candidates of packets before the reset, the head-lost packet %s, the next packet %s",
++             old_candidates.size(), head_lost.status < 0 ? "no result" : status_name(3'(head_lost.status)),
++             after.status < 0 ? "no result" : status_name(3'(after.status)));
++    foreach (old_candidates[k])
++      expect_status(old_candidates[k], ST_NOT_IN_BUFFER, "packet from before a core reset");
++    expect_status(head_lost, ST_NOT_IN_BUFFER, "head-lost packet after a core reset");
++    expect_status(after, ST_MATCH, "packet after the head-lost one");
++  endtask
++
 +  // A tag goes to a new packet in the first cycle after the last result of its previous
 +  // packet, whose entry is still in the table. The new packet must win every lookup.
 +  task automatic tag_reuse();
@@ -636,20 +809,97 @@ index 55e7914..b48b163 100644
 +    expect_status(newest_drop, ST_CHECKSUM_DROP, "reused tag, rule only in the oldest packet");
 +  endtask
 +
++  // A candidate that copied a closed entry keeps its own packet's length while it waits for a
++  // result slot, even after the entry's index has come round again and the packet there has closed.
++  task automatic reused_index_notice();
++    sce_rule_spec rule = traffic.rule(1);
++    int head_bytes = REUSE_SHORT_BYTES - 4 * REUSE_PAST_OFFSET;
++    sce_packet old_long;
++    sce_packet old_short;
++    sce_packet next;
++    sce_packet new_short;
++    sce_packet new_long;
++    sce_candidate fits_own;
++    sce_candidate past_own;
++    longint fits_age;
++    int waited = 0;
++
++    read_release();
++    drain(2000);
++
++    // Rule 1 ends the long packet exactly. In the short one it runs on into the next packet,
++    // so a copy that took the longer length of its reused index would match.
++    old_long = traffic.random_packet(SHORT_PACKET_BYTES);
++    traffic.plant(old_long, rule, 4 * REUSE_FIT_OFFSET, 0);
++    traffic.schedule(old_long);
++    old_short = traffic.random_packet(REUSE_SHORT_BYTES);
++    for (int k = 0; k < head_bytes; k++)
++      old_short.planned[4 * REUSE_PAST_OFFSET + k] = rule.bytes[k];
++    traffic.schedule(old_short);
++    wait_sent(400);
++
++    // Sixteen result slots and the output register take the first 17 candidates, so the
++    // two behind them wait in the filter with their copies.
++    ready_mode = READY_LOW;
++    for (int k = 0; k < RESULT_DEPTH + 1; k++)
++      traffic.aim_at(old_long, 1, REUSE_FIT_OFFSET, 0);
++    offer(old_long, 1, REUSE_FIT_OFFSET, 0, fits_own);
++    offer(old_short, 1, REUSE_PAST_OFFSET, 0, past_own);
++    while (past_own.packets_lookup < 0 && waited < 200) begin
++      @(posedge clk);
++      waited++;
++    end
++    if (past_own.packets_lookup < 0)
++      report_error("reused index: the held candidates never read their descriptors");
++
++    // both indices reused, closed at other lengths
++    next = traffic.random_packet(SHORT_PACKET_BYTES);
++    for (int k = head_bytes; k < rule.length; k++)
++      next.planned[k - head_bytes] = rule.bytes[k];
++    traffic.schedule(next);
++    for (int k = 0; k < release_packets - 3; k++)
++      traffic.schedule(traffic.random_packet(SHORT_PACKET_BYTES));
++    new_short = traffic.random_packet(REUSE_SHORT_BYTES);
++    traffic.schedule(new_short);
++    new_long = traffic.random_packet(REUSE_LONG_BYTES);
++    traffic.schedule(new_long);
++    wait_sent(4000);
++    wait_cycles(8);
++    ready_mode = READY_ALWAYS;
++    wait_result(2000);
++
++    fits_age = fits_own.words_at_present - old_long.start_word - REUSE_FIT_OFFSET;
++    $display("reused index: packets %0d and %0d (%0d and %0d bytes) reused by packets %0d and %0d (%0d and %0d bytes), held candidates got %s and %s, %0d words behind",
++             old_long.serial, old_short.serial, SHORT_PACKET_BYTES, REUSE_SHORT_BYTES, new_short.serial,
++             new_long.serial, REUSE_SHORT_BYTES, REUSE_LONG_BYTES,
++             fits_own.status < 0 ? "no result" : status_name(3'(fits_own.status)),
++             past_own.status < 0 ? "no result" : status_name(3'(past_own.status)), fits_age);
++    if (new_short.seq - old_long.seq != release_packets || new_long.seq - old_short.seq != release_packets ||
++        fits_own.packets_lookup >= new_short.seq)
++      report_error("reused index: the entries were not reused while the candidates held their copies");
++    if (fits_age > WINDOW_LIMIT)
++      report_error($sformatf("reused index: window %0d words behind at its result, past the window check", fits_age));
++    expect_status(fits_own, ST_MATCH, "closed copy, index reused by a shorter packet");
++    expect_status(past_own, ST_NOT_IN_BUFFER, "closed copy, index reused by a longer packet");
++  endtask
++
    task automatic test_directed();
      sce_packet packet;
      sce_packet other;
-@@ -2197,6 +2401,9 @@ module tb_kalemie_sce;
+@@ -2197,6 +2645,12 @@ module tb_kalemie_sce;
      traffic.aim_at(packet, 2, 15, other.planned_cycle[2]);
      traffic.aim_at(other, 2, 25, other.planned_cycle[other.beats() - 1] + 2);
      drain(2000);
 +
 +    tag_reuse();
 +    table_depth_case();
++    reused_index_notice();
++    table_aging();
++    table_reset();
    endtask
  
    // bursts
-@@ -2218,12 +2425,14 @@ module tb_kalemie_sce;
+@@ -2218,12 +2672,14 @@ module tb_kalemie_sce;
      return packet;
    endfunction
  
@@ -669,7 +919,7 @@ index 55e7914..b48b163 100644
      table_rule[packet.serial] = rule;
      table_offset[packet.serial] = offset;
      traffic.schedule(packet);
-@@ -2280,6 +2489,19 @@ module tb_kalemie_sce;
+@@ -2280,6 +2736,19 @@ module tb_kalemie_sce;
      report_error("no burst packet old enough for the oldest-window case");
    endfunction
  
@@ -689,7 +939,7 @@ index 55e7914..b48b163 100644
    // With res_ready low from an idle block, cand_ready stays low after a fixed count.
    task automatic stall_round(int phase, output int accepted);
      sce_packet packet = burst_payload();
-@@ -2301,16 +2523,18 @@ module tb_kalemie_sce;
+@@ -2301,16 +2770,18 @@ module tb_kalemie_sce;
      drain(5000);
    endtask
  
@@ -712,7 +962,7 @@ index 55e7914..b48b163 100644
          else
            @(posedge clk);
        end
-@@ -2335,8 +2559,14 @@ module tb_kalemie_sce;
+@@ -2335,8 +2806,14 @@ module tb_kalemie_sce;
        end
      join
      drain(5000);
@@ -729,21 +979,39 @@ index 55e7914..b48b163 100644
    endtask
  
    task automatic test_burst();
-@@ -2377,7 +2607,12 @@ module tb_kalemie_sce;
+@@ -2349,6 +2826,9 @@ module tb_kalemie_sce;
+     longint drain_cycles = 0;
+     longint drain_reads = 0;
+     int burst_total = 0;
++    int lost_by_length[3];
++    int table_lost_total = 0;
++    int table_candidates = 0;
+     int matched_before;
+     int checked_before;
+     bit payload_on = 1;
+@@ -2377,7 +2857,20 @@ module tb_kalemie_sce;
      if (stall_most != stall_fewest)
        report_error($sformatf("a stall from an idle block took %0d to %0d candidates", stall_fewest, stall_most));
  
 -    table_case();
-+    begin
++    // full queue of 64-byte rules at each packet length
++    read_release();
++    foreach (TABLE_LENGTHS[k]) begin
 +      int candidates;
 +      int results;
-+      int lost;
-+      table_case(TABLE_PACKET_BYTES, candidates, results, lost);
++      table_case(TABLE_LENGTHS[k], candidates, results, lost_by_length[k]);
++      table_candidates += candidates;
++      table_lost_total += lost_by_length[k];
 +    end
++
++    // Packets of 49 bytes or more leave a table of 128 entries only after the ring has passed them.
++    if (release_packets >= PACKETS_3_1 && table_lost_total > 0)
++      report_error($sformatf("%0d of %0d candidates lost from a table of %0d entries in packets of 64 bytes or more",
++                             table_lost_total, table_candidates, release_packets));
  
      // bursts at line rate
      longest_latency = 0;
-@@ -2468,6 +2703,7 @@ module tb_kalemie_sce;
+@@ -2468,6 +2961,7 @@ module tb_kalemie_sce;
                  accept_age = old_window.words_at_accept - old_window.packet.start_word - old_window.offset;
                  queue_read_words(old_window, wait_words);
                  read_age = model.words_written - old_window.packet.start_word - old_window.offset;
@@ -751,7 +1019,7 @@ index 55e7914..b48b163 100644
                end
              end
              // head departures, seen as queue macro reads
-@@ -2490,9 +2726,11 @@ module tb_kalemie_sce;
+@@ -2490,19 +2984,27 @@ module tb_kalemie_sce;
      join
      drain(5000);
  
@@ -766,7 +1034,13 @@ index 55e7914..b48b163 100644
      $display("FIGURE stall_candidates %0d", stall_fewest);
      $display("FIGURE burst_candidates %0d", fewest);
      $display("FIGURE burst_drain_cycles %0.2f", drain_reads > 0 ? real'(drain_cycles) / real'(drain_reads) : 0.0);
-@@ -2503,6 +2741,9 @@ module tb_kalemie_sce;
+     $display("FIGURE burst_latency_cycles %0d", longest_latency);
++    foreach (TABLE_LENGTHS[k])
++      $display("FIGURE table_lost_candidates_%0db %0d", TABLE_LENGTHS[k], lost_by_length[k]);
++    $display("FIGURE table_lost_candidates %0d", model.table_lost);
+     if (old_window == null)
+       report_error("the oldest-window candidate was never accepted");
+     else if (accept_age < OLD_WINDOW_YOUNGEST || accept_age > OLD_WINDOW_OLDEST ||
               read_age <= WINDOW_LIMIT + OLD_WINDOW_MARGIN)
        report_error($sformatf("oldest-window candidate %0d words behind at acceptance and %0d at its queue read", accept_age,
                               read_age));
@@ -776,218 +1050,7 @@ index 55e7914..b48b163 100644
      if (old_window_status != int'(ST_NOT_IN_BUFFER))
        report_error($sformatf("oldest-window candidate got %s, expected NOT_IN_BUFFER",
                               old_window_status < 0 ? "no result" : status_name(3'(old_window_status))));
-@@ -2511,6 +2752,204 @@ module tb_kalemie_sce;
-                              burst_total));
-   endtask
- 
-+  // packet table
-+
-+  // one candidate, returned once accepted
-+  task automatic offer(sce_packet packet, int rule, int offset, longint not_before, output sce_candidate candidate);
-+    int waited = 0;
-+    traffic.aim_at(packet, rule, offset, not_before);
-+    while ((traffic.cands.size() > 0 || cand_presented) && waited < 40000) begin
-+      @(posedge clk);
-+      waited++;
-+    end
-+    candidate = last_accepted;
-+  endtask
-+
-+  task automatic expect_status(sce_candidate candidate, int status, string what);
-+    if (candidate == null || candidate.status != status)
-+      report_error($sformatf("%s: %s got %s, expected %s", what, candidate == null ? "no candidate" : candidate.describe(),
-+                             candidate == null || candidate.status < 0 ? "no result" : status_name(3'(candidate.status)),
-+                             status_name(3'(status))));
-+  endtask
-+
-+  // filler packets of whole beats, up to 1,024 bytes each
-+  task automatic fill_words(longint words);
-+    while (words > 0) begin
-+      longint part = words > 256 ? 256 : words;
-+      traffic.schedule(traffic.random_packet(int'(4 * part)));
-+      words -= part;
-+    end
-+  endtask
-+
-+  // Packets of three beats: a full table of them spans less than a lap, so no entry has expired.
-+  // The last ones carry rule 1 at word offset 2.
-+  function automatic void short_packets(int count, int planted, ref sce_packet packets[$]);
-+    for (int k = 0; k < count; k++) begin
-+      sce_packet packet = traffic.random_packet(SHORT_PACKET_BYTES);
-+      if (k >= count - planted)
-+        traffic.plant(packet, traffic.rule(1), 8 + k % 4, 0);
-+      traffic.schedule(packet);
-+      packets.push_back(packet);
-+    end
-+  endfunction
-+
-+  // A closed entry survives its first lap boundary and is gone after the second. An open
-+  // one never expires, however many boundaries it spans.
-+  task automatic table_aging();
-+    sce_packet packet;
-+    sce_candidate first_lap;
-+    sce_candidate second_lap;
-+    sce_candidate open_window;
-+    sce_candidate closed_window;
-+    sce_packet earlier[$];
-+    longint words;
-+    longint boundary;
-+    longint gap;
-+    bit open_at_accept;
-+
-+    // a full table of short packets, then the packet, ending just before a boundary
-+    wait_sent(4000);
-+    words = model.words_written - macro_check.ring_base;
-+    boundary = (words / RING_WORDS + 1) * RING_WORDS;
-+    gap = boundary - AGING_LEAD_WORDS - AGING_PACKET_BYTES / 4 - words - (release_packets - 1) * SHORT_PACKET_BYTES / 4;
-+    if (gap < 0) begin
-+      gap += RING_WORDS;
-+      boundary += RING_WORDS;
-+    end
-+    fill_words(gap);
-+    short_packets(release_packets - 1, 0, earlier);
-+    packet = traffic.random_packet(AGING_PACKET_BYTES);
-+    traffic.plant(packet, traffic.rule(1), 4 * AGING_OFFSET + 1, 0);
-+    traffic.schedule(packet);
-+
-+    // one boundary behind it
-+    fill_words(1280);
-+    offer(packet, 1, AGING_OFFSET, traffic.plan_cycle + 2, first_lap);
-+    wait_result(2000);
-+
-+    // two boundaries
-+    fill_words(boundary + RING_WORDS + 256 - (model.words_written - macro_check.ring_base));
-+    offer(packet, 1, AGING_OFFSET, traffic.plan_cycle + 2, second_lap);
-+    wait_result(2000);
-+    $display("table aging: packet %0d ended %0d words before a lap boundary, found %0d words after its end, %s after two boundaries",
-+             packet.serial, AGING_LEAD_WORDS, first_lap.words_at_accept - packet.start_word - packet.length / 4,
-+             second_lap.status < 0 ? "no result" : status_name(3'(second_lap.status)));
-+    if (first_lap.words_at_accept - macro_check.ring_base <= boundary ||
-+        second_lap.words_at_accept - macro_check.ring_base <= boundary + RING_WORDS)
-+      report_error("table aging: the candidates were not accepted past the lap boundaries");
-+    expect_status(first_lap, ST_MATCH, "closed packet one lap boundary later");
-+    expect_status(second_lap, ST_NOT_IN_BUFFER, "closed packet two lap boundaries later");
-+
-+    // open over two boundaries
-+    packet = traffic.random_packet(AGING_OPEN_BYTES);
-+    traffic.plant(packet, traffic.rule(1), 4 * AGING_OPEN_OFFSET + 2, 0);
-+    traffic.plant(packet, traffic.rule(1), 4 * AGING_LAST_OFFSET + 3, 0);
-+    traffic.schedule(packet);
-+    offer(packet, 1, AGING_OPEN_OFFSET, traffic.ready_cycle(packet, 32, AGING_OPEN_OFFSET) + 2, open_window);
-+    open_at_accept = !packet.closed;
-+    offer(packet, 1, AGING_LAST_OFFSET, packet.planned_cycle[packet.beats() - 1] + 2, closed_window);
-+    wait_result(4000);
-+    $display("table aging: open packet %0d found %0d words after its start, and again after its end",
-+             packet.serial, open_window.words_at_accept - packet.start_word);
-+    if (!open_at_accept)
-+      report_error("open-packet aging case: the packet had closed when the candidate was accepted");
-+    expect_status(open_window, ST_MATCH, "open packet across two lap boundaries");
-+    expect_status(closed_window, ST_MATCH, "packet closed after three lap boundaries");
-+  endtask
-+
-+  // A core reset empties a full table. The next packet is head-lost and the one after it is found.
-+  task automatic table_reset();
-+    sce_packet old_packets[$];
-+    sce_packet packet;
-+    sce_candidate found[$];
-+    sce_candidate old_candidates[$];
-+    sce_candidate head_lost;
-+    sce_candidate after;
-+    sce_candidate candidate;
-+
-+    // A tag of the old packets taken again after the reset would be found, so they are held.
-+    short_packets(release_packets, 8, old_packets);
-+    foreach (old_packets[k])
-+      traffic.phantom[old_packets[k].tag] = 1;
-+    wait_sent(2000);
-+    for (int k = release_packets - 8; k < release_packets; k++) begin
-+      offer(old_packets[k], 1, 2, 0, candidate);
-+      found.push_back(candidate);
-+    end
-+    offer(old_packets[0], 1, 0, 0, candidate);
-+    wait_result(2000);
-+    if (candidate.status == ST_NOT_IN_BUFFER)
-+      report_error($sformatf("table reset: the oldest of %0d short packets is not found before the reset",
-+                             release_packets));
-+    foreach (found[k])
-+      expect_status(found[k], ST_MATCH, "short packet before a core reset");
-+    core_reset(16);
-+
-+    for (int k = release_packets - 8; k < release_packets; k++) begin
-+      offer(old_packets[k], 1, 2, 0, candidate);
-+      old_candidates.push_back(candidate);
-+    end
-+    offer(old_packets[0], 1, 0, 0, candidate);
-+    old_candidates.push_back(candidate);
-+    wait_result(2000);
-+
-+    packet = traffic.random_packet(128);
-+    traffic.plant(packet, traffic.rule(1), 40, 0);
-+    traffic.schedule(packet);
-+    offer(packet, 1, 10, packet.planned_cycle[packet.beats() - 1] + 2, head_lost);
-+    packet = traffic.random_packet(128);
-+    traffic.plant(packet, traffic.rule(1), 41, 0);
-+    traffic.schedule(packet);
-+    offer(packet, 1, 10, packet.planned_cycle[packet.beats() - 1] + 2, after);
-+    offer(old_packets[release_packets - 1], 1, 2, 0, candidate);
-+    old_candidates.push_back(candidate);
-+    wait_result(2000);
-+    foreach (old_packets[k])
-+      traffic.phantom.delete(old_packets[k].tag);
-+
-+    $display("table reset: %0d candidates of packets before the reset, the head-lost packet %s, the next packet %s",
-+             old_candidates.size(), head_lost.status < 0 ? "no result" : status_name(3'(head_lost.status)),
-+             after.status < 0 ? "no result" : status_name(3'(after.status)));
-+    foreach (old_candidates[k])
-+      expect_status(old_candidates[k], ST_NOT_IN_BUFFER, "packet from before a core reset");
-+    expect_status(head_lost, ST_NOT_IN_BUFFER, "head-lost packet after a core reset");
-+    expect_status(after, ST_MATCH, "packet after the head-lost one");
-+  endtask
-+
-+  task automatic test_table();
-+    int total_candidates = 0;
-+    int total_lost = 0;
-+
-+    traffic.fill_rows(0, 2);
-+    void'(traffic.define_rule(1, 0, 32, KIND_NORMAL));
-+    traffic.fill_rows(20, 8);
-+    void'(traffic.define_rule(BURST_RULES + 1, 20, TABLE_RULE_BYTES, KIND_NORMAL));
-+    void'(traffic.define_rule(BURST_RULES + 2, 24, TABLE_RULE_BYTES, KIND_NORMAL));
-+    load_rules();
-+    traffic.rate = spec_rate();
-+    read_release();
-+
-+    // full queue at each packet length
-+    foreach (TABLE_LENGTHS[k]) begin
-+      int candidates;
-+      int results;
-+      int lost;
-+      table_case(TABLE_LENGTHS[k], candidates, results, lost);
-+      $display("FIGURE table_lost_candidates_%0db %0d", TABLE_LENGTHS[k], lost);
-+      total_candidates += candidates;
-+      total_lost += lost;
-+    end
-+
-+    // Packets of 49 bytes or more leave a table of 128 entries only after the ring has passed them.
-+    if (release_packets >= PACKETS_3_1 && total_lost > 0)
-+      report_error($sformatf("%0d of %0d candidates lost from a table of %0d entries in packets of 64 bytes or more",
-+                             total_lost, total_candidates, release_packets));
-+
-+    table_aging();
-+    table_reset();
-+    $display("FIGURE table_lost_candidates %0d", model.table_lost);
-+  endtask
-+
-   function automatic real watchdog_ns();
-     case (test_name)
-       "latency": return 30000.0;
-@@ -2556,11 +2995,13 @@ module tb_kalemie_sce;
-       "bankload": test_bankload();
-       "directed": test_directed();
-       "burst": test_burst();
-+      "table": test_table();
-       default: report_error($sformatf("unknown run %s", test_name));
-     endcase
+@@ -2561,6 +3063,7 @@ module tb_kalemie_sce;
  
      drain(20000);
      wait_cycles(50);

@@ -4,7 +4,8 @@ t02: release 3.1's layouts, from the first to the kept
 
 Five layouts of release 3.1 were judged at placement and global route, each
 with ``make RELEASE=3.1`` on the scripts of its row. The outline is the
-floorplan stage's 113.832 x 182.250 um for every one.
+floorplan stage's 113.832 x 182.250 um for runs a to d, and 113.994 x
+182.520 um (20,806 um²) for run e, whose gated netlist has 487 more cells.
 
 ====  ==================================  ======  ======  ======  =======================  ===========
 Run   Change                              Place   Tree    Route   Tightest global-route    Power at

@@ -44,10 +44,10 @@ committed = "views/release_3_1/kalemie_sce_*.lib"
 built = "build/release_3_1/views/kalemie_sce_*.lib"
 
 # Die area: release 3.1's netlist at 60% starting utilization in the outline's shape, with the core
-# margin, from its trial synthesis (specification, Release 3.1, Outline)
+# margin, from the synthesis of its gated table (specification, Release 3.1, Outline)
 [[goal]]
 figure = "die_area_um2"
-max = 20746
+max = 20806
 
 # Power at peak workload, held at release 1.2's goal
 [[goal]]
@@ -59,12 +59,13 @@ max = 36.75
 figure = "bench_burst_candidates"
 min = 80
 
-# Candidates of the table run that lose their packet from the table while their windows are in the ring
+# Candidates of the burst run's full queues that lose their packet from the table while their windows are
+# in the ring
 [[goal]]
 figure = "bench_table_lost_candidates"
 max = 0
 
-# The table left at release 3.0's depth of 64 entries: the table run loses candidates.
+# The table left at release 3.0's depth of 64 entries: the burst run loses candidates.
 [[fault]]
 name = "table_depth_64"
 build = "patch -d build/release_3_1/src -p1 -s < tests/cases/table_depth_64.patch"
