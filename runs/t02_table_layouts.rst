@@ -71,7 +71,8 @@ VDD at ``clkbuf_leaf_119_clk`` (16.308, 179.01) and 7.38 mV (1.05%) on VSS
 at the cell beside it (16.173, 178.74), at most 2.4% each. Both sit at the
 outer end of the pin channel of banks 0 and 1, at the north edge, in a row
 of 5.4 um between the macros' halos. The worst pin is therefore again a
-clock leaf buffer in a short pin-channel row, here the one that drives the
-clock pins of banks 0 and 1. A strap of each net at both ends of every
+clock leaf buffer in a short pin-channel row, here the ``BUFx8`` whose only
+load is the clock pin of bank 1, placed beside that pin at the channel's
+outer end. A strap of each net at both ends of every
 channel row would take M5 tracks in the channels, which carry the macro
 wires, so the grid was left as it is. The drop is about half the limit.

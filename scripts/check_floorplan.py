@@ -223,7 +223,7 @@ def check_macros(report, placed, lef, settings, compact, queue_macro):
     return boxes, south
 
 
-def check_pins(report, placed, lef, settings, boxes, south_macros, compact):
+def check_pins(report, placed, lef, settings, boxes, south_macros, compact, own_channel):
     units = placed.units
     die_x1, die_y1, die_x2, die_y2 = placed.die
     signal_pins = [name for name, pin in placed.pins.items() if pin["use"] not in ("POWER", "GROUND")]
@@ -255,8 +255,12 @@ def check_pins(report, placed, lef, settings, boxes, south_macros, compact):
     report.check(covered == set(signal_pins), "every port belongs to an edge group")
 
     # South pins in the gap of the south strip
-    edges = sorted((boxes[name][0], boxes[name][2]) for name in south_macros)
-    gaps = [(right[0] - left[1], left[1], right[0]) for left, right in zip(edges, edges[1:])]
+    # With the queue in a channel of its own, the gap is the one between two macro backs, even where
+    # the queue's channel is wider (release 3.1).
+    edges = sorted((boxes[name][0], boxes[name][2], PINS_WEST.get(placed.components[name]["orient"]))
+                   for name in south_macros)
+    gaps = [(right[0] - left[1], left[1], right[0]) for left, right in zip(edges, edges[1:])
+            if not own_channel or (left[2] is True and right[2] is False)]
     if gaps:
         _, gap_left, gap_right = max(gaps)
         inside = [name for name in port_order(signal_pins, SOUTH) if gap_left <= centers[name][1] <= gap_right]
@@ -481,7 +485,7 @@ def main():
                         help="the layout keeps the outline frozen with release 1.0 whatever its netlist's size")
     parser.add_argument("--compact", action="store_true",
                         help="an outline of the release's own, sized to start at compact_utilization or above")
-    parser.add_argument("--queue-macro", help="master of the queue macro, fakeregfile_64x64 in release 3.0")
+    parser.add_argument("--queue-macro", help="master of the queue macro, fakeregfile_64x64 in releases 3.0 and 3.1")
     arguments = parser.parse_args()
 
     settings = defparse.read_settings(arguments.settings)
@@ -493,7 +497,8 @@ def main():
     report = Report()
     check_outline(report, floorplan, placed, lef, settings, arguments.frozen_outline, arguments.compact)
     boxes, south = check_macros(report, placed, lef, settings, arguments.compact, arguments.queue_macro)
-    check_pins(report, placed, lef, settings, boxes, south, arguments.compact)
+    check_pins(report, placed, lef, settings, boxes, south, arguments.compact,
+               arguments.queue_macro == "fakeregfile_64x64")
     check_scan(report, placed, lef, settings, arguments.chains)
     check_layers(report, placed, settings)
     if report.failures:
