@@ -15,8 +15,11 @@ pin-compatible with release 1.1. Release 2.0 is release 1.2's logic laid
 out afresh in an outline 16% smaller, with the same ports in the same order
 on each edge. Release 3.0 is release 2.0 with a candidate queue of 64
 entries instead of 32, so that the block takes bursts of about 90
-candidates on consecutive cycles, in an outline of its own. "Release 1.2"
-and "the 1.2 GHz grade" are different builds. The README gives the table of
+candidates on consecutive cycles, in an outline of its own. Release 3.1 is
+release 3.0 with a packet table of 128 entries instead of 64, so that a full
+queue of candidates never loses its packets from the table while their
+windows are in the ring, in an outline of its own within the frozen one.
+"Release 1.2" and "the 1.2 GHz grade" are different builds. The README gives the table of
 builds and their figures against the targets.
 
 Release 1.0
@@ -396,6 +399,63 @@ clock skew, worst corner               14.1 ps         14.2 ps
 wire length                            296,937 um      296,466 um
 =====================================  ==============  ==============
 
+Release 3.1
+===========
+
+Release 3.1 is release 3.0 with a packet table of 128 entries, so that a
+full queue of candidates no longer outwaits the table (design review, row
+D28). Its patch on top of release 3.0's sources (``eco/release_3_1.patch``)
+sets the depth and the 7-bit indices that follow from it, gates every
+register of the entries, and sets ``REVISION`` to 0x0000_0301. The ports,
+the macros and every other unit are release 3.0's. The plan compared the
+deeper table with holding ``cand_ready`` low on table pressure, which is
+smaller but cannot keep the packet of a candidate that is already queued,
+and took the deeper table (run t01). An independent reading of the plan
+found nine faults, among them the missing power estimate and a bound that
+left out the table's clear after a reset or BIST (rows D34 to D42).
+
+Its bench fills the 64-entry queue with candidates for 64-byte rules in
+64-, 80- and 94-byte packets at line rate and counts the candidates that
+the reference model marks as lost from the table. Release 3.1 loses none.
+The same run on release 3.0's RTL (``make RELEASE=3.1 table-compare``)
+loses 55 in 64-byte packets, 24 in 80-byte packets and none in 94-byte
+packets, 79 in all. The bench also closes three carried weaknesses: the
+burst run's closing case reaches a full lap, every write acknowledge must
+return zero read data, and the register side's first acknowledge after
+``reg_rst_n`` rises must come at the fifth edge, which catches the
+register reset synchronizer's first stage stuck at 1 (run t03).
+
+The first routed layout drew 37.80 mW at peak, 1.05 mW over the goal,
+because the new entries' flags and gates sat on the free clock. With every
+register of the entries gated it draws 36.09 mW (run t02). It is laid out
+afresh with ``RELEASE=3.1`` (``make release-3.1``) in an outline sized for
+60% starting utilization of its own netlist, 113.994 x 182.520 um,
+20,806 um², within the frozen outline's 21,119 um². Holding the table in
+the west of the band in the first placement raised the wire length by 70%
+and congested the global route, so the placer keeps its free choice.
+Release 3.1's timing models cover ``shift`` as well as ``func``.
+
+=====================================  ==============  ==============
+Figure                                 Release 3.0     Release 3.1
+=====================================  ==============  ==============
+die                                    105.9 x 169.3   114.0 x 182.5
+                                       um              um
+die area                               17,926.8 um²    20,806.2 um²
+packet table                           64 entries      128 entries
+synthesized cells                      30,467          40,674
+placed instances                       37,001          50,671
+candidates lost from the table         79              0
+candidates accepted back to back       93              93
+setup slack, worst at SS               +39.8 ps        +53.5 ps
+hold slack, worst                      +7.5 ps         +7.7 ps
+power at peak workload, TT             35.78 mW        36.09 mW
+IR drop at peak, VDD / VSS             0.96 / 0.92%    1.25 / 1.05%
+clock skew, worst corner               14.2 ps         17.8 ps
+tightest area of the last global       91%             95%
+route
+wire length                            296,466 um      390,056 um
+=====================================  ==============  ==============
+
 Measured figures
 ================
 
@@ -446,13 +506,13 @@ What the runs leave unchecked or weak:
   so that a bit of bits 15:0 can change in metal alone still rests on the
   tie pairs' placement. A fix of more than a few gates in one place would
   draw on the next groups, 15 um further on (run m03).
-* The testbench drops the read data of a write acknowledge, so no run
-  checks that a write reads back zero. A write to ``REVISION`` that
-  returned the speed-grade field would pass every bench run. Only the
-  equivalence checks cover it, and the planted fault
+* The testbench of every build before release 3.1 drops the read data of
+  a write acknowledge, so no run checks that a write reads back zero. A
+  write to ``REVISION`` that returned the speed-grade field would pass every
+  bench run. Only the equivalence checks cover it, and the planted fault
   ``grade_field_on_write`` shows that sign-off's ``rtl`` check catches it
   (design review, row D18). The locked testbench was not changed beyond
-  ``REVISION``.
+  ``REVISION``. Release 3.1's bench checks it.
 * Stepping A1's worst setup slack reads 2.1 ps below A0's on the same
   path with equal data delays, because sign-off's port reference moved to
   another register (run m05).
@@ -472,7 +532,8 @@ What the runs leave unchecked or weak:
 * Liberty can't carry the bounds on the reset pins and, in ``func``, on the
   scan inputs. The integration notes give the lines that the top adds for
   them, and a check compares every port of each timing model with the flat
-  block (run r06). The models cover ``func`` only.
+  block (run r06). The models of every build before release 3.1 cover
+  ``func`` only.
 * The scan shift check runs on the hand-off netlist, without delays.
 * The queue macro's own grid is no longer needed at the specification's
   1.0 mW, so leaving it out is not a fault that sign-off can catch (run r11).
@@ -507,7 +568,8 @@ What the runs leave unchecked or weak:
 * Release 1.2's mutants leave a second control survivor: the register
   reset synchronizer's first stage stuck at 1, which releases the register
   side one ``reg_clk`` cycle early. The locked testbench can't see it and
-  was not changed beyond ``REVISION``.
+  was not changed beyond ``REVISION``. Release 3.1's bench catches it
+  (run t03), and the benches of releases 1.2 to 3.0 still don't.
 * In release 1.2 a bank read register's gate stuck open would change no
   output, so no run covers it, and the rtl check rests on random cycles
   for the pass FIFO's 16 entry bits (design review D15, run p04).
@@ -544,17 +606,32 @@ What the runs leave unchecked or weak:
   south pins lie 0.15 um from the macro backs beside them. The tightest
   area of its last global route is 91%, at the band end of the north
   channel of content macros 0 and 1.
-* A full 64-entry queue of 64-byte rules in 64- to 94-byte packets can lose
-  the oldest packets from the packet table before their candidates reach
-  the filter (24 of 172 in the bench's case), and the prefilter's lag for
-  a guaranteed window is about 1,180 words instead of 1,530 (specification,
-  Release 3.0). The burst run's closing case is 4 words short of a full lap
-  at its result (run q04).
+* In release 3.0 a full 64-entry queue of 64-byte rules in 64- to 94-byte
+  packets can lose the oldest packets from the packet table before their
+  candidates reach the filter (79 of 514 in release 3.1's burst run on
+  release 3.0's RTL), and
+  the prefilter's lag for a guaranteed window is about 1,180 words instead
+  of 1,530 (specification, Release 3.0). Release 3.1 removes the loss for
+  packets of 49 bytes or more. Shorter packets can still push a packet out
+  of its table while its window is in the ring.
 * Release 3.0's bench keeps the two control mutant survivors of release
   1.2 (``finish_free`` and ``u_regs_reset.capture[0]``), and its new cases
   for reset, parity and BIST exist only in release 3.0's bench. Scan shift
   with the queue's clock gates open is covered only by the project's scan
   check on the netlist.
+* Release 3.1's worst IR pins are again at a clock leaf buffer at the outer
+  end of a short pin-channel row, the ``BUFx8`` that drives bank 1's clock
+  pin alone, 8.72 mV (1.25%) on VDD (run t02). A strap at both ends of each
+  channel row would take M5 tracks from the macro wires, so the grid was
+  not changed.
+* Release 3.1's placer puts the 128-entry table where its broadcast nets
+  are short, in one half of the band, and the read side in the other half.
+  The data no longer flows west to east through the band as in release
+  3.0. Holding the table in the west of the band raised the wire length by
+  70% and overflowed the global route (run t02).
+* Release 3.1's bench covers the stored lengths of the table's entries for
+  bits 0 to 9 only. Packets of 1,024 bytes or more would be needed for the
+  upper bits stuck at 0.
 
 Building
 ========
