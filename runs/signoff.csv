@@ -117,3 +117,30 @@ kalemie_sce_r30,setup_slack_ns,0.039833
 kalemie_sce_r30,synth_cells,30467
 kalemie_sce_r30,timed_endpoints,38578
 kalemie_sce_r30,wire_length_um,296466
+kalemie_sce_r31,bench_backpressure_cycles,0
+kalemie_sce_r31,bench_burst_candidates,93
+kalemie_sce_r31,bench_burst_drain_cycles,3.32
+kalemie_sce_r31,bench_burst_latency_cycles,273
+kalemie_sce_r31,bench_candidates_per_kcycle,250
+kalemie_sce_r31,bench_idle_latency_cycles,17
+kalemie_sce_r31,bench_payload_gbps,100.6
+kalemie_sce_r31,bench_peak_end_ns,19462
+kalemie_sce_r31,bench_peak_start_ns,17150.9
+kalemie_sce_r31,bench_stall_candidates,86
+kalemie_sce_r31,bench_table_lost_candidates,0
+kalemie_sce_r31,bench_table_lost_candidates_64b,0
+kalemie_sce_r31,bench_table_lost_candidates_80b,0
+kalemie_sce_r31,bench_table_lost_candidates_94b,0
+kalemie_sce_r31,cell_area_um2,8481.94
+kalemie_sce_r31,core_area_um2,19543.9
+kalemie_sce_r31,die_area_um2,20806.2
+kalemie_sce_r31,excepted_endpoints,1188
+kalemie_sce_r31,exceptions,11
+kalemie_sce_r31,hold_slack_ns,0.007703
+kalemie_sce_r31,max_delays_ns,0.8889
+kalemie_sce_r31,period_ns,0.8889
+kalemie_sce_r31,power_mw,36.0878
+kalemie_sce_r31,setup_slack_ns,0.053487
+kalemie_sce_r31,synth_cells,40674
+kalemie_sce_r31,timed_endpoints,51952
+kalemie_sce_r31,wire_length_um,390056

@@ -44,10 +44,11 @@ committed = "views/release_3_1/kalemie_sce_*.lib"
 built = "build/release_3_1/views/kalemie_sce_*.lib"
 
 # Die area: release 3.1's netlist at 60% starting utilization in the outline's shape, with the core
-# margin, from the synthesis of its gated table (specification, Release 3.1, Outline)
+# margin, from the synthesis of its gated table (specification, Release 3.1, Outline): 113.994 x
+# 182.520 um
 [[goal]]
 figure = "die_area_um2"
-max = 20806
+max = 20806.185
 
 # Power at peak workload, held at release 1.2's goal
 [[goal]]
