@@ -208,6 +208,13 @@ south pins stand at 0.096 um in the same order, from ``reg_clk`` at x =
 68.268 um to ``scan_out[7]`` at 77.676 um, in the gap between the backs of
 bank 7 and content macro 2.
 
+Release 3.1 is 113.994 x 182.520 um, with the same pins on the same edges
+in the same order and of the same size. Every west and east pin lies 0.672
+um lower than the tables give, at the same pitch, and its east edge is at x
+= 113.994 um. Its south pins stand at 0.096 um in the same order, from
+``reg_clk`` at x = 76.812 um to ``scan_out[7]`` at 86.220 um, in the gap
+between the backs of bank 7 and content macro 2.
+
 Power and IR drop
 =================
 
@@ -519,6 +526,25 @@ from ``build/release_3_0/views/`` (the LEF abstract and timing models also
 in ``views/release_3_0/``). A top that takes release 3.0 sets
 ``kalemie_sce_release`` to 3.0 before it reads
 ``views/kalemie_sce.top.sdc``.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with a packet table of 128 entries. A full
+queue of candidates for 64-byte rules in packets of 64 bytes or more no
+longer loses their packets from the table, so only packets of 48 bytes or
+less can still push a packet out of the table while its window is in the
+ring. It behaves at the ports and registers as release 3.0 does, except for
+those results and ``REVISION``, which reads 0x0000_0301. Its die is
+113.994 x 182.520 um, 20,806 um², which fits within the frozen outline's
+114.858 x 183.870 um, with the pin offsets given under Outline and pins,
+and it draws 36.09 mW at peak. Its timing models
+cover ``shift`` as well as ``func``. Take all its views together from
+``build/release_3_1/views/`` (the LEF abstract and the six timing models
+also in ``views/release_3_1/``). A top that takes release 3.1 sets
+``kalemie_sce_release`` to 3.1 before it reads
+``views/kalemie_sce.top.sdc``, and ``kalemie_sce_mode`` to shift for a run
+in shift.
 
 Speed grades
 ============

@@ -1424,9 +1424,10 @@ replaced flag is loaded from the insert and is already 0 when no insert
 came. The entries' own insert and update gates sit behind one gate per
 group of eight entries, which opens only for an insert or a close in that
 group. The peak workload's packets are 64 to 1,518 bytes long, so a packet
-starts about every 70 cycles and the table's gates are mostly shut. The estimate of the routed layout
-is given with the layout runs, and sign-off holds the power at peak to at
-most 36.75 mW.
+starts about every 70 cycles and the table's gates are mostly shut. The
+routed layout then draws 36.09 mW at peak, with 0.37 mW in the table's
+registers and 2.88 mW in the clock tree (run t02), and sign-off holds the
+power at peak to at most 36.75 mW.
 
 Outline
 ^^^^^^^
@@ -1436,11 +1437,10 @@ The floorplan stage sizes the outline as for releases 2.0 and 3.0, for
 as wide, with the 2.16 um core margin. The synthesis of the gated table
 gives a die of 113.994 x 182.520 um, 20,806 um², which sign-off holds as
 the die area's goal (the ungated trial gave 20,746 um²). The core is 8 um
-wider and 13 um taller than release 3.0's. The north
-strip's room beyond its channels is split between the channel of banks 2
-and 3, as in release 3.0, and the channel of content macros 0 and 1, the
-tightest place of release 3.0's global route (91% at its band end, run
-q03). In the south strip the queue's channel takes the room, and the south
+wider and 13 um taller than release 3.0's. The north strip's room beyond
+its channels is split between the channel of banks 2 and 3, as in release
+3.0, and the channel of content macros 0 and 1, the tightest place of
+release 3.0's global route (91% at its band end, run q03). In the south strip the queue's channel takes the room, and the south
 pins stay in the gap between the backs of bank 7 and content macro 2.
 Release 3.1 keeps release 3.0's share of spare cells, 1.60% of the other
 cells' area, with more spare groups on a finer grid.

@@ -143,6 +143,16 @@ s15   1fa6528   make signoff, six      +35.3  0     +9.4   0         0      6,26
                 builds, 2.0
 s15   1fa6528   make signoff, six      +39.8  0     +7.5   0         0      6,236     `s15 <s15_release.rst>`_
                 builds, 3.0
+t01   e17eb78   3.1 trial synthesis,   n/a    n/a   n/a    n/a       n/a    6,585     `t01 <t01_table_plan.rst>`_
+                two fixes
+t02   e17eb78*  3.1 layout c, GDS      +38.9  0     +8.1   0         0      n/a       `t02 <t02_table_layouts.rst>`_
+t02   e17eb78*  3.1 layout d, stopped  -75.9  -833  n/a    149%      n/a    n/a       `t02 <t02_table_layouts.rst>`_
+                at global route
+t02   e17eb78   3.1 layout e, GDS      +51.2  0     +8.9   0         0      8,482     `t02 <t02_table_layouts.rst>`_
+t03   26e2ca4   3.1 whole sign-off,    +53.5  0     +7.7   0         0      8,482     `t03 <t03_table_signoff.rst>`_
+                record written, FAIL
+                (die-area goal)
+t03   0702895   3.1, --release, PASS   +53.5  0     +7.7   0         0      8,482     `t03 <t03_table_signoff.rst>`_
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
 Runs e01 to e03 and s09 are release 1.1, the ECO on the finished layout of
@@ -163,7 +173,11 @@ the finish stage's own and those of q03 sign-off's. Run q03's sign-off was
 OPEN on the power and ir checks, because the block's locked limits booked
 the old queue macro, although ``signoff/pending`` gave them a ``tool:``
 reason. Run q05 signs release 3.0 off on its own locked limits, and s15
-signs off all six builds from one clean checkout. The slacks of runs p02
+signs off all six builds from one clean checkout. Runs t01 to t03 are
+release 3.1, release 3.0 with a 128-entry packet table. Run t01's area is
+the trial netlist's cell area at the floorplan, run t02's layouts c and e
+give the finish stage's slacks, and layout d's overflow is the tightest
+area of its global route. The slacks of runs p02
 and p03 are the finish stage's own, those of p04
 sign-off's. An asterisk marks a run on changes not yet committed on top of
 that commit, which its record describes. Runs e01 and e02 were stopped
