@@ -27,7 +27,14 @@ The core is 8 um wider than release 3.0's, the queue's channel takes what
 the strip leaves and became 14.84 um wide, wider than the 9.74 um gap
 between the backs of bank 7 and content macro 2. The pins stage now skips
 every gap that a macro's pins face when the queue has its own channel, which
-picks the same gap in release 3.0.
+picks the same gap in release 3.0. The floorplan check takes the gap the
+same way. On a copy of layout e's placed DEF with the south pins moved 60
+um west, into the queue's channel, it fails:
+
+.. code-block:: text
+
+   FAIL: south pins within the strip's gap (76.6 to 86.4 um)
+   FAIL: south pins clear of the pin channels (76.6 to 86.4 um), 99 outside
 
 b: routed at global route with no overflow, but the spares stayed at 78
 groups, 1.2% of a third more cells, below release 3.0's 1.60%. The spare

@@ -129,6 +129,12 @@ mV, 1.56%, VSS 9.2 mV, 1.32%, both at the outer end of the channel of banks
 views' check passes for the six timing models, ``func`` and ``shift`` at
 ss, tt and ff, and the abstract, GDS and scan checks pass.
 
+The check of the timing models was seen to fail once on a bad input: with
+the clock-to-output delays of ``scan_out[3]`` made 20 ps smaller by hand in
+the slow shift model, it reported ``scan_out[3] setup optimistic model
++15.8 ps`` and ``FAIL: timing models: 1 port checks differ from the block
+with the top's constraints applied``.
+
 Two mutants were left in the draw: ``finish_free`` of the comparator stuck
 true, which changes no output (row D3), and a stuck bit of the checksum sum
 that the command itself finds equivalent.
