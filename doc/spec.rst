@@ -1327,20 +1327,19 @@ A fits. Release 3.1 is meant for the slot of the frozen outline, so its die
 must stay within the 21,119 um² of the locked limits, not within release
 3.0's own goal of 18,100 um². The row of A with its entries gated is the
 netlist as built, after the first layout showed the need (see Power of the
-table). Its power at peak is estimated
-below from the placed layout. Its bound is plain arithmetic
-on the ring and does not depend on any wait, and the ready rule does not
-change. Release 3.1 therefore takes A.
+table), and its power at peak is given there. Its bound is plain
+arithmetic on the ring and does not depend on any wait, and the ready rule
+does not change. Release 3.1 therefore takes A.
 
 Depth and widths
 ^^^^^^^^^^^^^^^^
 
 An entry keeps its fields: the valid, aged and replaced flags, and the tag
 (16 bits), the start word (14 bits), the closed flag and the length (16
-bits) behind its two gates. The insert and open indices,
-the index that a lookup returns, the index of a close notice and the
-index that a candidate carries in the filter's front buffer and decision
-stage are 7 bits (``PACKET_INDEX_W``). The hit vector and the read select
+bits) behind its two gates. The insert and open indices, the index that a
+lookup returns, the index of a close notice and the index that a candidate
+carries in the filter's front buffer and decision stage are 7 bits
+(``PACKET_INDEX_W``). The hit vector and the read select
 are 128 bits.
 
 Lookup, insert, same-tag drop and aging
@@ -1358,9 +1357,9 @@ dropped, even when it held the same tag before (a tag reused every 128
 packets), and an insert clears its entry's aged and replaced flags. A
 close notice names the open entry by its 7-bit index, and only a copy that
 is still open takes it. Only the newest entry can be open, so the index
-that an open copy holds cannot be reused before its close. Closed entries age at every lap
-of the write pointer and expire at the second, one to two laps after their
-end, as before.
+that an open copy holds cannot be reused before its close. Closed entries
+age at every lap of the write pointer and expire at the second, one to two
+laps after their end, as before.
 
 Bound
 ^^^^^
@@ -1398,8 +1397,8 @@ defined.
 Reset and BIST
 ^^^^^^^^^^^^^^
 
-A core reset clears valid and aged in all 128 entries and both indices in
-one synchronous cycle, as before, so the minimum low time of ``rst_n``
+A core reset clears the valid, aged and replaced flags of all 128 entries
+and both indices in one synchronous cycle, as before, so the minimum low time of ``rst_n``
 stays at 16 ``clk`` cycles. The end of BIST clears the table in one cycle.
 The entries are flops, so March C- does not cover them. They are on the
 scan chains like every other flop.
