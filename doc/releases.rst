@@ -453,6 +453,8 @@ IR drop at peak, VDD / VSS             0.96 / 0.92%    1.25 / 1.05%
 clock skew, worst corner               14.2 ps         17.8 ps
 tightest area of the last global       91%             95%
 route
+spare groups, share, farthest cell     78, 1.60%,      108, 1.63%,
+                                       14.8 um         14.2 um
 wire length                            296,466 um      390,056 um
 =====================================  ==============  ==============
 
