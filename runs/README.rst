@@ -153,6 +153,20 @@ t03   26e2ca4   3.1 whole sign-off,    +53.5  0     +7.7   0         0      8,48
                 record written, FAIL
                 (die-area goal)
 t03   0702895   3.1, --release, PASS   +53.5  0     +7.7   0         0      8,482     `t03 <t03_table_signoff.rst>`_
+s16   3cd6f57   make signoff, seven    +31.6  0     +8.0   0         0      6,630     `s16 <s16_release.rst>`_
+                builds, 1.1
+s16   3cd6f57   make signoff, seven    +33.3  0     +9.6   0         0      6,678     `s16 <s16_release.rst>`_
+                builds, A0
+s16   3cd6f57   make signoff, seven    +31.2  0     +9.6   0         0      6,678     `s16 <s16_release.rst>`_
+                builds, A1
+s16   3cd6f57   make signoff, seven    +37.1  0     +8.2   0         0      6,251     `s16 <s16_release.rst>`_
+                builds, 1.2
+s16   3cd6f57   make signoff, seven    +35.3  0     +9.4   0         0      6,261     `s16 <s16_release.rst>`_
+                builds, 2.0
+s16   3cd6f57   make signoff, seven    +39.8  0     +7.5   0         0      6,236     `s16 <s16_release.rst>`_
+                builds, 3.0
+s16   3cd6f57   make signoff, seven    +53.5  0     +7.7   0         0      8,482     `s16 <s16_release.rst>`_
+                builds, 3.1
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
 Runs e01 to e03 and s09 are release 1.1, the ECO on the finished layout of
@@ -174,7 +188,8 @@ OPEN on the power and ir checks, because the block's locked limits booked
 the old queue macro, although ``signoff/pending`` gave them a ``tool:``
 reason. Run q05 signs release 3.0 off on its own locked limits, and s15
 signs off all six builds from one clean checkout. Runs t01 to t03 are
-release 3.1, release 3.0 with a 128-entry packet table. Run t01's area is
+release 3.1, release 3.0 with a 128-entry packet table, and s16 signs off
+all seven builds from one clean checkout. Run t01's area is
 the trial netlist's cell area at the floorplan, run t02's layouts c and e
 give the finish stage's slacks, and layout d's overflow is the tightest
 area of its global route. The slacks of runs p02
