@@ -131,7 +131,7 @@ ifeq ($(ECO_LAYOUT),yes)
 $(eval $(call content_rule,13_eco,$(PNR_COMMON) flow/eco.tcl flow/spares.tcl flow/corners.tcl $(ECO_NETLIST_PATCH) $(SDC_FILES)))
 $(FINAL_DB): $(PNR_LAST) $(call content,13_eco)
 	mkdir -p $(ECO_PNR)
-	PNR_DIR=$(PNR_DIR) ECO_DIR=$(ECO_PNR) ECO_PATCH=$(ECO_NETLIST_PATCH) PNR_THREADS=$(TOOL_THREADS) \
+	PNR_DIR=$(PNR_DIR) ECO_DIR=$(ECO_PNR) ECO_PATCH="$(ECO_NETLIST_PATCH)" PNR_THREADS=$(TOOL_THREADS) \
 		$(LAYPNR) -no_init -no_splash -exit -threads $(TOOL_THREADS) -log $(ECO_PNR)/13_eco.log flow/eco.tcl \
 		> /dev/null || { tail -20 $(ECO_PNR)/13_eco.log; exit 1; }
 	grep -h '^eco:' $(ECO_PNR)/13_eco.log
