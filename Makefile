@@ -73,18 +73,20 @@ FORCE:
 
 # Releases
 # Release 1.0 is built from rtl/, model/ and tb/, and laid out by the stages of flow/. Release 1.1 is a
-# functional ECO on its finished layout. Its sources are that tree with the patch of eco/ applied, in a
-# copy under build/eco/src, and the ECO stage edits the 1.0 database with the netlist patch of eco/.
+# functional ECO on its finished layout. Its sources are that tree with the patches of eco/ applied, in
+# a copy under build/eco/src, and the ECO stage edits the 1.0 database with the netlist patches of eco/.
+# The second patch, which every later build inherits, takes reg_ack low through a register reset.
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PNR := $(ECO_DIR)/pnr
 ECO_PATCH := eco/release_1_1.patch
-ECO_NETLIST_PATCH := eco/release_1_1_netlist.tcl
-ECO_ADDED := $(shell sed -n 's|^+++ b/||p' $(ECO_PATCH))
+REG_ACK_PATCH := eco/reg_ack_reset.patch
+ECO_NETLIST_PATCH := eco/release_1_1_netlist.tcl eco/reg_ack_reset_netlist.tcl
+ECO_ADDED := $(shell sed -n 's|^+++ b/||p' $(ECO_PATCH) $(REG_ACK_PATCH))
 eco_files = $(addprefix $(ECO_SRC)/,$(sort $(wildcard $(1)) $(filter $(subst *,%,$(1)),$(ECO_ADDED))))
 ECO_RTL_FILES := $(ECO_SRC)/rtl/kalemie_pkg.sv $(filter-out %/kalemie_pkg.sv,$(call eco_files,rtl/*.sv))
 ECO_MODELS := $(call eco_files,tb/models/*.v)
-ECO_SRC_INPUTS := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/models/*.v)) $(ECO_PATCH)
+ECO_SRC_INPUTS := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/models/*.v)) $(ECO_PATCH) $(REG_ACK_PATCH)
 
 # Release 1.2 is made on top of the sources of release 1.1, as 1.1 is on those of 1.0
 R12_SRC := build/release_1_2/src
@@ -225,6 +227,7 @@ $(ECO_SRC)/applied: $(ECO_SRC_STAMP)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl model tb $(ECO_SRC)/
 	patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $(REG_ACK_PATCH)
 	touch $@
 
 # Sources of stepping A1

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 set eco_dir [setting_from_env ECO_DIR $root_dir/build/eco/pnr]
-set eco_patch [setting_from_env ECO_PATCH $root_dir/eco/release_1_1_netlist.tcl]
+set eco_patches [setting_from_env ECO_PATCH [list $root_dir/eco/release_1_1_netlist.tcl $root_dir/eco/reg_ack_reset_netlist.tcl]]
 read_db $pnr_dir/12_finish.odb
 set ::clock_tree_built 1
 source $flow_dir/corners.tcl
@@ -171,8 +171,10 @@ proc place_at {name x y} {
 remove_fillers
 global_route -start_incremental
 
-# Netlist patch
-source $eco_patch
+# Netlist patches
+foreach eco_patch $eco_patches {
+  source $eco_patch
+}
 set patch_cells $eco_cells
 puts "eco: patch adds [llength $patch_cells] cells and touches [dict size $touched_nets] nets"
 

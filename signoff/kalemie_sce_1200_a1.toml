@@ -39,7 +39,7 @@ built = "build/grade_1200_a1/views/kalemie_sce_*.lib"
 # The NOR2 that the change list puts to use, one site east of its place: the frozen check finds it.
 [[fault]]
 name = "spare_moved_one_site"
-build = "python3 tests/faults/spare_moved_one_site.py build/grade_1200_a1/pnr/kalemie_sce.final.def spare_23_nor2_0"
+build = "python3 tests/faults/spare_moved_one_site.py build/grade_1200_a1/pnr/kalemie_sce.final.def spare_10_nor2_0"
 fails = "frozen"
 
 # The speed-grade field answering at 0x003 instead of at REVISION: the bench reads both addresses.
