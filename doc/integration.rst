@@ -431,7 +431,8 @@ output budget. It uses a four-phase handshake. The requester raises
 ``reg_req`` with ``reg_addr``, ``reg_write`` and ``reg_wdata`` stable, the
 block raises ``reg_ack`` with ``reg_rdata`` valid, the requester drops
 ``reg_req``, and the block drops ``reg_ack``. Addresses 0x000 to 0x00F are
-answered on the register side within a few cycles. Every other address
+acknowledged at the first ``reg_clk`` edge that samples ``reg_req`` high
+while the port is idle. Every other address
 crosses to the core and back, so its access time is not fixed. The drain
 fence, and rule accesses during BIST, can hold the acknowledge for a long
 time. The register map is in the interface specification.

@@ -88,8 +88,9 @@ the oldest bytes. Bytes past TKEEP are ignored.
 candidate queue holds 31 entries or more (63 in release 3.0, whose queue
 has 64 entries). Seen at the ports, an idle block with ``res_ready`` held
 low, offered a candidate for an already written packet on every cycle,
-accepts 53 of them before ``cand_ready`` stays low, and release 3.0
-accepts 86. Those beyond the queue wait in the head buffer, the filter,
+accepts 53 of them (54 if they end at the filter, as candidates of an
+invalid rule do) before ``cand_ready`` stays low, and release 3.0 accepts
+86. Those beyond the queue wait in the head buffer, the filter,
 the comparator and the result queue. ``res_valid`` is low during core
 reset.
 
@@ -182,8 +183,8 @@ The port is synchronous to ``reg_clk`` and uses a four-phase handshake:
 4. The block drops ``reg_ack``. The next request may start once
    ``reg_ack`` has been seen low.
 
-Addresses 0x000 to 0x00F are answered in the register domain within a
-few ``reg_clk`` cycles. Every other address, mapped or not, takes a round
+Addresses 0x000 to 0x00F are acknowledged at the first ``reg_clk`` edge
+that samples ``reg_req`` high while the port is idle. Every other address, mapped or not, takes a round
 trip through the crossing to the core and may wait much longer (the drain
 fence and rule accesses during BIST). The requester must not assume a
 fixed access time.
@@ -284,7 +285,8 @@ Register          Bits        Field
 ``STATUS``        0           BIST busy (waiting for the drain, or testing)
                   1           drain fence busy, always 0 when read (a read
                               waits for the fence to end)
-                  2           candidate queue empty
+                  2           candidate queue empty: no candidate in the
+                              intake register, the queue or the head buffer
                   3           engine idle: no candidate between acceptance
                               and delivery, and no payload beat waiting to
                               be written
@@ -326,10 +328,15 @@ Resets
 Each reset is asynchronous at its pin and reaches its domain through four
 flops. A domain is in reset from the output of its synchronizer on, which
 follows the pin two cycles of its own clock after the pin falls and four
-or five cycles after it rises. In the first two cycles after the pin falls,
-``reg_ack`` and the core outputs can therefore still be high, and the
-logic behind them still works normally. Each clock must run while its
-reset is low. The resets are independent and may overlap in any order.
+or five cycles after it rises. Call edge 1 the first rising edge of the
+domain's clock after the pin falls. The synchronizer's output falls after
+edge 2, so ``reg_ack`` and the core outputs can be high up to edge 2 and
+are low at edge 3 and later. Until then the logic behind them works
+normally. Each clock must run while its reset is low. Either clock may stop
+while its reset is high, ``reg_clk`` only between register accesses.
+Traffic needs no ``reg_clk``, and while ``clk`` is stopped, addresses 0x000
+to 0x00F are answered and other accesses wait for ``clk``. The resets are
+independent and may overlap in any order.
 
 =============  =============================  =================================
 Reset          Minimum low time               Clears
@@ -401,7 +408,9 @@ sampled high, which in simulation is the first edge after the pin rises.
 The synchronizer's output rises after edge 4, so edge 5 is the first edge
 at which the port accepts a request. A request for an address of 0x000 to
 0x00F that is high from before the pin rises is therefore acknowledged at
-edge 5, with ``reg_ack`` high after it, and never at an earlier edge. In
+edge 5, with ``reg_ack`` high after it, and never at an earlier edge. For
+``rst_n``, with the edges counted the same way, the ready signals rise
+after edge 5, so edge 6 is the first edge that takes a transfer. In
 silicon a pin that rises inside an edge's setup window may be sampled one
 edge later.
 
@@ -528,8 +537,9 @@ finish, those waiting for the rest of that packet usually with
 Once the engine has been idle (``STATUS`` bit 3) for 8 cycles in a row,
 March C- runs on all 14 macros. At the end the packet table is cleared, the
 write pointer keeps counting, the first packet received afterwards is
-head-lost, ready signals return and ``done`` is set. If the upstream was in
-the middle of a packet, the rest of it is that head-lost packet.
+head-lost, ready signals return and ``done`` is set. The ready signals
+return at most 2,580 cycles after the engine becomes idle. If the upstream
+was in the middle of a packet, the rest of it is that head-lost packet.
 
 March C- leaves all words zero. A zero descriptor has length 0, and all
 candidates get ``ST_INVALID_RULE`` until the rules are reloaded.
@@ -563,5 +573,6 @@ Bit  Memory      Words and effect
 
 With bit 4 set, BIST inverts bit 0 of all words that it writes into the
 macro whose index is in bits ``[11:8]`` (the ``BIST_FAIL`` numbering).
-March C- then reports that macro as failing. After such a run the macro
+An index of 14 or 15 names no macro and injects nothing. Otherwise March
+C- then reports that macro as failing. After such a run the macro
 holds words with bad parity until they are rewritten.

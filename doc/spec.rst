@@ -1067,8 +1067,9 @@ pass it. Entries leave oldest first, and results stay in candidate order.
 
 At the ports this reads as follows. With ``res_ready`` held low from an
 idle block and candidates offered on every cycle, ``cand_ready`` stays low
-once the macro is full, after a fixed number of candidates that fill the
-macro, the head buffer, the filter, the comparator and the result queue.
+once the macro is full, after the candidates that fill the macro, the head
+buffer, the filter, the comparator and the result queue. The interface
+specification gives their number in its section Handshakes.
 The ``burst`` run measures that number in each release and prints it as
 ``FIGURE stall_candidates``. It then releases ``res_ready`` at each of four
 phases and checks every result.
