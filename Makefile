@@ -530,7 +530,7 @@ $(VIEWS_SPEF): $(FINAL_DEF) $(call content,views_spef)
 # Flat constraints of each mode, on the netlist and SPEF views
 $(VIEWS_FLAT_SDC): $(VIEWS_DIR)/$(TOP).%.sdc: $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SDC) views/mode_sdc.tcl
 	mkdir -p $(VIEWS_RUN)
-	NETLIST=$(VIEWS_NETLIST) SPEF=$(VIEWS_SPEF) SDC=$(VIEWS_SDC) VIEW_MODE=$* MODE_SDC=$@ \
+	NETLIST=$(VIEWS_NETLIST) SPEF=$(VIEWS_SPEF) SDC=$(VIEWS_SDC) VIEW_MODE=$* MODE_SDC=$@ QUEUE_MACRO=$(QUEUE_MACRO) \
 		$(STA) -no_init -no_splash -exit -threads $(TOOL_THREADS) views/mode_sdc.tcl \
 		> $(VIEWS_RUN)/$*_sdc.log 2>&1 || { tail -20 $(VIEWS_RUN)/$*_sdc.log; exit 1; }
 

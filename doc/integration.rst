@@ -648,8 +648,12 @@ with the OCV derate that the models leave out. Release 1.2's outputs take
 slow model read the clock to ``cand_ready`` and ``s_axis_tready`` 2.3 ps
 earlier than the block did, on paths with slow edges inside the block. The
 final layout's model reads at most 0.7 ps early, and the margin stays,
-because that error depends on the layout. A top sets
-``kalemie_sce_release`` to 1.2 when it takes release 1.2.
+because that error depends on the layout. Release 3.0's outputs take the
+same 1%, because its slow model reads ``res_valid`` 2.2 ps early. That arc
+leaves the core reset synchronizer through a tree of 34 loads, and its
+delay grows faster with the clock edge at the pin than the model's tables
+interpolate between their points at 0 and 40 ps. A top sets
+``kalemie_sce_release`` to 1.2 or 3.0 when it takes that release.
 
 In ``shift`` the top adds derates only. The tester's clock reaches every
 pin, ``test_mode`` passes the reset pins straight to the logic, and the
@@ -680,7 +684,7 @@ default is ``func``. The lines are those of ``views/kalemie_sce.top.sdc``:
      set ::kalemie_sce_period 888.9
    }
 
-   # Release in the slot. A top that takes release 1.2 sets it to 1.2 first.
+   # Release in the slot. A top that takes release 1.2 or 3.0 sets it to that number first.
    if {![info exists ::kalemie_sce_release]} {
      set ::kalemie_sce_release 1.1
    }
@@ -692,7 +696,11 @@ default is ``func``. The lines are those of ``views/kalemie_sce.top.sdc``:
    # trees with edges of up to 136 ps. On the first layouts of release 3.1 the slow shift models read the
    # paths from rst_n to outputs up to 3.7 ps early and the check at reg_rst_n up to 5.3 ps early, so in
    # shift the delays and the checks of the instance take 1% more late derate.
-   set kalemie_sce_late_derate [expr {$::kalemie_sce_release eq "1.2" || $::kalemie_sce_mode eq "shift" ? 1.06 : 1.05}]
+   # The slow timing model of release 3.0 reads res_valid 2.2 ps early, against an arc of about 520 ps
+   # that leaves the core reset synchronizer through a tree of 34 loads. The arc's delay grows faster with
+   # the clock edge at the pin than the model's tables interpolate between their points at 0 and 40 ps,
+   # so release 3.0's outputs take 1% more late derate too.
+   set kalemie_sce_late_derate [expr {$::kalemie_sce_release in {1.2 3.0} || $::kalemie_sce_mode eq "shift" ? 1.06 : 1.05}]
 
    foreach sce [get_cells -hierarchical -filter "ref_name == kalemie_sce" *] {
      set name [get_full_name $sce]

@@ -16,9 +16,20 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 read_liberty $lib_dir/fakeram7_256x34.lib
-read_liberty $lib_dir/fakeregfile_32x46.lib
+read_liberty $lib_dir/$::env(QUEUE_MACRO).lib
 read_verilog $::env(NETLIST)
 link_design kalemie_sce
+
+# A cell without Liberty is linked as a black box, and the derate of its master would match nothing
+set unmodelled {}
+foreach cell [get_cells *] {
+  if {[get_property $cell liberty_cell] eq "NULL"} {
+    lappend unmodelled [get_full_name $cell]
+  }
+}
+if {[llength $unmodelled]} {
+  error "no Liberty for [llength $unmodelled] cells: [join [lrange $unmodelled 0 9] {, }]"
+}
 read_spef $::env(SPEF)
 
 set ::clock_tree_built 1

@@ -37,10 +37,9 @@ proc restamp {file comment_start comment_end extra_lines} {
   close $output
 }
 
-# Release 3.0 takes the last line, as its committed views do, so that they rebuild to the same bytes
 if {$eco_layout} {
   set committed_note "'make update-views' refreshes the copy committed in views/."
-} elseif {$release in {1.2 2.0 3.1}} {
+} elseif {$release in {1.2 2.0 3.0 3.1}} {
   set committed_note "'make RELEASE=$release update-views' refreshes the copy committed in views/release_[string map {. _} $release]/."
 } else {
   set committed_note "'make GRADE=$grade update-views' refreshes the copy committed in views/grade_$grade/."
@@ -61,17 +60,31 @@ foreach vt {RVT LVT SLVT} {
     lappend libraries $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$version
   }
 }
-# The SRAMs have a typical view only, which the constraints derate at every corner. Release 3.0's
-# committed models were written with the 32x46 view in place of its 64x64 queue macro's, which leaves
-# the macro's area out of the cell. They keep that, so that they rebuild to the same bytes.
-set queue_view [expr {$release eq "3.0" ? "fakeregfile_32x46" : $queue_macro}]
-lappend libraries $lib_dir/fakeram7_256x34.lib $lib_dir/$queue_view.lib
+# The SRAMs have a typical view only, which the constraints derate at every corner
+lappend libraries $lib_dir/fakeram7_256x34.lib $lib_dir/$queue_macro.lib
 foreach file $libraries {
   read_liberty $file
 }
 
 # Finished layout with the parasitics of the SPEF view
 read_db [setting_from_env FINAL_DB $pnr_dir/12_finish.odb]
+
+# A cell without Liberty would be timed as a black box and left out of the model
+set unmodelled {}
+foreach master [[ord::get_db_block] getMasters] {
+  set has_signal 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {SIGNAL CLOCK}} {
+      set has_signal 1
+    }
+  }
+  if {$has_signal && ![llength [get_lib_cells -quiet */[$master getName]]]} {
+    lappend unmodelled [$master getName]
+  }
+}
+if {[llength $unmodelled]} {
+  error "views: no Liberty for [join $unmodelled {, }]"
+}
 read_spef $spef_file
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
