@@ -429,7 +429,7 @@ early: $(PNR_PLACED) macro-libs
 FLOORPLAN_PLACED ?= $(PNR_PLACED:.odb=.def)
 floorplan-check: $(PNR_PLACED)
 	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/1_floorplan.def $(FLOORPLAN_PLACED) \
-		--chains $(PNR_DIR)/scan_chains.txt $(if $(ECO_LAYOUT),,$(if $(filter 2.0 3.0 3.1,$(RELEASE)),--compact \
+		--chains $(PNR_DIR)/scan_chains.txt $(if $(ECO_LAYOUT),,$(if $(filter 2.0 3.0 3.1,$(RELEASE)),--compact $(RELEASE) \
 		--queue-macro $(QUEUE_MACRO),--frozen-outline))
 
 PLACED_DEF ?= $(FINAL_DEF)

@@ -45,14 +45,17 @@ if {$eco_layout && ($core_sites != $frozen_core_sites || $core_rows != $frozen_c
   error "floorplan: the netlist sizes the core to $core_rows rows of $core_sites sites, not the frozen $frozen_core_rows of $frozen_core_sites"
 }
 
-# Release 2.0 takes the size of its own netlist. Sites are rounded down and rows dropped until the
-# start is at the target or above, so that the outline never comes out larger than the target asks.
+# A compact release took the size of its own netlist at its first layout. Sites were rounded down and
+# rows dropped until the start was at the target or above, so that the outline never came out larger
+# than the target asked. The release keeps that outline, so that a later fix fits the same slot.
 if {$compact_layout} {
-  set core_sites [expr {int(($die_width - 2 * $m) / $site_width)}]
-  set core_rows [expr {int(round(($a * ($core_sites * $site_width + 2 * $m) - 2 * $m) / $row_height))}]
-  while {$core_sites * $site_width * $core_rows * $row_height > $core_target} {
-    incr core_rows -1
+  set sized_sites [expr {int(($die_width - 2 * $m) / $site_width)}]
+  set sized_rows [expr {int(round(($a * ($sized_sites * $site_width + 2 * $m) - 2 * $m) / $row_height))}]
+  while {$sized_sites * $site_width * $sized_rows * $row_height > $core_target} {
+    incr sized_rows -1
   }
+  lassign [set compact_core_[string map {. _} $release]] core_sites core_rows
+  puts "floorplan: the netlist sizes the core to $sized_rows rows of $sized_sites sites, release $release keeps $core_rows of $core_sites"
 } else {
   set core_sites $frozen_core_sites
   set core_rows $frozen_core_rows

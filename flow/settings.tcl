@@ -50,9 +50,12 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Floorplan
 set target_utilization 0.52
-# Releases 2.0 and 3.0 size their own outlines for this starting utilization, rounded down to whole
-# sites and rows
+# Releases 2.0, 3.0 and 3.1 sized their own outlines for this starting utilization, rounded down to
+# whole sites and rows, and keep the cores of their first layouts in sites and rows
 set compact_utilization 0.60
+set compact_core_2_0 {1868 607}
+set compact_core_3_0 {1881 611}
+set compact_core_3_1 {2031 660}
 set aspect_ratio 1.6
 set core_margin 2.16
 # Core of the outline frozen with the RTL, as the floorplan stage sizes it for the frozen netlist

@@ -87,10 +87,18 @@ def check_outline(report, floorplan, placed, lef, settings, frozen_outline, comp
     target = float(settings["target_utilization"])
     areas = "cells %.1f um2, macros %.1f um2, core %.1f um2" % (cells, macros, core)
     if compact:
-        # Release 2.0 sizes its own outline and must start at its target or above it.
+        # A compact release keeps the outline that its first netlist sized to start at the target or
+        # above it. A later netlist starts where its size puts it, and not above the target.
         target = float(settings["compact_utilization"])
-        report.check(target - 0.0001 <= utilization <= target + 0.005,
-                     "floorplan utilization %.2f%% (%s, at least %.0f%%)" % (100 * utilization, areas, 100 * target))
+        sites, core_rows = (int(value) for value in settings["compact_core_" + compact.replace(".", "_")].split())
+        margin = float(settings["core_margin"])
+        width = sites * float(settings["site_width"]) + 2 * margin
+        height = core_rows * float(settings["row_height"]) + 2 * margin
+        report.check(abs((x2 - x1) / placed.units - width) < 0.0005 and abs((y2 - y1) / placed.units - height) < 0.0005,
+                     "die is the outline of release %s, %.3f x %.3f um" % (compact, width, height))
+        report.check(utilization <= target + 0.005,
+                     "floorplan utilization %.2f%% in the outline of release %s (%s, at most %.0f%%)" % (
+                         100 * utilization, compact, areas, 100 * target))
     elif frozen_outline:
         # A netlist laid out in the outline frozen with release 1.0 starts where its size puts it, and
         # must not start above the target that sized the outline.
@@ -483,8 +491,8 @@ def main():
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's)")
     parser.add_argument("--frozen-outline", action="store_true",
                         help="the layout keeps the outline frozen with release 1.0 whatever its netlist's size")
-    parser.add_argument("--compact", action="store_true",
-                        help="an outline of the release's own, sized to start at compact_utilization or above")
+    parser.add_argument("--compact", metavar="RELEASE",
+                        help="the release whose own outline, sized at compact_utilization, the layout keeps")
     parser.add_argument("--queue-macro", help="master of the queue macro, fakeregfile_64x64 in releases 3.0 and 3.1")
     arguments = parser.parse_args()
 
