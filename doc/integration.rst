@@ -647,13 +647,13 @@ with the OCV derate that the models leave out. Release 1.2's outputs take
 1% more late derate. On a first layout of release 1.2 the layout tool's
 slow model read the clock to ``cand_ready`` and ``s_axis_tready`` 2.3 ps
 earlier than the block did, on paths with slow edges inside the block. The
-final layout's model reads at most 0.7 ps early, and the margin stays,
+final layout's model reads at most 1.2 ps early, and the margin stays,
 because that error depends on the layout. Release 3.0's outputs take the
-same 1%, because its slow model reads ``res_valid`` 2.2 ps early. That arc
-leaves the core reset synchronizer through a tree of 34 loads, and its
-delay grows faster with the clock edge at the pin than the model's tables
-interpolate between their points at 0 and 40 ps. A top sets
-``kalemie_sce_release`` to 1.2 or 3.0 when it takes that release.
+same 1%, because its slow model reads ``s_axis_tready`` 2.4 ps early. That
+arc, like those of release 1.2, leaves the core reset synchronizer through
+its inverter tree, and the model's tables interpolate its delay between
+clock edges of 0 and 40 ps at the pin. A top sets ``kalemie_sce_release``
+to 1.2 or 3.0 when it takes that release.
 
 In ``shift`` the top adds derates only. The tester's clock reaches every
 pin, ``test_mode`` passes the reset pins straight to the logic, and the
@@ -696,10 +696,10 @@ default is ``func``. The lines are those of ``views/kalemie_sce.top.sdc``:
    # trees with edges of up to 136 ps. On the first layouts of release 3.1 the slow shift models read the
    # paths from rst_n to outputs up to 3.7 ps early and the check at reg_rst_n up to 5.3 ps early, so in
    # shift the delays and the checks of the instance take 1% more late derate.
-   # The slow timing model of release 3.0 reads res_valid 2.2 ps early, against an arc of about 520 ps
-   # that leaves the core reset synchronizer through a tree of 34 loads. The arc's delay grows faster with
-   # the clock edge at the pin than the model's tables interpolate between their points at 0 and 40 ps,
-   # so release 3.0's outputs take 1% more late derate too.
+   # The slow timing model of release 3.0 reads s_axis_tready 2.4 ps early, against an arc of about
+   # 560 ps that leaves the core reset synchronizer through its inverter tree, and on a layout in a larger
+   # outline it read res_valid 2.2 ps early on a path of the same kind. Release 3.0's outputs therefore
+   # take 1% more late derate too.
    set kalemie_sce_late_derate [expr {$::kalemie_sce_release in {1.2 3.0} || $::kalemie_sce_mode eq "shift" ? 1.06 : 1.05}]
 
    foreach sce [get_cells -hierarchical -filter "ref_name == kalemie_sce" *] {

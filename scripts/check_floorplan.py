@@ -97,8 +97,8 @@ def check_outline(report, floorplan, placed, lef, settings, frozen_outline, comp
         report.check(abs((x2 - x1) / placed.units - width) < 0.0005 and abs((y2 - y1) / placed.units - height) < 0.0005,
                      "die is the outline of release %s, %.3f x %.3f um" % (compact, width, height))
         report.check(utilization <= target + 0.005,
-                     "floorplan utilization %.2f%% in the outline of release %s (%s, at most %.0f%%)" % (
-                         100 * utilization, compact, areas, 100 * target))
+                     "floorplan utilization %.2f%% in the outline of release %s (%s, at most %.1f%%)" % (
+                         100 * utilization, compact, areas, 100 * target + 0.5))
     elif frozen_outline:
         # A netlist laid out in the outline frozen with release 1.0 starts where its size puts it, and
         # must not start above the target that sized the outline.

@@ -25,10 +25,10 @@ if {![info exists ::kalemie_sce_release]} {
 # trees with edges of up to 136 ps. On the first layouts of release 3.1 the slow shift models read the
 # paths from rst_n to outputs up to 3.7 ps early and the check at reg_rst_n up to 5.3 ps early, so in
 # shift the delays and the checks of the instance take 1% more late derate.
-# The slow timing model of release 3.0 reads res_valid 2.2 ps early, against an arc of about 520 ps
-# that leaves the core reset synchronizer through a tree of 34 loads. The arc's delay grows faster with
-# the clock edge at the pin than the model's tables interpolate between their points at 0 and 40 ps,
-# so release 3.0's outputs take 1% more late derate too.
+# The slow timing model of release 3.0 reads s_axis_tready 2.4 ps early, against an arc of about
+# 560 ps that leaves the core reset synchronizer through its inverter tree, and on a layout in a larger
+# outline it read res_valid 2.2 ps early on a path of the same kind. Release 3.0's outputs therefore
+# take 1% more late derate too.
 set kalemie_sce_late_derate [expr {$::kalemie_sce_release in {1.2 3.0} || $::kalemie_sce_mode eq "shift" ? 1.06 : 1.05}]
 
 foreach sce [get_cells -hierarchical -filter "ref_name == kalemie_sce" *] {
