@@ -97,7 +97,11 @@ of the domain reset synchronous. We need that because no ASAP7 scan flop
 has an asynchronous reset. All other flops that need a reset use a
 synchronous one, and a reset edge at an arbitrary phase could corrupt a
 rule memory write. In ``test_mode`` the synchronizer is bypassed and the
-pin drives the domain reset. Datapath registers carry no reset.
+pin drives the domain reset. Datapath registers carry no reset. A
+synchronous clear acts one edge after the domain enters reset, so every
+handshake output of a port (``s_axis_tready``, ``cand_ready``,
+``res_valid`` and ``reg_ack``) is also ANDed with its domain's reset and is
+low from the first cycle of the reset.
 
 A core reset clears the candidate queue, the pipeline, the result queue,
 the packet table, the write pointer, the counters, BIST state, error
