@@ -7,8 +7,8 @@ define_corners ss ff
 foreach {corner tag} {ss SS ff FF} {
   set corner_libraries($corner) {}
   foreach vt {RVT LVT SLVT} {
-    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
-      lappend corner_libraries($corner) $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
+    foreach {group version} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+      lappend corner_libraries($corner) $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$version
     }
   }
   # The macros have a typical view only, which the SDC derates at both corners

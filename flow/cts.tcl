@@ -66,10 +66,12 @@ proc leaf_buffers {root_net} {
   return $leaves
 }
 
-proc nearest_leaf {leaves x y} {
+proc nearest_leaf {leaves x y feed_counts limit} {
   set best ""
   set best_distance inf
   foreach leaf $leaves {
+    set feed [[[$leaf findITerm A] getNet] getName]
+    if {$limit && [dict exists $feed_counts $feed] && [dict get $feed_counts $feed] >= $limit} continue
     lassign [$leaf getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
@@ -80,6 +82,13 @@ proc nearest_leaf {leaves x y} {
   return $best
 }
 
+# In release 1.2 a feed net takes at most two macro buffers, and a macro whose nearest leaf's feed is
+# full takes the nearest leaf with room. On a layout of release 1.2 the nearest leaves of all seven
+# macros of the north strip hung on one feed net, which then reached their buffers at 81 ps (limit 70)
+# and clocked the macros 12 ps after the latest register. The other builds keep the nearest leaf,
+# because release 1.0's layout is frozen and their trees meet the limits with it.
+set macro_feed_limit [expr {$release eq "1.2" ? 2 : 0}]
+set feed_counts {}
 set macro_buffers 0
 foreach clock_net_name [lsort -unique [lmap entry $macro_clock_pins {lindex $entry 1}]] {
   set leaves [leaf_buffers [$block findNet $clock_net_name]]
@@ -97,8 +106,12 @@ foreach clock_net_name [lsort -unique [lmap entry $macro_clock_pins {lindex $ent
     set pin_box [[lindex $iterms 0] getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set leaf [nearest_leaf $leaves $x $y]
+    set leaf [nearest_leaf $leaves $x $y $feed_counts $macro_feed_limit]
+    if {$leaf eq ""} {
+      set leaf [nearest_leaf $leaves $x $y {} 0]
+    }
     set feed [[$leaf findITerm A] getNet]
+    dict incr feed_counts [$feed getName]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_macro_$macro_buffers]
     set net [odb::dbNet_create $block clknet_macro_$macro_buffers]
     $net setSigType CLOCK

@@ -48,11 +48,48 @@ Build        Final DEF     Die (um)                Setup   Hold   Note
 A0           ad88d812f1f6  114.858 x 183.870       +25.2   +7.7
 A1           9d538e1efcf2  114.858 x 183.870       +25.2   +7.7   5 nets touched, 6 pins
                                                                   moved, no cell changed
-1.2          7daae944f443  114.858 x 183.870       +39.0   +9.6
+1.2          3292ae7cd610  114.858 x 183.870       +33.3   +8.5   tree stage's feed limit,
+                                                                  below
 2.0          3137deff4f84  105.192 x 168.210       +36.5   +9.4
 3.0          017cc63e1a90  105.894 x 169.290       +33.9   +9.0
 3.1          f6affec5b971  113.994 x 182.520       +23.0   +9.0
 ===========  ============  ======================  ======  =====  =========================
+
+Release 1.2's clock tree
+========================
+
+The first mended layout of release 1.2 (DEF 7daae944f443) passed the
+sign-off command but failed the project's clock tree check: at SS the core
+clock's skew was 37.5 ps (limit 30) and 13 pins of the tree were over the
+70 ps slew limit, the worst the inputs of the macro clock buffers
+``clkbuf_macro_10``, ``_9`` and ``_1`` at 81.4, 81.2 and 81.1 ps. Release
+1.2 hangs each macro on a buffer of its own fed from the feed net of the
+leaf buffer nearest to its clock pin. In the new placement the nearest
+leaves of all seven macros of the north strip hung on one feed net,
+``clknet_6_3__f_clk``, which then carried 12 loads across 89 um of the
+north edge, so the macros were clocked up to 12.6 ps after the latest
+register.
+
+The tree stage now gives a feed net at most two macro buffers in release
+1.2, and a macro whose nearest leaf's feed is full takes the nearest leaf
+with room. The first try of that rule changed nothing, because
+``flow/corners.tcl`` used ``release`` as the name of its loop over the
+library versions and so overwrote the release in every stage that sources
+it. The loop's variable is now ``version``. The rule then spread the north
+strip's seven macro buffers over four feed nets (DEF 3292ae7cd610):
+
+==========================  ================  ================
+Release 1.2, at SS          7daae944f443      3292ae7cd610
+==========================  ================  ================
+clock skew (project check)  37.5 ps           27.4 ps
+clock slew, worst pin       81.4 ps           66.8 ps
+setup slack, finish stage   +39.0 ps          +33.3 ps
+hold slack, finish stage    +9.6 ps           +8.5 ps
+==========================  ================  ================
+
+The other builds keep the nearest leaf: release 1.0's layout is frozen,
+releases 2.0 to 3.1 leave the macros on the tree, and the grade and
+release 1.1 meet both limits with it.
 
 Stepping A1's change list names cells and nets of A0's netlist, which the
 new synthesis numbers afresh. In the new A0, ``reg_rdata[16]`` takes its
