@@ -473,7 +473,12 @@ to two laps after its end, or had its bytes overwritten by the ring while
 the candidate waited behind a stalled result link. Payload is never held
 back, so 1,000 cycles of ``res_ready`` low at line rate overwrite more than
 the whole ring. A candidate that has passed its window check keeps its
-result however long the result link stalls. The table holds the last
+result however long the result link stalls. The cycle in which it passes
+that check is free, because a candidate bound for the comparator also
+waits for room in the filter gather and in the comparator, and under bank
+contention that wait follows the candidates ahead of it. The bounds below
+therefore count from the candidate's acceptance and to the delivery of its
+result, both seen at the ports. The table holds the last
 ``P`` packets, where ``P`` is 64, and 128 in release 3.1. The outcome is
 bounded as follows:
 

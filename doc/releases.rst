@@ -44,9 +44,9 @@ macros' pin channels (1.5% of the cell area, every standard cell within
 17.4 um of a group), so that a later fix can be made in metal alone. It is
 made as an ECO on the finished database of release 1.0. The RTL and test
 changes are a patch in ``eco/``, applied to a copy of ``rtl/``, ``model/``
-and ``tb/``, and the stage ``flow/eco.tcl`` applies the netlist patch of
-``eco/`` to the 1.0 layout. The hand-made netlist patch is proved equal to
-the resynthesized RTL of release 1.1 by sign-off's ``equiv`` and ``rtl``
+and ``tb/``, and the stage ``flow/eco.tcl`` applies the netlist patches of
+``eco/`` to the 1.0 layout. The hand-made netlist patches are proved equal
+to the resynthesized RTL of release 1.1 by sign-off's ``equiv`` and ``rtl``
 checks.
 
 Release 1.1 is commit 8323577. ``make signoff`` on a clean checkout of
@@ -143,7 +143,8 @@ value in the reference model and in the bench's first read and nothing
 else in ``tb/``. On the layout only bit 16 changes. A change list
 (``eco/grade_1200_a1_changes.txt``) ORs the existing decode of a local read
 of ``REVISION`` into the bit's read data with a NOR2 and an inverter of
-spare group 23, 5.8 um from the logic (run m01), and the stage
+the spare group nearest the logic, group 10 at 3.6 um on A0's mended layout
+(runs m01 and u02), and the stage
 ``flow/metal_eco.tcl`` applies it to A0's finished database and reroutes
 the nets that changed (run m02). ``make grade-1200-a1`` builds it, with
 ``GRADE=1200 STEPPING=A1`` for any other target and its build in
@@ -458,17 +459,62 @@ spare groups, share, farthest cell     78, 1.60%,      108, 1.63%,
 wire length                            296,466 um      390,056 um
 =====================================  ==============  ==============
 
+reg_ack in a register reset
+===========================
+
+Every build from release 1.1 on drops ``reg_ack`` from the third
+``reg_clk`` edge after ``reg_rst_n`` falls, as the interface specification
+gives, where it could before still be high at that edge. ``reg_port``
+holds the acknowledge in ``ack_held`` and drives the port with ``ack_held``
+AND the domain reset, because the flop's synchronous clear acts one edge
+after the domain enters reset. The change is ``eco/reg_ack_reset.patch``,
+applied to release 1.1's sources after release 1.1's own patch, so every
+later release and both steppings of the grade inherit it. The patch also
+adds to the ``resets`` run a register reset of the minimum length in each
+``reg_clk`` cycle of a local and of a core read, which checks ``reg_ack``
+low at the third edge and at every later edge of the reset, and which fails
+26 times on the unmended RTL (run u01). Release 1.0 keeps its RTL, because
+it is the frozen start of release 1.1's ECO, and it is not shipped.
+
+Release 1.1 adds an AND2 in front of ``reg_ack``'s output buffer in its ECO
+on release 1.0's routed layout (``eco/reg_ack_reset_netlist.tcl``), beside
+the revision patch. Stepping A0 and releases 1.2 to 3.1 are laid out afresh
+from their mended sources, releases 2.0, 3.0 and 3.1 in the outlines that
+they were released with, and stepping A1's change list now names the cells
+of A0's new netlist and spare group 10 (run u02). The hand-off views of
+every build were written again, each with its own queue macro's Liberty.
+
+The sections above give each release as it was first made, with the commit,
+final DEF and runs that released it. The builds as they ship now are those
+of the table below, all signed off by run u03 on one commit, which the
+README names.
+
+==========  ============  ========  ========  ========  ===========  ==========
+Build       Final DEF     Setup     Hold      Power     IR drop,     Synthesized
+                                                        VDD / VSS    cells
+==========  ============  ========  ========  ========  ===========  ==========
+1.1         e6627ae47a2f  +32.0 ps  +8.0 ps   38.51 mW  1.22 /       34,586
+                                                        1.10%
+A0          ad88d812f1f6  +31.1 ps  +8.7 ps   39.76 mW  1.16 /       35,141
+                                                        1.05%
+A1          9d538e1efcf2  +31.1 ps  +8.7 ps   39.76 mW  1.16 /       34,754
+                                                        1.05%
+1.2         3292ae7cd610  +39.5 ps  +9.1 ps   33.73 mW  1.19 /       30,756
+                                                        1.08%
+2.0         3137deff4f84  +42.7 ps  +9.1 ps   33.61 mW  1.06 /       30,435
+                                                        0.89%
+3.0         017cc63e1a90  +44.9 ps  +8.6 ps   35.75 mW  1.08 /       30,546
+                                                        1.17%
+3.1         f6affec5b971  +27.8 ps  +8.8 ps   36.20 mW  0.97 /       40,190
+                                                        0.87%
+==========  ============  ========  ========  ========  ===========  ==========
+
 Measured figures
 ================
 
-The README's table of targets gives each build's figures from one run.
-Release 1.1 and stepping A0 of the grade come from run s10, on a clean
-checkout of commit 7616deb, and equal those of runs s09 (release 1.1) and
-g03 (the grade). Stepping A1 comes from run m04 on commit ab8d659, with the
-project's checks on the same build, and equals run s12 on commit 7503222.
-Release 1.2 comes from run p04 and equals run s11 on commit c9b4f5b.
-Release 2.0 comes from run d06 on commit ad41e4b and equals run s13 on the
-same commit. Release 3.0 comes from run q05 on commit 1fa6528.
+The README's table of targets gives every build's figures from run u03,
+the sign-off of the builds with the reg_ack mend, and from the project's
+checks of the same run.
 
 Release 1.1, both steppings of its grade and release 1.2 are signed off at
 the limits of the specification as locked, with the outline frozen at
@@ -476,7 +522,8 @@ the limits of the specification as locked, with the outline frozen at
 Release 2.0 is signed off at the same limits in its own outline of 105.192
 x 168.210 um. Release 3.0 is signed off in its outline of 105.894 x 169.290
 um at limits of its own, which are the same but for the queue macro's
-power figure. The IR and power figures, and timing through the macros, are
+power figure, and release 3.1 at release 3.0's limits in its outline of
+113.994 x 182.520 um. The IR and power figures, and timing through the macros, are
 estimates, because both SRAM macros have only a typical Liberty view and
 the specification's power figures.
 
@@ -497,6 +544,21 @@ Weaknesses
 
 What the runs leave unchecked or weak:
 
+* Release 1.0 still raises ``reg_ack`` at the second ``reg_clk`` edge of a
+  register reset when a core acknowledge or a local request arrives there,
+  so the port can show it at the third edge. Its RTL and layout are the
+  frozen start of release 1.1's ECO and stay as they are. It is not
+  shipped, and every later build carries the mend.
+* The interface specification leaves free the cycle in which a candidate
+  passes its window check, because a candidate bound for the comparator
+  also waits until the filter gather and the comparator have room, and
+  under bank contention that wait follows the compare gathers of the
+  candidates ahead of it. No bound on it has been derived or tested, so a
+  testbench can hold the outcome only to the bounds at acceptance and at
+  delivery.
+* Releases 2.0, 3.0 and 3.1 keep the outlines of their first layouts. The
+  mended netlists start at 60.09%, 60.13% and 59.87%, release 3.1's below
+  the 60% that sized its outline (run u02).
 * The router moved parts of 52 nets that the ECO did not touch, where their
   wires crossed a new cell's pins, one of them a clock leaf net. Holding
   them as fixed metal left four spare pins without access, and placing new
@@ -515,9 +577,6 @@ What the runs leave unchecked or weak:
   ``grade_field_on_write`` shows that sign-off's ``rtl`` check catches it
   (design review, row D18). The locked testbench was not changed beyond
   ``REVISION``. Release 3.1's bench checks it.
-* Stepping A1's worst setup slack reads 2.1 ps below A0's on the same
-  path with equal data delays, because sign-off's port reference moved to
-  another register (run m05).
 * One mutant survives, ``finish_free`` of the comparator stuck true. It
   changes no output, because that condition is always true (design
   review, row D3).
@@ -539,13 +598,14 @@ What the runs leave unchecked or weak:
 * The scan shift check runs on the hand-off netlist, without delays.
 * The queue macro's own grid is no longer needed at the specification's
   1.0 mW, so leaving it out is not a fault that sign-off can catch (run r11).
-* The grade's clock skew of 28.2 ps at SS is within 2 ps of its bar, where
-  release 1.1 has 22.6 ps. The SRAM clock pins arrive up to 3.7 ps after
-  the latest register (run g03).
-* The grade's worst VDD drop sits at one clock leaf buffer in the pin
-  channel at the west end of the south strip, between the quarter pad at
-  the die's corner and the next VDD bump (run g03). It is within the bar,
-  and the grid was not changed for it.
+* The grade's clock skew of 27.1 ps is within 3 ps of its bar, and its
+  clock slew of 65.2 ps within 5 ps of 70, where release 1.1 has 22.6 and
+  46.0 ps (run u03).
+* The worst drops of release 1.1, the grade and release 1.2 sit at macro
+  clock buffers on the north edge, above the macros' pin channels, release
+  1.1's and 1.2's at ``clkbuf_macro_2`` beside the die's corner and the
+  grade's at ``clkbuf_macro_9`` (VDD) and ``clkbuf_macro_4`` (VSS) (run
+  u03). They are within the bar, and the grid was not changed for them.
 * Release 2.0's tightest place is the band end of the pin channel between
   the candidate queue and bank 4, at 96% of what detailed routing can fill
   in its last global route, because the queue's 152 pins lie on 16.8 um of
@@ -562,11 +622,11 @@ What the runs leave unchecked or weak:
 * The second floorplan of release 2.0 was routed in detail although its
   global route left one track of overflow, to compare it (run d04). It
   was not kept.
-* Release 1.2's clock skew of 29.4 ps at SS is within 0.6 ps of its bound.
-  Its registers spread over 20.5 ps, and the macros arrive up to 9 ps after
-  the latest register, each on a ``BUFx12`` of its own behind the feed of
-  the nearest leaf (run p04). Its clock slew reaches 66.4 ps of 70, because
-  its leaves aim at 45 ps.
+* Release 1.2's clock skew of 27.4 ps at SS is within 2.6 ps of its bound,
+  and its clock slew of 66.8 ps within 3.2 ps of 70 (run u03). Each macro
+  hangs on a ``BUFx12`` of its own behind the feed of a nearby leaf, at
+  most two on one feed net, because seven on one feed broke both limits
+  (run u02).
 * Release 1.2's mutants leave a second control survivor: the register
   reset synchronizer's first stage stuck at 1, which releases the register
   side one ``reg_clk`` cycle early. The locked testbench can't see it and
@@ -576,10 +636,11 @@ What the runs leave unchecked or weak:
   output, so no run covers it, and the rtl check rests on random cycles
   for the pass FIFO's 16 entry bits (design review D15, run p04).
 * The layout tool's slow timing model of a first layout of release 1.2 read
-  two outputs 2.3 ps better than the block. The final layout's reads at most
-  0.7 ps better, and the top's lines keep 1% more late derate on release
-  1.2's outputs (``tools/logs/timing_model.txt``).
-* Release 1.2 starts at 50.05% utilization in the frozen outline, below the
+  two outputs 2.3 ps better than the block (``tools/logs/timing_model.txt``),
+  and that of release 3.0 reads ``s_axis_tready`` 2.4 ps better (run u02).
+  Both arcs leave the core reset synchronizer through its inverter tree.
+  The top's lines give both releases' outputs 1% more late derate.
+* Release 1.2 starts at 50.15% utilization in the frozen outline, below the
   52% that sized it, because its gated netlist lost its enable
   multiplexers. The floorplan check holds builds in the frozen outline to at
   most 52%.
@@ -606,8 +667,8 @@ What the runs leave unchecked or weak:
   it.
 * Release 3.0's queue channel is single-sided and 6.91 um wide, and its 99
   south pins lie 0.15 um from the macro backs beside them. The tightest
-  area of its last global route is 91%, at the band end of the north
-  channel of content macros 0 and 1.
+  area of its last global route in run q05 was 91%, at the band end of the
+  north channel of content macros 0 and 1.
 * In release 3.0 a full 64-entry queue of 64-byte rules in 64- to 94-byte
   packets can lose the oldest packets from the packet table before their
   candidates reach the filter (79 of 514 in release 3.1's burst run on
@@ -621,11 +682,12 @@ What the runs leave unchecked or weak:
   for reset, parity and BIST exist only in release 3.0's bench. Scan shift
   with the queue's clock gates open is covered only by the project's scan
   check on the netlist.
-* Release 3.1's worst IR pins are again at a clock leaf buffer at the outer
-  end of a short pin-channel row, the ``BUFx8`` that drives bank 1's clock
-  pin alone, 8.72 mV (1.25%) on VDD (run t02). A strap at both ends of each
-  channel row would take M5 tracks from the macro wires, so the grid was
-  not changed.
+* Release 3.1's worst IR pins are at the outer end of the short
+  pin-channel row between banks 0 and 1 on the north edge, a logic cell
+  (``_49920_``, 6.76 mV or 0.97% on VDD) and the clock leaf
+  buffer beside it (``clkbuf_leaf_102_clk``, 0.87% on VSS) (run u03). A
+  strap at both ends of each channel row would take M5 tracks from the
+  macro wires, so the grid was not changed.
 * Release 3.1's placer puts the 128-entry table where its broadcast nets
   are short, in one half of the band, and the read side in the other half.
   The data no longer flows west to east through the band as in release
@@ -761,19 +823,19 @@ Layout of the repository
 ``constraints/``  SDC for the modes ``func`` and ``shift``
 ``flow/``         floorplan, grid, placement, scan, clock tree, routing,
                   finishing and ECO scripts, with their settings
-``eco/``          the patches of the RTL and tests of releases 1.1, 1.2, 2.0
-                  and 3.0 and of stepping A1, the netlist patch of release
-                  1.1 and the change list of stepping A1
+``eco/``          the patches of the RTL and tests of releases 1.1 to 3.1,
+                  of the reg_ack mend and of stepping A1, the netlist
+                  patches of release 1.1 and the change list of stepping A1
 ``scripts/``      the project's own checks
 ``tests/``        testbenches of the project's checks and the planted faults
                   for sign-off
 ``views/``        the hand-off view generator, the committed LEF abstracts
                   and timing models of release 1.1, both steppings of the
-                  grade and releases 1.2, 2.0 and 3.0, and the constraints
+                  grade and releases 1.2 to 3.1, and the constraints
                   that the top adds
 ``tools/``        everything that names the team's tools
 ``signoff/``      sign-off configurations of release 1.1, both steppings of
-                  the grade and releases 1.2, 2.0 and 3.0, and the locked
+                  the grade and releases 1.2 to 3.1, and the locked
                   limits
 ``doc/``          specification, interface, design review, integration notes
                   and this account of the releases

@@ -167,6 +167,23 @@ s16   3cd6f57   make signoff, seven    +39.8  0     +7.5   0         0      6,23
                 builds, 3.0
 s16   3cd6f57   make signoff, seven    +53.5  0     +7.7   0         0      8,482     `s16 <s16_release.rst>`_
                 builds, 3.1
+u01   fb84337   resets run before and  n/a    n/a   n/a    n/a       n/a    n/a       `u01 <u01_reg_ack_reset.rst>`_
+                after the mend
+u02   b647787   1.2, first mended      +39.0  0     +9.6   0         0      n/a       `u02 <u02_mended_layouts.rst>`_
+                layout, clock tree
+                check FAIL
+u02   00911b6   mended layouts, GDS,   +29.3  0     +7.4   0         0      n/a       `u02 <u02_mended_layouts.rst>`_
+                1.1
+u02   00911b6   mended layouts, GDS,   +25.2  0     +7.7   0         0      n/a       `u02 <u02_mended_layouts.rst>`_
+                A0 and A1
+u02   00911b6   mended layouts, GDS,   +33.3  0     +8.5   0         0      n/a       `u02 <u02_mended_layouts.rst>`_
+                1.2
+u02   00911b6   mended layouts, GDS,   +36.5  0     +9.4   0         0      n/a       `u02 <u02_mended_layouts.rst>`_
+                2.0
+u02   00911b6   mended layouts, GDS,   +33.9  0     +9.0   0         0      n/a       `u02 <u02_mended_layouts.rst>`_
+                3.0
+u02   00911b6   mended layouts, GDS,   +23.0  0     +9.0   0         0      n/a       `u02 <u02_mended_layouts.rst>`_
+                3.1
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
 Runs e01 to e03 and s09 are release 1.1, the ECO on the finished layout of
@@ -189,7 +206,10 @@ the old queue macro, although ``signoff/pending`` gave them a ``tool:``
 reason. Run q05 signs release 3.0 off on its own locked limits, and s15
 signs off all six builds from one clean checkout. Runs t01 to t03 are
 release 3.1, release 3.0 with a 128-entry packet table, and s16 signs off
-all seven builds from one clean checkout. Run t01's area is
+all seven builds from one clean checkout. Runs u01 to u03 are the mend of
+``reg_ack`` in a register reset in every shipped build: u01 the bench and the
+views, u02 the layouts, whose slacks are the finish stage's own (the ECO
+stage's for release 1.1), and u03 their sign-off. Run t01's area is
 the trial netlist's cell area at the floorplan, run t02's layouts c and e
 give the finish stage's slacks, and layout d's overflow is the tightest
 area of its global route. The slacks of runs p02
