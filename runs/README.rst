@@ -184,6 +184,20 @@ u02   00911b6   mended layouts, GDS,   +33.9  0     +9.0   0         0      n/a 
                 3.0
 u02   00911b6   mended layouts, GDS,   +23.0  0     +9.0   0         0      n/a       `u02 <u02_mended_layouts.rst>`_
                 3.1
+u03   188826a   make signoff, seven    +32.0  0     +8.0   0         0      6,630     `u03 <u03_mended_signoff.rst>`_
+                builds, 1.1
+u03   188826a   make signoff, seven    +31.1  0     +8.7   0         0      6,680     `u03 <u03_mended_signoff.rst>`_
+                builds, A0
+u03   188826a   make signoff, seven    +31.1  0     +8.7   0         0      6,680     `u03 <u03_mended_signoff.rst>`_
+                builds, A1
+u03   188826a   make signoff, seven    +39.5  0     +9.1   0         0      6,323     `u03 <u03_mended_signoff.rst>`_
+                builds, 1.2
+u03   188826a   make signoff, seven    +42.7  0     +9.1   0         0      6,285     `u03 <u03_mended_signoff.rst>`_
+                builds, 2.0
+u03   188826a   make signoff, seven    +44.9  0     +8.6   0         0      6,309     `u03 <u03_mended_signoff.rst>`_
+                builds, 3.0
+u03   188826a   make signoff, seven    +27.8  0     +8.8   0         0      8,466     `u03 <u03_mended_signoff.rst>`_
+                builds, 3.1
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
 Runs e01 to e03 and s09 are release 1.1, the ECO on the finished layout of
