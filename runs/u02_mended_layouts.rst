@@ -21,7 +21,9 @@ whole rows and sites. A fix must fit the slot that the chip has already
 floorplanned, so each compact release now keeps the core of its first
 layout (``compact_core_2_0``, ``_3_0`` and ``_3_1`` in the settings), and
 the floorplan check holds the die to it and the start to at most the
-target, as for the frozen outline.
+target, as for the frozen outline. Given release 3.0's placed DEF as
+release 3.1's, the check fails on ``the placed die is the floorplan's`` and
+``die is the outline of release 3.1, 113.994 x 182.520 um``.
 
 ==========  ==========================  ===================  ===========
 Release     Netlist sizes the core to   Kept core            Start
