@@ -69,5 +69,6 @@ which the ``resets`` run fails (run u01). The only survivors are
 ``finish_free`` in every build and, in releases 1.2, 2.0 and 3.0, the
 register synchronizer's first stage stuck at 1, as before.
 
-Not run: a sign-off from a clean checkout of this commit. The last one is
-run s16, before the mend.
+Not run: a sign-off from a clean checkout of this commit, whose last one is
+run s16 before the mend, and ``signoff run --release`` on the mended
+builds.
