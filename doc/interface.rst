@@ -184,10 +184,10 @@ The port is synchronous to ``reg_clk`` and uses a four-phase handshake:
    ``reg_ack`` has been seen low.
 
 Addresses 0x000 to 0x00F are acknowledged at the first ``reg_clk`` edge
-that samples ``reg_req`` high while the port is idle. Every other address, mapped or not, takes a round
-trip through the crossing to the core and may wait much longer (the drain
-fence and rule accesses during BIST). The requester must not assume a
-fixed access time.
+that samples ``reg_req`` high while the port is idle. Every other address,
+mapped or not, takes a round trip through the crossing to the core and may
+wait much longer (the drain fence and rule accesses during BIST). The
+requester must not assume a fixed access time.
 
 Accesses to the core domain cross as a qualified crossing. The register
 side keeps address, direction and write data in registers for the whole
