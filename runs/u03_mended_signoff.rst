@@ -69,6 +69,7 @@ which the ``resets`` run fails (run u01). The only survivors are
 ``finish_free`` in every build and, in releases 1.2, 2.0 and 3.0, the
 register synchronizer's first stage stuck at 1, as before.
 
-Not run: a sign-off from a clean checkout of this commit, whose last one is
-run s16 before the mend, and ``signoff run --release`` on the mended
-builds.
+``signoff run --release`` on commit 188826a gave SIGNOFF PASS with 32
+checks for release 1.1 and for release 3.1, each with an ``--out`` of its
+own. Not run: ``--release`` on the other five builds, and a sign-off from a
+clean checkout of this commit, whose last one is run s16 before the mend.
