@@ -198,6 +198,8 @@ u03   188826a   make signoff, seven    +44.9  0     +8.6   0         0      6,30
                 builds, 3.0
 u03   188826a   make signoff, seven    +27.8  0     +8.8   0         0      8,466     `u03 <u03_mended_signoff.rst>`_
                 builds, 3.1
+u03   188826a   1.1, --release, PASS   +32.0  0     +8.0   0         0      6,630     `u03 <u03_mended_signoff.rst>`_
+u03   188826a   3.1, --release, PASS   +27.8  0     +8.8   0         0      8,466     `u03 <u03_mended_signoff.rst>`_
 ====  ========  =====================  =====  ====  =====  ========  =====  ========  ===============================
 
 Runs e01 to e03 and s09 are release 1.1, the ECO on the finished layout of
